@@ -1,0 +1,497 @@
+.. ==============================================================================
+.. interface.rst : ports, words, registers and port behaviour
+.. ==============================================================================
+
+=====================================
+Mullion-MDET interface specification
+=====================================
+
+1 Overview
+==========
+
+The detector ``mdet`` takes matched-filter vectors of eight users on one
+AXI4-Stream, the Gram matrices of their bundles on a second, and returns the
+detected estimates on a third. An AXI4-Lite slave gives access to the
+control and status registers and to the weight store. Every signal named here
+is a top-level port of ``mdet``. The estimate width W is a parameter of the
+design (6 to 10, 8 as built). All streams are on ``core_clk`` and AXI4-Lite
+is on ``axil_clk``, which is ``core_clk`` divided by two inside the block.
+
+The numbers that a testbench needs are given once, in the section where they
+belong.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed below by interface. Directions are seen from the block.
+
+============================  =====  =====  =====  ===========================================
+Port                          Dir    Width  Edge   Clock and use
+============================  =====  =====  =====  ===========================================
+``core_clk``                  in     1      north  core clock, 941 ps
+``core_rst_n``                in     1      north  core reset, active low, asynchronous pin
+``axil_rst_n``                in     1      north  AXI4-Lite reset, active low, asynchronous pin
+``axil_phase``                out    1      north  ``core_clk``, phase of ``axil_clk``
+``scan_clk``                  in     1      north  scan shift clock
+``scan_en``                   in     1      north  scan enable, static in each mode
+``scan_in``                   in     16     north  scan chain inputs
+``scan_out``                  out    16     north  scan chain outputs
+``s_vec_tdata``               in     256    west   ``core_clk``, vector word
+``s_vec_tvalid``              in     1      west   ``core_clk``
+``s_vec_tready``              out    1      west   ``core_clk``
+``s_vec_tlast``               in     1      west   ``core_clk``, closes a pair
+``s_gram_tdata``              in     192    west   ``core_clk``, one Gram column
+``s_gram_tuser``              in     10     west   ``core_clk``, column, bundle and bank
+``s_gram_tvalid``             in     1      west   ``core_clk``
+``s_gram_tready``             out    1      west   ``core_clk``
+``s_gram_tlast``              in     1      west   ``core_clk``, ends the fill of a bank
+``m_det_tdata``               out    192    east   ``core_clk``, result word
+``m_det_tuser``               out    55     east   ``core_clk``, bundle, bank and tags
+``m_det_tvalid``              out    1      east   ``core_clk``
+``m_det_tready``              in     1      east   ``core_clk``
+``m_det_tlast``               out    1      east   ``core_clk``, copy of the vector's TLAST
+``s_axil_awaddr``             in     12     north  ``axil_clk``
+``s_axil_awvalid``            in     1      north  ``axil_clk``
+``s_axil_awready``            out    1      north  ``axil_clk``
+``s_axil_wdata``              in     32     north  ``axil_clk``
+``s_axil_wstrb``              in     4      north  ``axil_clk``
+``s_axil_wvalid``             in     1      north  ``axil_clk``
+``s_axil_wready``             out    1      north  ``axil_clk``
+``s_axil_bresp``              out    2      north  ``axil_clk``
+``s_axil_bvalid``             out    1      north  ``axil_clk``
+``s_axil_bready``             in     1      north  ``axil_clk``
+``s_axil_araddr``             in     12     north  ``axil_clk``
+``s_axil_arvalid``            in     1      north  ``axil_clk``
+``s_axil_arready``            out    1      north  ``axil_clk``
+``s_axil_rdata``              out    32     north  ``axil_clk``
+``s_axil_rresp``              out    2      north  ``axil_clk``
+``s_axil_rvalid``             out    1      north  ``axil_clk``
+``s_axil_rready``             in     1      north  ``axil_clk``
+============================  =====  =====  =====  ===========================================
+
+Every output is driven from a register, except ``scan_out`` in shift mode,
+which is the last flip-flop of its chain. In the RTL ``scan_out`` is tied
+low, since the chains are stitched in the layout.
+
+2.2 Stream rules
+----------------
+
+The three streams follow AXI4-Stream. A beat moves on a rising edge of
+``core_clk`` at which TVALID and TREADY are both high. The block never makes
+TVALID depend on TREADY, and never withdraws a beat that it offers. A source
+may hold TVALID low for any number of cycles between beats.
+
+3 Data words
+============
+
+3.1 Number formats
+------------------
+
+All values are two's complement integers. The fixed-point scale of each is
+given below, because the arithmetic of section 6 depends on it.
+
+================  ======  ================  ===============================
+Quantity          Bits    Fraction bits     Range
+================  ======  ================  ===============================
+matched filter y  12      8                 [-8, 8)
+Gram entry G      12      10                [-2, 2)
+estimate x        W       W - 3             [-4, 4)
+================  ======  ================  ===============================
+
+A complex value is packed as a 24-bit slot with the real part (I) in bits
+[11:0] and the imaginary part (Q) in bits [23:12].
+
+3.2 Vector word
+---------------
+
+One beat of ``s_vec`` carries one vector. Its fields are listed below, where
+k is the user index 0 to 7.
+
+================  ==================  ==================================================
+Bits              Field               Meaning
+================  ==================  ==================================================
+[24k+23:24k]      y[k]                matched-filter output of user k, I/Q slot
+[197:192]         bundle              bundle index, 0 to 52 valid
+[198]             bank                Gram bank (slot bank) that holds the bundle
+[207:199]         reserved            ignored
+[208+2k+1:208+2k] modulation[k]       user k's modulation, 0 to 3
+[224+4k+3:224+4k] snr[k]              user k's SNR bin, 0 to 15
+================  ==================  ==================================================
+
+3.3 Gram column word
+--------------------
+
+One beat of ``s_gram`` carries one column j of the 8 x 8 Gram matrix of one
+bundle. Bits [24k+23:24k] of ``s_gram_tdata`` hold G[k][j] as an I/Q slot.
+The sideband ``s_gram_tuser`` is listed below.
+
+================  ============  ============================================
+Bits              Field         Meaning
+================  ============  ============================================
+[2:0]             column        column index j
+[8:3]             bundle        bundle index, 0 to 52 valid
+[9]               bank          Gram bank written
+================  ============  ============================================
+
+The eight columns of a bundle must be sent in order 0 to 7, without other
+bundles in between. A bundle becomes available when its column 7 is
+written. ``s_gram_tlast`` marks the last beat of the fill of a bank.
+
+3.4 Result word
+---------------
+
+One beat of ``m_det`` carries the six-layer estimate of one vector. Bits
+[24k+23:24k] of ``m_det_tdata`` hold the final estimate of user k as an I/Q
+slot, each W-bit part sign-extended to 12 bits. ``m_det_tuser`` holds the
+fields below, copied from the vector word, and ``m_det_tlast`` is the
+vector's TLAST.
+
+================  ============  ======================================
+Bits              Field         Copied from vector word bits
+================  ============  ======================================
+[5:0]             bundle        [197:192]
+[6]               bank          [198]
+[22:7]            modulation    [223:208]
+[54:23]           snr           [255:224]
+================  ============  ======================================
+
+3.5 Weight word
+---------------
+
+The weight store holds one 64-bit word for each layer l (0 to 5), modulation
+m and SNR bin s. A word holds the step size and the projector of that
+layer, as listed below. All fields are unsigned except beta.
+
+========  =======  =======  ==============================================
+Bits      Field    Format   Meaning
+========  =======  =======  ==============================================
+[7:0]     mu       Q1.7     step size
+[11:8]    s0       Q1.3     projector slope, segment 0
+[15:12]   s1       Q1.3     projector slope, segment 1
+[19:16]   s2       Q1.3     projector slope, segment 2
+[27:20]   t1       integer  first knot, in estimate LSBs
+[35:28]   t2       integer  second knot, in estimate LSBs
+[43:36]   b1       integer  projector value at t1, in estimate LSBs
+[51:44]   b2       integer  projector value at t2, in estimate LSBs
+[63:52]   beta     Q1.10    momentum coefficient, signed; final revision only
+========  =======  =======  ==============================================
+
+The base revision ignores beta. The word of layer l is stored in weight
+macro l mod 2 at address {m[1:0], s[3:0], l[2:1]}.
+
+4 Function
+==========
+
+4.1 Pairs
+---------
+
+Vectors are taken in the order in which they arrive and form pairs. A pair
+is two consecutive vectors A and B of the same bundle and bank. Vector A
+stands alone, and its pair runs with the B slot idle, in either of two
+cases: A has TLAST high, or the next vector differs from A in bundle or
+bank. A vector without TLAST whose successor has not yet arrived waits for
+it, so a source must end each burst with TLAST. The vector after a
+complete pair starts a new pair, whatever its TLAST.
+
+4.2 Detection
+-------------
+
+Each vector runs six layers of the projected-gradient update of section 6,
+starting from x = 0, with the Gram matrix of its bundle and bank and the
+weight words chosen by each user's modulation and SNR bin. A pair takes 96
+cycles of the array, whether or not its B slot is used, and a new pair can
+start every 96 cycles. Back-to-back pairs therefore give one vector per 48
+cycles.
+
+4.3 Order
+---------
+
+Results leave in the order in which their vectors arrived. A vector that is
+discarded (section 5.3) produces no result and does not change the order of
+the others.
+
+4.4 Admission
+-------------
+
+A pair is admitted to the array when both its vectors (or its lone vector)
+are buffered, its bundle is available in a readable bank (section 5.1), and
+two entries of the four-entry result buffer are free. Once admitted, a pair
+runs to its result without a stall. Back-pressure on ``m_det`` therefore
+stops admission, not a running pair.
+
+5 Shared resources
+==================
+
+5.1 Gram banks
+--------------
+
+Each of the two Gram banks holds the matrices of up to 53 bundles, and is in
+one of three states: fillable, filling or readable. The transitions are
+listed below.
+
+============  =====================================================  ==========
+From          Event                                                  To
+============  =====================================================  ==========
+fillable      a fill beat for the bank is accepted                   filling
+filling       the beat with ``s_gram_tlast`` high is accepted        readable
+readable      a pair of the other bank is admitted                   fillable
+============  =====================================================  ==========
+
+Both banks are fillable after a core reset, and a bank that becomes fillable
+forgets which bundles it held. The outcome wherever the two streams meet on
+a bank is listed below.
+
+================================================  ==========================================
+Case                                              Outcome
+================================================  ==========================================
+fill beat for a fillable or filling bank          accepted and written
+fill beat for a readable bank                     held with ``s_gram_tready`` low until the
+                                                  bank becomes fillable
+vector for a readable bank, bundle available      admitted as in section 4.4
+vector for a fillable or filling bank             waits in the vector buffer until the bank
+                                                  becomes readable
+vector for a readable bank, bundle not available  discarded and counted (section 5.3)
+================================================  ==========================================
+
+A fill write and a Gram load therefore never meet in one bank. The estimator
+fills the banks alternately and sends the vectors of one bank before those of
+the other, which a typical slot sequence does. A pair of bank b
+is admitted only after every earlier pair has started its Gram load, so
+bank 1 - b is never refilled under a pending load.
+
+5.2 Weight store
+----------------
+
+The update unit reads one weight word for every row of every layer. A write
+from AXI4-Lite (section 7.3) is committed in a cycle in which its macro is
+not read. Each macro is read in at most 16 consecutive cycles, so a commit
+takes place within 17 cycles of ``core_clk`` after the write of
+``WEIGHT_HI`` is accepted. The write response is sent after the commit. A
+pair admitted after the write response uses the new word. A pair that is
+running during the commit may use the old or the new word in the layers that
+it reads after the commit, so the order is free for it. A read-back through
+``WEIGHT_LO`` takes a free cycle of its macro in the same way.
+
+5.3 Discarded input
+-------------------
+
+Invalid input is consumed and counted so that a stream never hangs on it.
+The cases are listed below.
+
+=====================================================  ===============================
+Input                                                  Outcome
+=====================================================  ===============================
+vector with bundle 53 to 63                            discarded, ``DROPPED`` + 1,
+                                                       ``STATUS.bad_vector`` set
+vector for a readable bank whose bundle is not filled  discarded, ``DROPPED`` + 1,
+                                                       ``STATUS.missing_gram`` set
+fill beat with bundle 53 to 63                         discarded, ``STATUS.bad_fill`` set
+=====================================================  ===============================
+
+A discarded vector closes no pair. A vector that follows it pairs with the
+vector before it only if they are consecutive in the stream, so a discarded
+vector between two vectors of one bundle makes both of them lone vectors.
+
+5.4 Output back-pressure
+------------------------
+
+The result buffer holds four results. ``m_det_tvalid`` stays high with a
+stable beat until ``m_det_tready`` is high. With ``m_det_tready`` held low,
+at most two pairs are admitted before admission stops, and ``s_vec_tready``
+falls once the vector buffer of four entries is full.
+
+6 Arithmetic
+============
+
+6.1 Layer update
+----------------
+
+Layer l of one vector updates every user k from the estimate x of the
+previous layer (x = 0 before layer 0). All operations are on integers of the
+widths given, shifts are arithmetic (rounding toward minus infinity), and
+I and Q are computed alike wherever a real operation is written. The steps
+are listed below.
+
+==============  ==========================================================  ===========
+Step            Operation                                                   Width
+==============  ==========================================================  ===========
+product sum     a = sum over j of G[k][j] x[j], complex and exact            W + 16
+residual        r = (y[k] << (W - 1)) - a                                    W + 17
+residual scale  e = sat(r >> 10, W + 4)                                      W + 4
+step            m = (mu e) >> 7                                              W + 6
+estimate add    z = x[k] + m                                                 W + 7
+projector       x'[k] = P(z)                                                 W
+==============  ==========================================================  ===========
+
+In the complex product, the I part of G x is G_I x_I - G_Q x_Q and the Q
+part is G_I x_Q + G_Q x_I. The function sat(v, n) limits v to the range of an
+n-bit signed integer. The weight word is that of layer l, user k's
+modulation and user k's SNR bin. Every user of one layer uses the x of the
+previous layer, so the order of the rows does not change the result.
+
+6.2 Projector
+-------------
+
+P is odd-symmetric and applied to I and Q separately. With u = |z| taken as
+an unsigned integer of W + 7 bits, the value f is chosen by the first
+condition that holds, as listed below.
+
+==============  ===============================================
+Condition       f
+==============  ===============================================
+u < t1          (s0 u) >> 3
+u < t2          b1 + ((s1 (u - t1)) >> 3)
+otherwise       b2 + ((s2 (u - t2)) >> 3)
+==============  ===============================================
+
+f is then limited to 2^(W-1) - 1, and P(z) = -f for z < 0, else f. The
+most negative code of a W-bit estimate is therefore never produced.
+
+6.3 Momentum (final revision)
+-----------------------------
+
+The final revision replaces x[k] in the estimate add by
+x[k] + ((beta (x[k] - x_prev[k])) >> 11), where x_prev is the estimate
+before the previous layer (0 for layers 0 and 1) and beta is the field of
+the layer's weight word. The base revision has no momentum term.
+
+7 Registers
+===========
+
+7.1 AXI4-Lite rules
+-------------------
+
+The slave serves one transaction at a time. A write is taken when AWVALID
+and WVALID are both high, and AWREADY and WREADY rise together for one
+cycle. When a write and a read are both pending on the same ``axil_clk``
+edge, the write is served first. READY outputs are registered, so a handshake
+takes at least one ``axil_clk`` cycle after VALID rises. Byte strobes apply
+to every writable field. Addresses are byte addresses, and bits [1:0] are
+ignored. An unmapped address, a write to a read-only register and a read of
+a write-only register answer SLVERR (2'b10) with read data 0. A write that
+answers SLVERR changes nothing.
+
+7.2 Register map
+----------------
+
+The registers are listed below. The side tells which clock domain holds the
+register. During a reset of ``core_rst_n`` alone, the slave accepts no access
+to a core-side address until the reset ends, and answers accesses to
+AXI4-Lite side addresses as usual.
+
+=======  ================  ======  =====  ===========================================
+Offset   Name              Access  Side   Contents
+=======  ================  ======  =====  ===========================================
+0x000    ``ID``            RO      axil   0x4D444554
+0x004    ``VERSION``       RO      axil   [7:0] revision (1 base, 2 final),
+                                          [11:8] estimate width W
+0x008    ``SCRATCH``       RW      axil   32 bits, reset 0
+0x010    ``STATUS``        RO      core   see section 7.3
+0x014    ``STATUS_CLEAR``  WO      core   writing 1 clears that sticky bit of STATUS
+0x018    ``VECTORS``       RO      core   vectors accepted on ``s_vec``, modulo 2^32
+0x01C    ``RESULTS``       RO      core   results sent on ``m_det``, modulo 2^32
+0x020    ``DROPPED``       RO      core   vectors discarded, modulo 2^32
+0x030    ``WEIGHT_INDEX``  RW      axil   [3:0] snr, [5:4] modulation, [8:6] layer
+0x034    ``WEIGHT_LO``     RW      both   write: staging bits [31:0];
+                                          read: bits [31:0] of the stored word
+0x038    ``WEIGHT_HI``     RW      core   write: staging bits [63:32], then commit;
+                                          read: bits [63:32] of the last read-back
+=======  ================  ======  =====  ===========================================
+
+All registers reset to 0 except ``ID`` and ``VERSION``. The counters and
+STATUS are cleared by a core reset, the others by an AXI4-Lite reset. The
+staging register is cleared by an AXI4-Lite reset.
+
+7.3 STATUS fields
+-----------------
+
+The fields of ``STATUS`` are listed below. A bank state reads 0 fillable,
+1 filling, 2 readable.
+
+======  =================  ==================================================
+Bits    Field              Meaning
+======  =================  ==================================================
+[1:0]   bank0_state        state of Gram bank 0
+[3:2]   bank1_state        state of Gram bank 1
+[8]     bad_vector         sticky: a vector with an invalid bundle was discarded
+[9]     missing_gram       sticky: a vector for an unfilled bundle was discarded
+[10]    bad_fill           sticky: a fill beat with an invalid bundle was discarded
+======  =================  ==================================================
+
+7.4 Weight access
+-----------------
+
+A weight word is written in three steps: ``WEIGHT_INDEX``, ``WEIGHT_LO``,
+then ``WEIGHT_HI``. The write of ``WEIGHT_HI`` commits the 64-bit staging
+register to the word that ``WEIGHT_INDEX`` selects, and its response follows
+the commit (section 5.2). A write of ``WEIGHT_HI`` while ``WEIGHT_INDEX``
+selects layer 6 or 7 answers SLVERR and commits nothing. A read of
+``WEIGHT_LO`` reads the selected word from its macro, returns bits [31:0]
+and keeps bits [63:32] for the next read of ``WEIGHT_HI``. The weight store
+keeps its contents through every reset.
+
+8 Clocks and resets
+===================
+
+8.1 Divided clock
+-----------------
+
+``axil_clk`` has half the frequency of ``core_clk`` and its rising edges
+fall on every second rising edge of ``core_clk``. ``axil_phase`` is high
+during each ``core_clk`` cycle that ends on a rising edge of ``axil_clk``.
+An AXI4-Lite master on ``core_clk`` therefore drives and samples the port on
+the ``core_clk`` edges at which it sees ``axil_phase`` high.
+
+8.2 Resets
+----------
+
+Each reset pin is synchronized to its own clock by two flip-flops, in
+assertion and in release, so the logic of a domain enters and leaves reset on
+a clock edge, two edges of its clock after the pin changes. Every READY and
+VALID output of a domain is low from the edge at which its logic enters
+reset until the edge at which it leaves it, so no port accepts a transfer
+while the logic behind it is in reset. A transfer completed before that edge
+is taken by the running logic, and then lost with everything else in flight.
+
+The effect of each reset is listed below.
+
+============================  ==========================================================
+Reset                         Effect
+============================  ==========================================================
+``core_rst_n`` alone          Clears the streams, buffers, array, sequencer, bank states,
+                              counters and STATUS. The SRAM contents are kept, but both
+                              banks become fillable, so every bundle must be filled
+                              again. ``axil_clk`` and ``axil_phase`` keep running with
+                              their phase. The AXI4-Lite slave holds any access to a
+                              core-side address until the reset ends, and serves the rest.
+``axil_rst_n`` alone          Clears the AXI4-Lite slave, ``SCRATCH``, ``WEIGHT_INDEX``
+                              and the staging register. A weight write whose response has
+                              not been sent may or may not be committed. The core keeps
+                              running, and ``axil_clk`` and ``axil_phase`` keep their phase.
+both together                 Both of the above. While both pins are low, ``axil_clk``
+                              runs at the ``core_clk`` rate and ``axil_phase`` is high, so
+                              that the AXI4-Lite logic is cleared. From the edge at which
+                              the joint reset ends, ``axil_phase`` is high for one more
+                              cycle and then alternates, so the phase after a joint reset
+                              is always the same.
+============================  ==========================================================
+
+A reset pin must be held low for at least 8 cycles of ``core_clk``, which
+covers the two synchronizer edges and the first edge in reset of either
+domain, and four edges of ``axil_clk``. At power-up both pins must be low
+together for at least 8 cycles, since the divider starts only from a joint
+reset. A transfer may be offered in the first cycle after a reset ends.
+
+8.3 Scan
+--------
+
+With ``scan_en`` high, every flip-flop except the synchronizer stages is
+clocked by ``scan_clk`` and shifts along one of 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. The scan clock multiplexer is made of
+logic gates, so ``core_clk`` and ``scan_clk`` must both be low from before
+``scan_en`` changes until it has settled throughout the block. Otherwise the
+multiplexer can give an extra edge. The chains invert, since the scan
+flip-flop has only an inverting output.

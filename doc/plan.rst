@@ -1,0 +1,235 @@
+.. ==============================================================================
+.. plan.rst : design specification, floorplan and clocking
+.. ==============================================================================
+
+=================================
+Mullion-MDET design specification
+=================================
+
+1 Design
+========
+
+Mullion-MDET is an eight-user projected-gradient MIMO uplink detector for one
+20 MHz carrier at 15 kHz spacing. It is built in ASAP7 as one flat block,
+``mdet``, clocked at 1.0625 GHz (941 ps) and timed at the SS corner (0.63 V,
+100 C). The channel estimator on its west edge delivers matched-filter
+vectors and Gram matrices, and the soft demapper on its east edge takes the
+detected estimates. The ports, words and registers are specified in the
+interface specification, and the arithmetic in its section 6.
+
+Each vector runs six unfolded layers. Layer l computes
+z = x + mu(l) (y - G x) and x' = P(z), where P is a learned piecewise-linear
+function applied to I and Q separately and chosen by the user's modulation
+and SNR bin. The estimate width W sets the size of the design. It is planned
+at 8 bits I/Q, and 6 to 10 are accepted.
+
+Two vectors A and B of one bundle form a pair. The pair shares one load of its
+Gram matrix and runs its 12 vector-layers back to back in 96 cycles, which
+gives one vector per 48 cycles. At 1.0625 GHz this is 22.1 M vectors/s,
+against the 17.8 M vectors/s of the carrier (1200 subcarriers, 14 symbols in
+each 1 ms subframe, one vector per subcarrier and symbol, 16.8 M/s, plus the
+pilot and guard overhead that the estimator adds).
+
+2 Units
+=======
+
+The RTL is divided into the units listed below, one module per file. SRAMs,
+clock gates, the scan clock multiplexer and synchronizers stand behind
+wrappers.
+
+===============  ================================================================
+Unit             Function
+===============  ================================================================
+``vec_in``       256-bit input, skid buffer, four-entry vector buffer, pairs
+``gram_fill``    192-bit Gram fill, one column per beat, bank states
+``gram_store``   12 SRAM wrappers in two banks, column load bus
+``mac_lane``     Gram row register, complex multiply-accumulate, estimate chain
+``mac_array``    eight lanes and the accumulator select
+``update_unit``  residual, step multiply, estimate add, projector, broadcast
+``weight_store`` two SRAM wrappers, update reads, AXI4-Lite commits
+``det_out``      four-entry result buffer and 192-bit output
+``sequencer``    pair admission, layer and step counters, load timing, credits
+``axil_regs``    AXI4-Lite slave, control and status registers, weight window
+``clock_reset``  axil_clk divider and gate, scan clock multiplexer, synchronizers
+===============  ================================================================
+
+The hardest unit is the lane together with the update unit, because the
+requirement 2 loop closes through both.
+
+3 Schedule
+==========
+
+3.1 Array
+---------
+
+The array has eight lanes, one for each Gram row. Lane k holds row k of the
+pair's Gram matrix in a local 8 x 24-bit row register and runs k cycles
+behind lane 0. The estimate element x[j] leaves the broadcast register of the
+update unit, enters the operand register of lane 0 and moves one lane per
+cycle along the estimate chain, together with its column index and vector
+select. Lane k multiplies G[k][j] from its row register by x[j] and
+accumulates eight products. G[k][j] is read from the row register in the
+cycle in which x[j] is in the operand register of lane k. Since lane k lags
+lane k - 1 by one cycle, the eight rows of one vector complete on eight
+consecutive cycles, and the serial update unit takes one row per cycle
+through an 8:1 accumulator select.
+
+The steady-state schedule at lane 0 is listed below, with cycles counted
+from the start s of a pair.
+
+====================  ===========================================
+Cycles at lane 0      Work
+====================  ===========================================
+s+16l to s+16l+7      vector A, layer l, columns 0 to 7
+s+16l+8 to s+16l+15   vector B, layer l, columns 0 to 7
+s+96                  next pair, vector A, layer 0, column 0
+====================  ===========================================
+
+In layer 0 the operands are x = 0 and come from no update. The final
+estimates of layer 5 leave the broadcast register for the result buffer
+instead of the lanes.
+
+3.2 Requirement 2 loop
+----------------------
+
+Row k of vector A in layer l has its last operand x[7] in the operand
+register of lane k in cycle t = s+16l+7+k. Its update x'[k] is the operand of
+column k in layer l+1 and must be in the operand register of lane 0 in
+cycle s+16(l+1)+k = t+9. The loop is therefore nine register stages after the
+operand register of lane k. The eighth is the broadcast register, loaded at
+the end of cycle t+7, which meets requirement 2 (at most 8 cycles after the
+row's last product enters the array). The ninth is the operand register of
+lane 0, a copy that carries the element from the update unit to lane 0.
+
+The planned stages are listed below. Work may move between stages, but the
+latency is fixed, and an assertion in the RTL checks both counts on every
+element.
+
+=====  ============================  ======================================
+Stage  Register loaded at end of     Contents
+=====  ============================  ======================================
+1      t                             partial products
+2      t+1                           complex product
+3      t+2                           accumulator
+4      t+3                           accumulator select
+5      t+4                           residual, scaled and saturated
+6      t+5                           step product
+7      t+6                           estimate add
+8      t+7                           projector output, broadcast register
+9      t+8                           operand register of lane 0
+=====  ============================  ======================================
+
+3.3 Gram load
+-------------
+
+The next pair's Gram matrix is loaded column by column. Column j is written
+into the row registers of all lanes at the end of cycle s-1+j, where s is the
+next pair's start (96 cycles or more after the current one). Lane 7 reads
+the old G[7][j] in that same cycle (the last row of vector B in layer 5), and
+lane 0 reads the new one in cycle s+j. The SRAM reads for the load take place
+in the last cycles of the current pair, one column per cycle, alternating
+between the two groups of the bank.
+
+3.4 Admission
+-------------
+
+A pair is admitted when its vectors, its Gram matrix and two result slots
+are available (interface specification, section 4.4). The admission
+decision is taken early enough for the load of section 3.3, so that s is
+exactly 96 cycles after the previous start when the next pair is waiting.
+The array never stalls in mid-pair, and the design has no global stall
+signal.
+
+4 Memories
+==========
+
+4.1 Macro
+---------
+
+All 14 macros are ``fakeram_256x64``: 256 words of 64 bits, 16.72 x 42 um,
+single port, pins on M4 along one edge, obstruction on M1 to M4. Its only
+timing view is typical (218 ps clock to output, 50 ps setup and hold), so
+every figure that rests on it is an estimate and carries a 10% derate. The
+kit's behavioural model ORs each write into the old word, so the project
+simulates with its own model, which writes the word.
+
+4.2 Gram store
+--------------
+
+The Gram store has two banks of six macros. A Gram column of eight 24-bit
+entries is one 192-bit word across three macros (part p holds bits
+[64p+63:64p]), so each bank is two groups of three. The memory map is listed
+below.
+
+===============  ===============================================
+Item             Value
+===============  ===============================================
+macro            bank b, group g = j mod 2, part p = 0 to 2
+address          4 bundle + (j >> 1)
+words used       212 of 256 (53 bundles)
+fill             one column per beat
+load             eight columns, groups alternate
+===============  ===============================================
+
+Each group is read every other cycle during a load. The bank states of the
+interface specification keep a fill out of a bank that can be loaded, so a
+fill write and a load read never meet on one macro.
+
+4.3 Weight store
+----------------
+
+The weight store has two macros. Macro l mod 2 holds layer l, at address
+{modulation[1:0], snr[3:0], l[2:1]}, which uses 192 of 256 words in each.
+The update unit reads one word for each row, and the 16 rows of a layer go
+to one macro. Each macro is therefore idle for at least 16 of every 32
+cycles under any traffic, and an AXI4-Lite commit or read-back waits at most
+16 cycles for an idle one.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. No asynchronous crossing exists except the two
+reset pins.
+
+============  =======================================================  =======  =====
+Clock         Source                                                   Period   Mode
+============  =======================================================  =======  =====
+``core_clk``  port, from the chip clock spine                          941 ps   func
+``axil_clk``  ``core_clk`` through a clock gate enabled on alternate   1882 ps  func
+              cycles, generated clock with edges 1 2 5
+``scan_clk``  port, selected by the scan clock multiplexer             10 ns    shift
+============  =======================================================  =======  =====
+
+Paths between ``core_clk`` and ``axil_clk`` have one ``core_clk`` period,
+since both start from the same source. The phase of ``axil_clk`` is driven
+out on ``axil_phase`` from a ``core_clk`` register.
+
+5.2 Resets
+----------
+
+Each domain has its own reset pin, ``core_rst_n`` and ``axil_rst_n``, active
+low. Each is synchronized to its clock by a two-stage synchronizer in
+assertion and in release, and every other register is reset synchronously,
+since no ASAP7 scan flip-flop has an asynchronous reset. Synchronizing the
+assertion keeps the port handshakes free of mid-cycle changes: every READY
+and VALID output is forced low by a register on the same edge at which its
+domain enters reset. The divider has its own synchronizer of the joint
+reset (both pins low), and while that joint reset is in force the clock gate
+is held open, so ``axil_clk`` runs at the ``core_clk`` rate and clears the
+AXI4-Lite registers. A reset of either domain alone leaves the divider
+running with its phase. The behaviour at the ports is specified in the
+interface specification, section 8.
+
+5.3 Scan
+--------
+
+Every flip-flop except the synchronizer stages is a scan flip-flop (SDFH,
+inverting), in 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched by location after the first global placement. Clock gates are ICG
+cells with their test enable on ``scan_en``. The scan clock multiplexer is
+built from logic cells, because ASAP7 has no multiplexer cell. The modes are
+``func`` (``scan_en`` = 0, also used for capture) and ``shift``
+(``scan_en`` = 1, ``scan_clk``).
