@@ -233,3 +233,142 @@ cells with their test enable on ``scan_en``. The scan clock multiplexer is
 built from logic cells, because ASAP7 has no multiplexer cell. The modes are
 ``func`` (``scan_en`` = 0, also used for capture) and ``shift``
 (``scan_en`` = 1, ``scan_clk``).
+
+6 Ports and pins
+================
+
+The pins are placed by interface on the edge that faces their partner. The
+count on each edge is listed below.
+
+=======  ==================================================  =====
+Edge     Interfaces                                          Pins
+=======  ==================================================  =====
+west     ``s_vec_`` (256 + 3), ``s_gram_`` (192 + 10 + 3)    464
+east     ``m_det_`` (192 + 55 + 3)                           250
+north    ``s_axil_`` (106), clocks, resets, ``axil_phase``   144
+         (4), scan (34)
+south    none                                                0
+=======  ==================================================  =====
+
+The west and east pins need horizontal layers. ASAP7 has them on M4 (48 nm
+pitch) and M6 (64 nm pitch). 464 pins along a core height of about 121 um
+are 0.26 um apart, or 0.52 um on each of the two layers, which leaves the
+router several tracks between pins. The north pins use the vertical layers
+M5 and M7.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall. Utilization is the
+standard-cell area over the core area less the macros and their halos, and
+the outline is set from the base netlist at 51%. The final revision adds
+about 8% of logic and lands near 55% in the same outline. The first estimate
+is listed below, and section 7.4 gives the outline as frozen.
+
+================================  ===========  ===================================
+Item                              Value        Derivation
+================================  ===========  ===================================
+standard cells                    6,150 um2    50,000 cells of 0.10 to 0.13 um2
+macros                            9,831 um2    14 x 16.72 x 42 um
+free area at 51%                  12,060 um2   6,150 / 0.51
+core                              21,890 um2   macros + free area (halos small)
+outline                           181 x 121 um 3:2 at that area
+final revision                    55%          6,640 / 12,060
+================================  ===========  ===================================
+
+7.2 Macros
+----------
+
+The twelve Gram macros stand in two rows along the north and south edges in
+the western part, bank 0 south and bank 1 north, in pairs mirrored so that
+their pin edges face a shared channel. The two weight macros stand at the
+east end of those rows, beside the update unit. A row is 42 um tall, so the
+middle band between the rows is about 121 - 84 = 37 um tall and carries the
+data path from west to east: the input buffers at the west pins, the lanes as
+a folded chain with lane 0 and the accumulator select next to the update
+unit, and the result buffer at the east pins. Placing the lanes as one
+straight chain would need two arms of about 22 um around the update unit,
+which the band cannot hold beside the macros, so the chain folds.
+
+Each macro input needs 50 ps of hold at every corner, which takes up to five
+delay buffers per pin at the fast corner. The pin channels between mirrored
+pairs are sized for those buffers and for the 64 + 64 + 10 signals of each
+macro.
+
+7.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, vertical M5 straps over the macros (whose
+supply pins are horizontal on M4), horizontal M6, vertical M7, and an M8 and
+M9 mesh whose top straps are the block's supply pins. ASAP7 alternates
+direction from M1 (vertical) to M9 (vertical), so M6 and M8 run the same way
+and never cross: the vertical M7 straps join them. The M7 straps take signal
+tracks, which the routing plan counts. Static IR drop is held within 2% per
+rail with each SRAM taken at 3 mW. The block is one level of a chip whose
+drops add, so the block keeps its own share well under the limit.
+
+8 Timing budget
+===============
+
+8.1 Stage budgets
+-----------------
+
+The register-to-register budget at SS with RVT flip-flops is derived below.
+
+====================================  ========
+Item                                  ps
+====================================  ========
+period                                941
+setup uncertainty                     -28
+clock derate (5% of about 300 ps)     -15
+clock to output (SDFH, RVT)           -115
+setup                                 -33
+remaining, before the 5% data derate  750
+logic and wire per stage              715
+====================================  ========
+
+A stage that starts at an SRAM output has 218 ps clock to output plus its
+10% derate in place of the flip-flop's 115 ps, which leaves about 595 ps.
+
+8.2 Binding paths
+-----------------
+
+The paths expected to bind, and their budgets, are listed below.
+
+=========================================  ========  ==================================
+Path                                       Budget    Note
+=========================================  ========  ==================================
+requirement 2 loop, each of 8 stages       715 ps    latency fixed, work may move
+weight read into the update unit           595 ps    SRAM output to register
+accumulator select across the lanes        715 ps    eight lanes to one register
+Gram load bus to the row registers         715 ps    pipelined, no pressure
+stream inputs to the first register        430 ps    941 - 420 - 28 - 33 - 15, derated
+last register to stream outputs            400 ps    941 - 380 - 28 - 115 - 15, derated
+AXI4-Lite in and out                       880 ps    1882 - 940 - uncertainty, setup
+core_clk to axil_clk and back              715 ps    one core_clk period
+=========================================  ========  ==================================
+
+9 Clock tree
+============
+
+The clock enters at the north edge, passes the scan clock multiplexer and is
+balanced to the flip-flops and the 14 SRAM clock pins. Insertion is at most
+350 ps on ``core_clk`` and 420 ps on ``axil_clk``, and skew is within 80 ps,
+because the chip's clock spine balances this block with its neighbours. An
+SRAM clock pin loads 25 fF against 0.46 fF for a flip-flop, so each SRAM is
+clocked by its own strong clock gate (ICGx8DC class), taken one buffer
+level above the flip-flop leaves. The multiplexer, the tree buffers and the
+clock gates are low or super-low threshold, within the SLVT share of 35% of
+cells.
+
+10 Sign-off
+===========
+
+The level is ``mdet``. The base revision is signed off under
+``signoff/mdet.toml`` and the final revision under
+``signoff/mdet_final.toml``. The clocks are ``core_clk``, ``axil_clk`` and
+``scan_clk``, and the modes are ``func`` and ``shift``. The workload run of
+the testbench prints ``FIGURE cycles_per_vector N``, which is held to 48.

@@ -1,0 +1,159 @@
+.. ==============================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ==============================================================================
+
+===========================
+Mullion-MDET design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second review of the plan followed. Each finding
+below gives its failing case, its severity, the fix taken into the
+specification (or the reason for none), and the test or run that covers it.
+Findings R1 to R10 are from the first review and S1 to S4 from the second.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Row 0 of A in layer 1 has x[7] in lane 0 in cycle 23 and its update
+       is needed there in cycle 32. Eight registers counted with the operand
+       register give seven edges, so every update lands on the slot of
+       another element.
+     - high
+     - Nine register stages after lane k's operand register: the broadcast
+       register is the eighth, lane 0's operand register the ninth.
+     - Loop assertion in the RTL on every element; every bench run against
+       the model.
+   * - R2
+     - If the multiplier reads G[k][j] one cycle after x[j] reaches lane k,
+       lane 7 reads column j after the next pair's column was written, so
+       row 7 of B in layer 5 uses the next pair's matrix when pairs run back
+       to back.
+     - high
+     - G[k][j] is read in the cycle in which x[j] is in lane k's operand
+       register, and column j is written at the end of cycle s-1+j.
+     - Bench run ``workload`` (back-to-back pairs of different bundles,
+       every result checked).
+   * - R3
+     - With the weight macro chosen by modulation, uniform modulation keeps
+       one macro busy in every cycle, so a weight commit never happens and
+       the AXI4-Lite write hangs.
+     - high
+     - The macro is chosen by layer[0], so each macro is idle 16 of every 32
+       cycles and a commit waits at most 16 cycles.
+     - Bench run ``weights_live`` (commit bound, read-back, 48-cycle figure).
+   * - R4
+     - A vector without TLAST followed by another bundle is never admitted,
+       and two vectors of one bundle in different banks are paired.
+     - high
+     - A pair closes on TLAST or when the next vector differs in bundle or
+       bank; a lone vector runs with the B slot idle.
+     - Bench run ``pairing``.
+   * - R5
+     - A divider reset by ``core_rst_n`` stops ``axil_clk`` or runs it at the
+       core rate during a core-only reset, and shifts its phase on release.
+     - high
+     - The divider is touched only by the joint reset, so a reset of either
+       domain alone keeps ``axil_clk`` and ``axil_phase`` with their phase.
+       Core-side addresses are held during a core-only reset.
+     - Bench runs ``core_reset`` and ``axil_reset``.
+   * - R6
+     - ``core_rst_n`` falls shortly after an edge while ``s_vec_tready`` is
+       high; the registers reset at the next edge with TREADY still high,
+       and the vector is taken and lost.
+     - medium
+     - Superseded by S2: assertion is synchronized, and each READY and VALID
+       output is forced low by a register on the edge at which its domain
+       enters reset, so no port completes a transfer while the logic behind
+       it is in reset. A transfer before that edge is taken by running logic
+       and lost with the rest of the data in flight.
+     - Bench run ``reset_sweep`` (each reset in each cycle of a transfer on
+       every port).
+   * - R7
+     - Counting macros in the utilization gives a 31,340 um2 core in which
+       the final revision lands at 52.6%, not 55%; counting standard cells
+       over the core less macros gives a 37 um band too short for two lane
+       arms around the update unit.
+     - high
+     - Utilization is standard-cell area over the core less macros and
+       halos; the lanes run as a folded chain along the band.
+     - Design specification section 7.1; the floorplan check in CI; the
+       placement runs.
+   * - R8
+     - M6 and M8 both run horizontally, so without M7 straps no M8 strap
+       reaches the M5 and M6 grid and the cells are unfed.
+     - high
+     - Vertical M7 straps join M6 and M8, and their signal tracks are
+       counted.
+     - Grid and IR checks of the first whole sign-off run; the floorplan
+       check of grid layers in CI.
+   * - R9
+     - An SRAM clock pin of 25 fF behind a weak clock gate, after an LVT tree
+       and a logic-cell multiplexer, lands at 407 to 504 ps, past the 350 ps
+       cap and 80 ps of skew.
+     - high
+     - Each SRAM has its own ICGx8DC-class gate one level above the
+       flip-flop leaves; multiplexer, tree and gates are low threshold.
+     - The clock script (insertion and skew at every corner, SRAM pins
+       included) on the first clock tree run.
+   * - R10
+     - With 115 ps clock to output, 33 ps setup, 28 ps uncertainty and 5%
+       derate a stage has about 715 ps, not 800 ps, and 595 ps after an SRAM
+       read; a stage filled to 800 ps loses 50 to 85 ps in layout.
+     - medium
+     - The plan carries 715 ps and 595 ps as stage budgets.
+     - Placed timing at SS, loop stage by stage, with the SLVT share.
+   * - S1
+     - Nothing ties a bank's contents to a slot: a vector of the next slot
+       is admitted with the previous slot's matrix, or a refill overwrites
+       the matrix of vectors still waiting in the vector buffer.
+     - high
+     - Each bank has a state (fillable, filling, readable). A fill makes it
+       readable at TLAST; a pair of the other bank makes it fillable.
+       Vectors wait for a readable bank and fills for a fillable one.
+     - Bench run ``banks`` (third run of bank 0 uses its second fill with
+       different matrices); bench run ``invalid`` (missing bundle).
+   * - S2
+     - An asynchronously asserted reset forces READY and VALID low in
+       mid-cycle, which neighbours that are still running sample as they
+       change, and the AXI4-Lite logic sees the core reset asynchronously.
+     - high
+     - Assertion is synchronized as well as release; port gating, resets
+       and the core reset status seen by the AXI4-Lite side come from that
+       clocked reset, and the minimum reset length includes its latency.
+     - Bench runs ``reset_sweep`` and ``core_reset``; the timing of the reset
+       pins into their synchronizers.
+   * - S3
+     - A joint reset that holds the divider stops ``axil_clk`` (or runs it
+       at the core rate against its constraint when held open), so no reset
+       length clears the AXI4-Lite registers, and stale requests survive.
+     - high
+     - While the joint reset is in force the clock gate is held open, so
+       ``axil_clk`` runs at the core rate. The AXI4-Lite registers then take
+       the joint reset from a ``core_clk`` register, a path timed at one
+       ``core_clk`` period, and hold their reset values, so no longer path
+       is exercised at that rate. The divider then restarts with a fixed
+       phase. A one-cycle reset pulse of
+       the divider was not taken, because from an unknown start state a
+       pulse cannot be formed in synchronous logic.
+     - Bench run ``joint_reset``; the four-state simulation after reset.
+   * - S4
+     - The scan clock multiplexer gives a rising edge when ``scan_en`` rises
+       while ``scan_clk`` is high, so some flip-flops capture again while
+       others shift.
+     - medium
+     - Both ``core_clk`` and ``scan_clk`` are low from before ``scan_en``
+       changes until it has settled; stated in the interface specification
+       and the integration notes.
+     - The scan shift simulation, which changes ``scan_en`` only with both
+       clocks low.
