@@ -110,16 +110,16 @@ A complex value is packed as a 24-bit slot with the real part (I) in bits
 One beat of ``s_vec`` carries one vector. Its fields are listed below, where
 k is the user index 0 to 7.
 
-================  ==================  ==================================================
-Bits              Field               Meaning
-================  ==================  ==================================================
-[24k+23:24k]      y[k]                matched-filter output of user k, I/Q slot
-[197:192]         bundle              bundle index, 0 to 52 valid
-[198]             bank                Gram bank (slot bank) that holds the bundle
-[207:199]         reserved            ignored
-[208+2k+1:208+2k] modulation[k]       user k's modulation, 0 to 3
-[224+4k+3:224+4k] snr[k]              user k's SNR bin, 0 to 15
-================  ==================  ==================================================
+===================  ==============  ==============================================
+Bits                 Field           Meaning
+===================  ==============  ==============================================
+[24k+23:24k]         y[k]            matched-filter output of user k, I/Q slot
+[197:192]            bundle          bundle index, 0 to 52 valid
+[198]                bank            Gram bank (slot bank) that holds the bundle
+[207:199]            reserved        ignored
+[208+2k+1:208+2k]    modulation[k]   user k's modulation, 0 to 3
+[224+4k+3:224+4k]    snr[k]          user k's SNR bin, 0 to 15
+===================  ==============  ==============================================
 
 3.3 Gram column word
 --------------------
@@ -176,7 +176,7 @@ Bits      Field    Format   Meaning
 [35:28]   t2       integer  second knot, in estimate LSBs
 [43:36]   b1       integer  projector value at t1, in estimate LSBs
 [51:44]   b2       integer  projector value at t2, in estimate LSBs
-[63:52]   beta     Q1.10    momentum coefficient, signed; final revision only
+[63:52]   beta     Q0.11    momentum coefficient, signed; final revision only
 ========  =======  =======  ==============================================
 
 The base revision ignores beta. The word of layer l is stored in weight
@@ -237,7 +237,8 @@ From          Event                                                  To
 ============  =====================================================  ==========
 fillable      a fill beat for the bank is accepted                   filling
 filling       the beat with ``s_gram_tlast`` high is accepted        readable
-readable      a pair of the other bank is admitted                   fillable
+readable      a pair of the other bank is admitted right after a     fillable
+              pair of this bank (the vector stream changes bank)
 ============  =====================================================  ==========
 
 Both banks are fillable after a core reset, and a bank that becomes fillable
@@ -256,7 +257,12 @@ vector for a fillable or filling bank             waits in the vector buffer unt
 vector for a readable bank, bundle not available  discarded and counted (section 5.3)
 ================================================  ==========================================
 
-A fill write and a Gram load therefore never meet in one bank. The estimator
+A bank that becomes readable while the vector stream is still on the other
+bank stays readable until the stream has changed to it and away again. A fill
+beat with an invalid bundle (section 5.3) is handled like any other fill beat
+of its bank, held while the bank is readable and ending the fill with its
+TLAST, except that nothing is written. A fill write and a Gram load therefore
+never meet in one bank. The estimator
 fills the banks alternately and sends the vectors of one bank before those of
 the other, which a typical slot sequence does. A pair of bank b
 is admitted only after every earlier pair has started its Gram load, so
@@ -284,14 +290,15 @@ The cases are listed below.
 =====================================================  ===============================
 Input                                                  Outcome
 =====================================================  ===============================
-vector with bundle 53 to 63                            discarded, ``DROPPED`` + 1,
+vector with bundle 53 to 63, in any bank state         discarded, ``DROPPED`` + 1,
                                                        ``STATUS.bad_vector`` set
 vector for a readable bank whose bundle is not filled  discarded, ``DROPPED`` + 1,
                                                        ``STATUS.missing_gram`` set
 fill beat with bundle 53 to 63                         discarded, ``STATUS.bad_fill`` set
 =====================================================  ===============================
 
-A discarded vector closes no pair. A vector that follows it pairs with the
+A discarded vector does not count as a change of bank for the bank states
+of section 5.1. A vector that follows it pairs with the
 vector before it only if they are consecutive in the stream, so a discarded
 vector between two vectors of one bundle makes both of them lone vectors.
 
@@ -335,7 +342,7 @@ previous layer, so the order of the rows does not change the result.
 6.2 Projector
 -------------
 
-P is odd-symmetric and applied to I and Q separately. With u = |z| taken as
+P is odd-symmetric and applied to I and Q separately. With u the magnitude of z, taken as
 an unsigned integer of W + 7 bits, the value f is chosen by the first
 condition that holds, as listed below.
 

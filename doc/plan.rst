@@ -37,21 +37,21 @@ The RTL is divided into the units listed below, one module per file. SRAMs,
 clock gates, the scan clock multiplexer and synchronizers stand behind
 wrappers.
 
-===============  ================================================================
-Unit             Function
-===============  ================================================================
-``vec_in``       256-bit input, skid buffer, four-entry vector buffer, pairs
-``gram_fill``    192-bit Gram fill, one column per beat, bank states
-``gram_store``   12 SRAM wrappers in two banks, column load bus
-``mac_lane``     Gram row register, complex multiply-accumulate, estimate chain
-``mac_array``    eight lanes and the accumulator select
-``update_unit``  residual, step multiply, estimate add, projector, broadcast
-``weight_store`` two SRAM wrappers, update reads, AXI4-Lite commits
-``det_out``      four-entry result buffer and 192-bit output
-``sequencer``    pair admission, layer and step counters, load timing, credits
-``axil_regs``    AXI4-Lite slave, control and status registers, weight window
-``clock_reset``  axil_clk divider and gate, scan clock multiplexer, synchronizers
-===============  ================================================================
+================  ===============================================================
+Unit              Function
+================  ===============================================================
+``vec_in``        256-bit input, skid buffer, four-entry vector buffer, pairs
+``gram_fill``     192-bit Gram fill, one column per beat, bank states
+``gram_store``    12 SRAM wrappers in two banks, column load bus
+``mac_lane``      Gram row register, complex multiply-accumulate, estimate chain
+``mac_array``     eight lanes and the accumulator select
+``update_unit``   residual, step multiply, estimate add, projector, broadcast
+``weight_store``  two SRAM wrappers, update reads, AXI4-Lite commits
+``det_out``       four-entry result buffer and 192-bit output
+``sequencer``     pair admission, layer and step counters, load timing, credits
+``axil_regs``     AXI4-Lite slave, control and status registers, weight window
+``clock_reset``   axil_clk divider and gate, scan clock multiplexer, synchronizers
+================  ===============================================================
 
 The hardest unit is the lane together with the update unit, because the
 requirement 2 loop closes through both.
@@ -268,16 +268,16 @@ the outline is set from the base netlist at 51%. The final revision adds
 about 8% of logic and lands near 55% in the same outline. The first estimate
 is listed below, and section 7.4 gives the outline as frozen.
 
-================================  ===========  ===================================
-Item                              Value        Derivation
-================================  ===========  ===================================
-standard cells                    6,150 um2    50,000 cells of 0.10 to 0.13 um2
-macros                            9,831 um2    14 x 16.72 x 42 um
-free area at 51%                  12,060 um2   6,150 / 0.51
-core                              21,890 um2   macros + free area (halos small)
-outline                           181 x 121 um 3:2 at that area
-final revision                    55%          6,640 / 12,060
-================================  ===========  ===================================
+================================  ==============  ===================================
+Item                              Value           Derivation
+================================  ==============  ===================================
+standard cells                    6,150 um2       50,000 cells of 0.10 to 0.13 um2
+macros                            9,831 um2       14 x 16.72 x 42 um
+free area at 51%                  12,060 um2      6,150 / 0.51
+core                              21,890 um2      macros + free area (halos small)
+outline                           181 x 121 um    3:2 at that area
+final revision                    55%             6,640 / 12,060
+================================  ==============  ===================================
 
 7.2 Macros
 ----------
