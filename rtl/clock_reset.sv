@@ -1,0 +1,85 @@
+// ==============================================================================
+// clock_reset.sv : scan clock select, axil_clk divider and reset synchronizers
+// ==============================================================================
+
+module clock_reset (
+  input  logic core_clk,
+  input  logic scan_clk,
+  input  logic scan_en,
+  input  logic core_rst_n,
+  input  logic axil_rst_n,
+  output logic core_clock,
+  output logic axil_clock,
+  output logic axil_phase,
+  output logic core_reset,
+  output logic axil_reset
+);
+
+  // ----------------------------------------------------------------------------
+  // Scan clock select
+  // ----------------------------------------------------------------------------
+
+  clock_mux u_clock_mux (
+    .core_clock  (core_clk),
+    .scan_clock  (scan_clk),
+    .scan_enable (scan_en),
+    .clock       (core_clock)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Core reset
+  // ----------------------------------------------------------------------------
+
+  logic core_rst_n_sync;
+
+  sync_2ff u_core_sync (
+    .clock    (core_clock),
+    .data_in  (core_rst_n),
+    .data_out (core_rst_n_sync)
+  );
+
+  assign core_reset = !core_rst_n_sync;
+
+  // ----------------------------------------------------------------------------
+  // Divider
+  // ----------------------------------------------------------------------------
+
+  // Only a joint reset restarts the divider; it then holds the gate open so
+  // that the AXI4-Lite logic is cleared at the core_clk rate
+  logic axil_rst_n_core;
+  logic joint_reset;
+
+  sync_2ff u_joint_sync (
+    .clock    (core_clock),
+    .data_in  (axil_rst_n),
+    .data_out (axil_rst_n_core)
+  );
+
+  assign joint_reset = core_reset && !axil_rst_n_core;
+
+  always_ff @(posedge core_clock) begin
+    axil_phase <= joint_reset || !axil_phase;
+  end
+
+  clock_gate u_axil_gate (
+    .clock       (core_clock),
+    .enable      (axil_phase),
+    .scan_enable (scan_en),
+    .gated_clock (axil_clock)
+  );
+
+  // ----------------------------------------------------------------------------
+  // AXI4-Lite reset
+  // ----------------------------------------------------------------------------
+
+  logic axil_rst_n_sync;
+
+  sync_2ff u_axil_sync (
+    .clock    (axil_clock),
+    .data_in  (axil_rst_n),
+    .data_out (axil_rst_n_sync)
+  );
+
+  assign axil_reset = !axil_rst_n_sync;
+
+endmodule
