@@ -72,8 +72,10 @@ Port                          Dir    Width  Edge   Clock and use
 ``s_axil_rready``             in     1      north  ``axil_clk``
 ============================  =====  =====  =====  ===========================================
 
-Every output is driven from a register, except ``scan_out`` in shift mode,
-which is the last flip-flop of its chain. In the RTL ``scan_out`` is tied
+Every output is driven from a register. A READY or VALID output passes one
+gate after its register, where the register of its domain's reset
+synchronizer forces it low (section 8.2). ``scan_out`` in shift mode is the
+last flip-flop of its chain. In the RTL ``scan_out`` is tied
 low, since the chains are stitched in the layout.
 
 2.2 Stream rules
@@ -137,7 +139,8 @@ Bits              Field         Meaning
 ================  ============  ============================================
 
 The eight columns of a bundle must be sent in order 0 to 7, without other
-bundles in between. A bundle becomes available when its column 7 is
+bundles in between. The port takes at most one beat every two cycles, which
+fills a bank of 53 bundles in 848 cycles. A bundle becomes available when its column 7 is
 written. ``s_gram_tlast`` marks the last beat of the fill of a bank.
 
 3.4 Result word
@@ -385,9 +388,12 @@ answers SLVERR changes nothing.
 ----------------
 
 The registers are listed below. The side tells which clock domain holds the
-register. During a reset of ``core_rst_n`` alone, the slave accepts no access
-to a core-side address until the reset ends, and answers accesses to
-AXI4-Lite side addresses as usual.
+register. During a reset of ``core_rst_n`` alone, the slave raises no READY
+for an access to a core-side address until the reset ends, and answers
+accesses to AXI4-Lite side addresses as usual. An access whose READY rose
+before the core entered reset completes: a read returns the register as it
+stands, and a weight commit takes place after the reset ends.
+``WEIGHT_LO`` and ``WEIGHT_HI`` count as core-side for reads and writes.
 
 =======  ================  ======  =====  ===========================================
 Offset   Name              Access  Side   Contents
@@ -397,8 +403,10 @@ Offset   Name              Access  Side   Contents
                                           [11:8] estimate width W
 0x008    ``SCRATCH``       RW      axil   32 bits, reset 0
 0x010    ``STATUS``        RO      core   see section 7.3
-0x014    ``STATUS_CLEAR``  WO      core   writing 1 clears that sticky bit of STATUS
-0x018    ``VECTORS``       RO      core   vectors accepted on ``s_vec``, modulo 2^32
+0x014    ``STATUS_CLEAR``  WO      core   writing 1 clears that sticky bit of STATUS;
+                                          an event in the same cycle wins
+0x018    ``VECTORS``       RO      core   vectors accepted on ``s_vec``, discarded
+                                          ones included, modulo 2^32
 0x01C    ``RESULTS``       RO      core   results sent on ``m_det``, modulo 2^32
 0x020    ``DROPPED``       RO      core   vectors discarded, modulo 2^32
 0x030    ``WEIGHT_INDEX``  RW      axil   [3:0] snr, [5:4] modulation, [8:6] layer
@@ -435,7 +443,8 @@ A weight word is written in three steps: ``WEIGHT_INDEX``, ``WEIGHT_LO``,
 then ``WEIGHT_HI``. The write of ``WEIGHT_HI`` commits the 64-bit staging
 register to the word that ``WEIGHT_INDEX`` selects, and its response follows
 the commit (section 5.2). A write of ``WEIGHT_HI`` while ``WEIGHT_INDEX``
-selects layer 6 or 7 answers SLVERR and commits nothing. A read of
+selects layer 6 or 7 answers SLVERR and commits nothing, and so does a read
+of ``WEIGHT_LO``. A read of
 ``WEIGHT_LO`` reads the selected word from its macro, returns bits [31:0]
 and keeps bits [63:32] for the next read of ``WEIGHT_HI``. The weight store
 keeps its contents through every reset.

@@ -135,8 +135,14 @@ between the two groups of the bank.
 
 A pair is admitted when its vectors, its Gram matrix and two result slots
 are available (interface specification, section 4.4). The admission
-decision is taken early enough for the load of section 3.3, so that s is
-exactly 96 cycles after the previous start when the next pair is waiting.
+decision is taken in cycle D, and the pair starts at s = D + 5. Column j of
+its Gram matrix is addressed in cycle D+1+j, read at the end of D+2+j, driven
+on the load bus in D+3+j and written into the row registers at the end of
+s-1+j. The next pair is decided when the running pair reaches its cycle 92,
+so s is exactly 96 cycles after the previous start when the next pair is
+waiting. The pair's vectors leave the vector buffer at the end of s+9, and
+its first row reaches the update unit at s+10. A pair takes two result
+credits, and a lone vector returns one at its idle B slot.
 The array never stalls in mid-pair, and the design has no global stall
 signal.
 
