@@ -106,19 +106,20 @@ module mac_array #(
 
   // Lane k holding column 7 is the last operand of its row. The row's update
   // must be in the broadcast register 8 edges later and in lane 0 one edge
-  // after that, unless it is the final layer. An attempt that meets a reset
-  // is dropped, and an unknown reset counts as a reset.
+  // after that, unless it is the final layer. A reset is at least 8 cycles
+  // long, so one that meets the window shows at its first or last sample,
+  // and an unknown reset counts as a reset.
   for (genvar k = 0; k < 8; k++) begin : g_loop_check
     loop_to_broadcast : assert property (
       @(posedge clock) disable iff (reset !== 1'b0)
-      chain_column[k] == 3'd7 |->
-        ##8 broadcast_valid && broadcast_row == 3'(k)
+      $past(chain_column[k] == 3'd7 && !reset, 8) && !$past(reset) |->
+        broadcast_valid && broadcast_row == 3'(k)
     );
 
     loop_to_lane : assert property (
       @(posedge clock) disable iff (reset !== 1'b0)
-      chain_column[k] == 3'd7 ##8 !broadcast_final |->
-        ##1 chain_column[0] == 3'(k) && chain_estimate[0] == $past(broadcast_estimate)
+      $past(chain_column[k] == 3'd7 && !reset, 9) && !$past(reset || broadcast_final) |->
+        chain_column[0] == 3'(k) && chain_estimate[0] == $past(broadcast_estimate)
     );
   end
 
