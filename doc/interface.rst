@@ -14,7 +14,7 @@ AXI4-Stream, the Gram matrices of their bundles on a second, and returns the
 detected estimates on a third. An AXI4-Lite slave gives access to the
 control and status registers and to the weight store. Every signal named here
 is a top-level port of ``mdet``. The estimate width W is a parameter of the
-design (6 to 10, 8 as built). All streams are on ``core_clk`` and AXI4-Lite
+design (6 to 10, 10 as built). All streams are on ``core_clk`` and AXI4-Lite
 is on ``axil_clk``, which is ``core_clk`` divided by two inside the block.
 
 The numbers that a testbench needs are given once, in the section where they

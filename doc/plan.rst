@@ -20,8 +20,10 @@ interface specification, and the arithmetic in its section 6.
 Each vector runs six unfolded layers. Layer l computes
 z = x + mu(l) (y - G x) and x' = P(z), where P is a learned piecewise-linear
 function applied to I and Q separately and chosen by the user's modulation
-and SNR bin. The estimate width W sets the size of the design. It is planned
-at 8 bits I/Q, and 6 to 10 are accepted.
+and SNR bin. The estimate width W sets the size of the design. It was planned
+at 8 bits I/Q, with 6 to 10 accepted, and is set to 10, the width whose
+netlist comes nearest the planned 50,000 cells (29,409 cells, against
+26,554 at 8 bits and 23,224 at 6, in the width sweep of the run records).
 
 Two vectors A and B of one bundle form a pair. The pair shares one load of its
 Gram matrix and runs its 12 vector-layers back to back in 96 cycles, which

@@ -272,7 +272,7 @@ def detection_rate(modulation, vectors, antennas, snr_db, seed):
         gram = make_cases.quantize_gram(make_cases.gram_of(channel))
         symbols = [make_cases.random_symbol(rng, modulation) for _ in range(model.USERS)]
         y = make_cases.matched_filter(rng, channel, symbols, make_cases.noise_std_for(snr_db))
-        estimate = model.detect(y, gram, weights, tags)
+        estimate = model.detect(y, gram, weights, tags, make_cases.WIDTH)
         for (real, imag), symbol in zip(estimate, symbols):
             sent = (round(symbol.real * scale), round(symbol.imag * scale))
             got = (make_cases.slice_level(real, modulation), make_cases.slice_level(imag, modulation))

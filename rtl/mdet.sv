@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module mdet #(
-  parameter int ESTIMATE_WIDTH = 8
+  parameter int ESTIMATE_WIDTH = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
