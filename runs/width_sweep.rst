@@ -3,9 +3,9 @@
    width_sweep.rst : cell count against the estimate width
    ==============================================================================
 
-=====================================
+======================================
 Run: cell count against estimate width
-=====================================
+======================================
 
 1. Run
 ======
