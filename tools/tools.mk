@@ -1,0 +1,56 @@
+# ==============================================================================
+# tools.mk : tool commands and stage recipes of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= laypnr
+EQCHECK      ?= eqcheck
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+
+# Every run is held to the cores named here, one thread each.
+CPUS         ?= 0-$(shell expr $(THREADS) - 1)
+PINNED        = taskset -c $(CPUS)
+
+LAYOUT_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_RECIPE = SYNTH_DIR=$(SYNTH) SYNTH_FILE_LIST=$(SYNTH)/rtl_files.txt SYNTH_SDC=$(FUNC_SDC) \
+               THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+               $(PINNED) $(GATESYN) tools/synth.tcl
+
+# Messages that stop the flow: an SDC line that synthesis could not apply.
+SYNTH_LOG_CHECK = ! grep -E '\[SDC-0' $(SYNTH)/mdet.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# layout_recipe STAGE INPUT
+layout_recipe = $(LAYOUT_ENV) STAGE_INPUT=$(2) $(PINNED) $(LAYPNR) -exit flow/$(1).tcl
+
+# A stage log with a constraint that matched nothing, or a check_setup
+# report with unconstrained endpoints or unclocked registers, fails the
+# flow. Only scan_clk may lack an input delay, since it is no clock in the
+# functional mode.
+LAYOUT_LOG_CHECK = ! grep -E '\[(WARNING|ERROR) STA-' $(FLOW)/[0-9]_*.log
+SETUP_CHECK = awk ' \
+    /input ports? missing set_input_delay/ { listing = 1; next } \
+    listing && /^  / { if ($$1 !~ /^scan_clk$$/) { print "no input delay: " $$1; bad = 1 } next } \
+    { listing = 0 } \
+    /^Warning/ { print; bad = 1 } \
+    END { exit bad }' $(FLOW)/4_check_setup.rpt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_RECIPE = THREADS=$(THREADS) GATESYN="$(PINNED) $(GATESYN)" EQCHECK="$(PINNED) $(EQCHECK)" LAYPNR="$(PINNED) $(LAYPNR)" \
+                 PLATFORM_DIR=$(PLATFORM_DIR) sh tools/eqcheck_job.sh
