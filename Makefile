@@ -1,0 +1,98 @@
+# ==============================================================================
+# Makefile : synthesis, layout and checks of mdet
+# ==============================================================================
+
+THREADS    ?= 8
+DESIGN     ?= design.json
+BUILD      ?= build
+SYNTH      ?= $(BUILD)/synth
+FLOW       ?= $(BUILD)/flow
+FUNC_SDC   ?= constraints/mdet_func.sdc
+PLACED_DEF ?= $(FLOW)/4_global_place.def
+
+include tools/tools.mk
+
+# RTL for synthesis: design.json's files, less the behavioural SRAM model
+RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null))
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# stage NAME OUTPUT INPUTS COMMAND: runs COMMAND unless OUTPUT exists and
+# the content of INPUTS hashes as it did at its last run.
+define stage
+	@mkdir -p $(dir $(2))
+	@hash=$$(cat $(3) | sha256sum | cut -c1-64); \
+	if [ -f $(2) ] && [ "$$(cat $(2).hash 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(2).hash; echo "$(1): running"; \
+	    if $(4) > $(basename $(2)).log 2>&1; then echo $$hash > $(2).hash; \
+	    else echo "$(1): failed, see $(basename $(2)).log"; exit 1; fi; \
+	fi
+endef
+
+LAYOUT_COMMON = flow/load.tcl flow/plan.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails picture clean
+
+synth:
+	@mkdir -p $(SYNTH)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH)/rtl_files.txt
+	$(call stage,synth,$(SYNTH)/mdet.v,$(wildcard $(DESIGN)) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RECIPE))
+	@$(SYNTH_LOG_CHECK) > /dev/null || { echo "synth: constraints not applied, see $(SYNTH)/mdet.log"; exit 1; }
+
+floorplan: synth
+	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash flow/floorplan.tcl $(LAYOUT_COMMON),$(call layout_recipe,floorplan,$(SYNTH)/mdet.v))
+	$(call stage,2_grid,$(FLOW)/2_grid.odb,$(FLOW)/1_floorplan.odb.hash flow/grid.tcl $(LAYOUT_COMMON),$(call layout_recipe,grid,$(FLOW)/1_floorplan.odb))
+
+global-place: floorplan
+	$(call stage,3_scan_swap,$(FLOW)/3_scan_swap.odb,$(FLOW)/2_grid.odb.hash flow/scan_swap.tcl $(LAYOUT_COMMON),$(call layout_recipe,scan_swap,$(FLOW)/2_grid.odb))
+	$(call stage,4_global_place,$(FLOW)/4_global_place.odb,$(FLOW)/3_scan_swap.odb.hash flow/global_place.tcl $(LAYOUT_COMMON),$(call layout_recipe,global_place,$(FLOW)/3_scan_swap.odb))
+
+place: global-place
+	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+ci-flow: global-place
+	@$(LAYOUT_LOG_CHECK) || { echo "ci-flow: a constraint matched nothing or failed"; exit 1; }
+	@$(SETUP_CHECK) || { echo "ci-flow: unconstrained endpoints, see $(FLOW)/4_check_setup.rpt"; exit 1; }
+	@echo "ci-flow: constraints, macros and supplies clean"
+
+equivalence: ci-flow
+	$(EQUIVALENCE_RECIPE)
+
+early:
+	signoff run signoff/mdet.toml --early $(PLACED_DEF)
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW)/1_floorplan.json \
+	    --flow flow
+
+# The altered copy has one west pin moved to the north edge. The check must
+# fail on it, and for that reason.
+floorplan-check-fails:
+	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge.def \
+	        --settings tests/cases/pin_on_wrong_edge.json \
+	        --flow flow > $(BUILD)/floorplan_check_fails.log 2>&1; then \
+	    echo "floorplan-check-fails: the altered floorplan passed"; exit 1; \
+	fi
+	@grep 'FAIL' $(BUILD)/floorplan_check_fails.log
+	@grep -q 'FAIL pin s_vec_tdata\[0\] is on the north edge, expected west' $(BUILD)/floorplan_check_fails.log || \
+	    { echo "floorplan-check-fails: failed, but not on the moved pin"; exit 1; }
+	@echo "floorplan-check-fails: failed as expected"
+
+# Layout picture, drawn by OpenROAD from the DEF
+picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(basename $(PLACED_DEF)).png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(basename $(PLACED_DEF))_picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH) $(FLOW)

@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slvt_pct,note
+r01_first_placement,place,30.8,0.0,-8.6,0.0985,not routed,4749.9,27779,8.4,first netlist of the RTL; pin channels 7.02 um; ideal clocks
+r02_pin_channels,place,33.9,0.0,-9.6,0.0995,not routed,4834.1,28676,9.9,pin channels 9.72 um; RTL revised in between; ideal clocks
+r04_clean_rebuild,place,36.0,0.0,-8.5,0.1000,not routed,4842.8,28785,9.9,clean rebuild of r02 with DFFASRHQNx1 barred in synthesis; ideal clocks
+r05_rtl_update,place,24.1,0.0,-8.3,0.0995,not routed,5237.7,31453,10.8,RTL revised again (29409 synthesized cells); outline follows at 51%; ideal clocks

@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py : placed DEF against the floorplan and scan plan
+# ==============================================================================
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+# ------------------------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------------------------
+
+EDGES = [
+    (r"^s_vec_|^s_gram_", "west", {"M4", "M6"}),
+    (r"^m_det_", "east", {"M4", "M6"}),
+    (r"^s_axil_|^scan_|^core_clk$|^core_rst_n$|^axil_rst_n$|^axil_phase$", "north", {"M5", "M7"}),
+]
+GRAM = re.compile(r"g_bank\D*(\d+)\D+g_group\D*(\d+)\D+g_part\D*(\d+)")
+WEIGHT = re.compile(r"u_weight_store\W.*g_macro\D*(\d+)")
+GRID_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
+CHAINS = 16
+UTIL_TOLERANCE = 0.015
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
+SIGNAL_TOP = 7
+
+failures = []
+
+
+def fail(what):
+    failures.append(what)
+    print("FAIL " + what)
+
+
+def note(what):
+    print("     " + what)
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special": {}}
+    with open(path) as stream:
+        text = stream.read()
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(value) / design["dbu"] for value in die.groups()]
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        design["rows"].append([row.group(1)] + [int(value) for value in row.groups()[1:]])
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name = match.group(1).replace("\\", "")
+            design["components"][name] = (match.group(2), int(match.group(4)) / design["dbu"],
+                                          int(match.group(5)) / design["dbu"], match.group(6))
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name = entry.split()[1].replace("\\", "")
+            design["components"][name] = (entry.split()[2], None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][name.group(1).replace("\\", "")] = (
+            layer.group(1) if layer else None,
+            int(place.group(1)) / design["dbu"] if place else None,
+            int(place.group(2)) / design["dbu"] if place else None)
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+        design["nets"][name.group(1).replace("\\", "")] = (pins, layers)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";\n"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if name:
+                design["special"][name.group(1)] = set(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(M\d+)", entry))
+    return design
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_outline(design, settings):
+    core_x0, core_y0, core_x1, core_y1 = settings["core"]
+    aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
+    note("core %.3f x %.3f um, aspect %.3f" % (core_x1 - core_x0, core_y1 - core_y0, aspect))
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        fail("outline aspect %.3f is not 3:2" % aspect)
+    die = design["die"]
+    if die[0] > core_x0 or die[1] > core_y0 or die[2] < core_x1 or die[3] < core_y1:
+        fail("core does not lie inside the die")
+
+
+def check_utilization(design, settings, sizes):
+    site_area = {}
+    row_area = 0.0
+    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        width, height = sizes.get(site, (step_x / design["dbu"], 0.27))
+        row_area += count_x * count_y * width * height
+    target = settings["target_utilization"]
+    planned = settings["std_area_um2"] / row_area
+    note("utilization %.1f%% on the synthesized cell area %.1f um2 over %.1f um2 of rows (target %.0f%%)"
+         % (100 * planned, settings["std_area_um2"], row_area, 100 * target))
+    if abs(planned - target) > UTIL_TOLERANCE:
+        fail("utilization %.1f%% is off the target %.0f%% by more than %.1f points"
+             % (100 * planned, 100 * target, 100 * UTIL_TOLERANCE))
+    placed = 0.0
+    for master, x, y, orient in design["components"].values():
+        if master in sizes and not master.startswith("fakeram") and not master.startswith("TAPCELL"):
+            width, height = sizes[master]
+            placed += width * height
+    note("placed cells %.1f um2, %.1f%% of the rows" % (placed, 100 * placed / row_area))
+
+
+def macro_box(design, name, sizes):
+    master, x, y, orient = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_macros(design, settings, sizes):
+    core_x0, core_y0, core_x1, core_y1 = settings["core"]
+    macros = [name for name, value in design["components"].items() if value[0].startswith("fakeram")]
+    if len(macros) != 14:
+        fail("found %d SRAMs, expected 14" % len(macros))
+    rows = {0: "south", 1: "north"}
+    east_of_gram = 0.0
+    for name in macros:
+        master, x, y, orient = design["components"][name]
+        if x is None:
+            fail("%s is not placed" % name)
+            continue
+        box = macro_box(design, name, sizes)
+        south = abs(box[1] - core_y0) < 0.05
+        north = abs(box[3] - core_y1) < 0.05
+        gram = GRAM.search(name)
+        weight = WEIGHT.search(name)
+        if gram:
+            bank, group = int(gram.group(1)), int(gram.group(2))
+            east_of_gram = max(east_of_gram, box[2])
+            want_row = rows[bank]
+            want_orient = {(0, 0): "FN", (0, 1): "N", (1, 0): "S", (1, 1): "FS"}[(bank, group)]
+        elif weight:
+            index = int(weight.group(1))
+            want_row = rows[index]
+            want_orient = {0: "N", 1: "FS"}[index]
+            if abs(box[2] - core_x1) > 0.1:
+                fail("weight SRAM %s is not at the east edge" % name)
+        else:
+            fail("SRAM %s is neither a Gram nor a weight SRAM" % name)
+            continue
+        if (want_row == "south" and not south) or (want_row == "north" and not north):
+            fail("%s is not in the %s row" % (name, want_row))
+        if orient != want_orient:
+            fail("%s has orientation %s, expected %s" % (name, orient, want_orient))
+    for name in macros:
+        if WEIGHT.search(name) and macro_box(design, name, sizes)[0] < east_of_gram:
+            fail("weight SRAM %s is not east of the Gram rows" % name)
+
+
+def check_keepouts(design, settings, sizes):
+    halo = settings["halo_um"] - 0.001
+    boxes = [macro_box(design, name, sizes) for name, value in design["components"].items()
+             if value[0].startswith("fakeram") and value[1] is not None]
+    inside = 0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master.startswith("fakeram") or x is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        center_x, center_y = x + width / 2, y + height / 2
+        for box in boxes:
+            if box[0] - halo < center_x < box[2] + halo and box[1] - halo < center_y < box[3] + halo:
+                inside += 1
+                if inside <= 5:
+                    fail("cell %s lies in the keep-out of an SRAM" % name)
+                break
+    if inside > 5:
+        fail("%d cells lie in SRAM keep-outs" % inside)
+
+
+def check_pins(design):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    counts = {}
+    for name, (layer, x, y) in sorted(design["pins"].items()):
+        if name in ("VDD", "VSS"):
+            continue
+        if x is None:
+            fail("pin %s is not placed" % name)
+            continue
+        distances = {"west": abs(x - die_x0), "east": abs(x - die_x1), "south": abs(y - die_y0), "north": abs(y - die_y1)}
+        edge = min(distances, key=distances.get)
+        for pattern, want_edge, layers in EDGES:
+            if re.search(pattern, name):
+                counts[want_edge] = counts.get(want_edge, 0) + 1
+                if edge != want_edge:
+                    fail("pin %s is on the %s edge, expected %s" % (name, edge, want_edge))
+                if layer not in layers:
+                    fail("pin %s is on %s, expected one of %s" % (name, layer, sorted(layers)))
+                break
+        else:
+            fail("pin %s belongs to no interface" % name)
+    note("pins by edge: " + ", ".join("%s %d" % item for item in sorted(counts.items())))
+
+
+def check_chains(design):
+    loads = {}
+    drives = {}
+    for net, (pins, layers) in design["nets"].items():
+        for inst, pin in pins:
+            loads.setdefault(net, []).append((inst, pin))
+            drives[(inst, pin)] = net
+    port_net = {}
+    for net, (pins, layers) in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin.replace("\\", "")] = net
+    scan_cells = {name for name, value in design["components"].items() if value[0].startswith("SDF")}
+    chained = set()
+    for chain in range(CHAINS):
+        net = port_net.get("scan_in[%d]" % chain)
+        length = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if ("PIN", "scan_out[%d]" % chain) in loads.get(net, []):
+                break
+            # The next SI may sit behind buffers or inverter pairs of repair
+            step = None
+            frontier = [net]
+            visited = set()
+            while frontier and step is None:
+                current = frontier.pop(0)
+                visited.add(current)
+                for inst, pin in loads.get(current, []):
+                    if pin == "SI" and inst in scan_cells and inst not in chained:
+                        step = (inst, "QN")
+                        chained.add(inst)
+                        length += 1
+                        break
+                    if ("PIN", "scan_out[%d]" % chain) == (inst, pin):
+                        step = ("PIN", current)
+                        break
+                    master = design["components"].get(inst, ("",))[0]
+                    if pin == "A" and re.match(r"^(BUF|HB|INV)", master):
+                        following = drives.get((inst, "Y"))
+                        if following and following not in visited:
+                            frontier.append(following)
+            if step and step[0] == "PIN":
+                net = step[1]
+                seen.discard(net)
+                continue
+            net = drives.get(step) if step else None
+        else:
+            fail("scan chain %d from scan_in[%d] does not reach scan_out[%d]" % (chain, chain, chain))
+            continue
+        if length == 0:
+            fail("scan chain %d holds no flip-flop" % chain)
+    note("scan chains: %d flip-flops of %d in %d chains" % (len(chained), len(scan_cells), CHAINS))
+    if scan_cells - chained:
+        fail("%d scan flip-flops are in no chain" % len(scan_cells - chained))
+
+
+def check_layers(design, flow_dir):
+    ranges = []
+    for path in glob.glob(os.path.join(flow_dir, "*.tcl")):
+        with open(path) as script:
+            for line in script:
+                match = re.match(r"\s*set_routing_layers\s.*-signal\s+M(\d+)-M(\d+)", line)
+                if match:
+                    ranges.append((os.path.basename(path), int(match.group(1)), int(match.group(2))))
+    if not ranges:
+        fail("no set_routing_layers -signal setting in %s" % flow_dir)
+    for script, low, high in ranges:
+        note("%s routes signals on M%d to M%d" % (script, low, high))
+        if low < 1 or high > SIGNAL_TOP:
+            fail("%s routes signals beyond M1 to M%d" % (script, SIGNAL_TOP))
+    for net, (pins, layers) in design["nets"].items():
+        high = [layer for layer in layers if int(layer[1:]) > SIGNAL_TOP]
+        if high:
+            fail("net %s is routed on %s" % (net, ",".join(sorted(high))))
+            break
+    for net in ("VDD", "VSS"):
+        missing = GRID_LAYERS - design["special"].get(net, set())
+        if missing:
+            fail("supply %s has no straps on %s" % (net, ",".join(sorted(missing))))
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--settings", required=True)
+parser.add_argument("--flow", default="flow")
+parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+arguments = parser.parse_args()
+
+for path in (arguments.def_file, arguments.settings):
+    if not os.path.isfile(path):
+        print("FAIL missing input %s" % path)
+        sys.exit(1)
+
+with open(arguments.settings) as stream:
+    settings = json.load(stream)
+sizes = read_sizes(arguments.lef_dir)
+if not sizes:
+    print("FAIL no LEF sizes in %s" % arguments.lef_dir)
+    sys.exit(1)
+sizes["asap7sc7p5t"] = (0.054, 0.27)
+design = read_def(arguments.def_file)
+
+print("floorplan check of %s" % arguments.def_file)
+check_outline(design, settings)
+check_utilization(design, settings, sizes)
+check_macros(design, settings, sizes)
+check_keepouts(design, settings, sizes)
+check_pins(design)
+check_chains(design)
+check_layers(design, arguments.flow)
+
+if failures:
+    print("floorplan check: %d failures" % len(failures))
+    sys.exit(1)
+print("floorplan check: pass")

@@ -1,0 +1,85 @@
+# ==============================================================================
+# mdet.toml : sign-off configuration of the base revision
+# ==============================================================================
+
+include = "signoff/mdet.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/mdet.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdet_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Timing beside the specification's limits
+# ------------------------------------------------------------------------------
+
+# The chains stay wired in functional mode, where SE selects D.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# In shift the tester holds the functional inputs and ignores the outputs.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["core_clk", "scan_clk"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's behavioural model ORs each write into the old word.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and are stitched into sixteen chains after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "outside reset pin of the core_clk domain, taken in by a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axil_rst_n"]
+modes  = ["func"]
+reason = "outside reset pin of the axil_clk domain, taken in by two-stage synchronizers on axil_clk and on core_clk"
