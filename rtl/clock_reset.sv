@@ -80,6 +80,8 @@ module clock_reset (
     .data_out (axil_rst_n_sync)
   );
 
-  assign axil_reset = !axil_rst_n_sync;
+  // While the gate is held open the AXI4-Lite registers also take the joint
+  // reset, whose path from core_clk registers is timed at the core_clk rate
+  assign axil_reset = !axil_rst_n_sync || joint_reset;
 
 endmodule
