@@ -11,6 +11,7 @@ FUNC_SDC   ?= constraints/mdet_func.sdc
 PLACED_DEF ?= $(FLOW)/4_global_place.def
 
 include tools/tools.mk
+-include flow/backend.mk
 
 # RTL for synthesis: design.json's files, less the behavioural SRAM model
 RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null))
@@ -38,7 +39,7 @@ endef
 
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails picture clean
+.PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -60,6 +61,11 @@ place: global-place
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# Every landing: function checks, flow to global placement, equivalence,
+# early sign-off and floorplan checks
+ci test:
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci_checks.sh
 
 ci-flow: global-place
 	@$(LAYOUT_LOG_CHECK) || { echo "ci-flow: a constraint matched nothing or failed"; exit 1; }

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci_checks.sh : the checks of every landing, counted
+# ==============================================================================
+set -u -o pipefail
+
+THREADS="${THREADS:-8}"
+BUILD="${BUILD:-build}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL"
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+step "model self-check" python3 model/check_model.py
+step "sign-off function" signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants \
+    --out "$BUILD/ci_function" -j 4
+
+# ------------------------------------------------------------------------------
+# Flow through global placement
+# ------------------------------------------------------------------------------
+
+step "flow to global placement" make ci-flow THREADS="$THREADS"
+step "equivalence with the RTL" make equivalence THREADS="$THREADS"
+step "early sign-off" make early
+step "floorplan check" make floorplan-check
+step "floorplan check on a bad floorplan" make floorplan-check-fails
+
+echo
+echo "failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
