@@ -7,6 +7,7 @@ module axil_regs #(
 ) (
   input  logic            axil_clock,
   input  logic            axil_reset,
+  input  logic            axil_port_reset,
   input  logic            core_clock,
   input  logic            core_reset,
   input  logic            axil_phase,
@@ -241,11 +242,11 @@ module axil_regs #(
     end
   end
 
-  assign s_axil_awready = write_ready && !axil_reset;
-  assign s_axil_wready  = write_ready && !axil_reset;
-  assign s_axil_arready = read_ready && !axil_reset;
-  assign s_axil_bvalid  = write_response && !axil_reset;
-  assign s_axil_rvalid  = read_response && !axil_reset;
+  assign s_axil_awready = write_ready && !axil_port_reset;
+  assign s_axil_wready  = write_ready && !axil_port_reset;
+  assign s_axil_arready = read_ready && !axil_port_reset;
+  assign s_axil_bvalid  = write_response && !axil_port_reset;
+  assign s_axil_rvalid  = read_response && !axil_port_reset;
 
   // ----------------------------------------------------------------------------
   // Writes

@@ -12,7 +12,8 @@ module clock_reset (
   output logic axil_clock,
   output logic axil_phase,
   output logic core_reset,
-  output logic axil_reset
+  output logic axil_reset,
+  output logic axil_port_reset
 );
 
   // ----------------------------------------------------------------------------
@@ -81,7 +82,10 @@ module clock_reset (
   );
 
   // While the gate is held open the AXI4-Lite registers also take the joint
-  // reset, whose path from core_clk registers is timed at the core_clk rate
-  assign axil_reset = !axil_rst_n_sync || joint_reset;
+  // reset, whose path from core_clk registers is timed at the core_clk rate.
+  // The ports are gated by the axil_clk synchronizer alone, which keeps a
+  // core_clk path out of their 940 ps output budget.
+  assign axil_reset      = !axil_rst_n_sync || joint_reset;
+  assign axil_port_reset = !axil_rst_n_sync;
 
 endmodule

@@ -59,6 +59,7 @@ module mdet #(
   logic axil_clock;
   logic core_reset;
   logic axil_reset;
+  logic axil_port_reset;
 
   clock_reset u_clock_reset (
     .core_clk        (core_clk),
@@ -70,7 +71,8 @@ module mdet #(
     .axil_clock      (axil_clock),
     .axil_phase      (axil_phase),
     .core_reset      (core_reset),
-    .axil_reset      (axil_reset)
+    .axil_reset      (axil_reset),
+    .axil_port_reset (axil_port_reset)
   );
 
   // ----------------------------------------------------------------------------
@@ -350,6 +352,7 @@ module mdet #(
   ) u_axil_regs (
     .axil_clock      (axil_clock),
     .axil_reset      (axil_reset),
+    .axil_port_reset (axil_port_reset),
     .core_clock      (core_clock),
     .core_reset      (core_reset),
     .axil_phase      (axil_phase),
