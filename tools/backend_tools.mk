@@ -1,0 +1,28 @@
+# ==============================================================================
+# backend_tools.mk : simulator commands of the back-end checks
+# ==============================================================================
+
+POPPY ?= poppy
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(FLOW)/final.v
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+
+SCAN_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/scan_sim.sh $(SCAN_NETLIST) $(SCAN_SIM_DIR) $(FLOW)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+XCHECK_DIR ?= $(BUILD)/xcheck
+
+XCHECK_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/xcheck.sh $(FLOW)/final.v $(XCHECK_DIR)
+
+# ------------------------------------------------------------------------------
+# Checks on inputs that must fail
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS_FAIL_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/own_checks_fail.sh $(FLOW) $(BUILD)/own_checks_fail
