@@ -273,8 +273,8 @@ M5 and M7.
 The outline is a 3:2 rectangle, wider than tall. Utilization is the
 standard-cell area over the core area less the macros and their halos, and
 the outline is set from the base netlist at 51%. The final revision adds
-about 8% of logic and lands near 55% in the same outline. The first estimate
-is listed below, and section 7.4 gives the outline as frozen.
+about 8% of logic and lands near 55% in the same outline. The first estimate,
+made before any RTL existed, is listed below.
 
 ================================  ==============  ===================================
 Item                              Value           Derivation
@@ -286,6 +286,25 @@ core                              21,890 um2      macros + free area (halos smal
 outline                           181 x 121 um    3:2 at that area
 final revision                    55%             6,640 / 12,060
 ================================  ==============  ===================================
+
+The outline was frozen at RTL freeze from the base netlist at W = 10. The
+arithmetic is listed below, and the outline holds for both revisions.
+
+================================  ==============  ===================================
+Item                              Value           Derivation
+================================  ==============  ===================================
+standard cells                    4,577.9 um2     base netlist, before scan
+macros                            9,831.4 um2     14 x 16.72 x 42 um
+keep-outs                         1,046.2 um2     1.08 um halos and channel sides
+free area at 51%                  8,976.4 um2     4,577.9 / 0.51
+core                              19,853.9 um2    free area + macros + keep-outs
+core height                       115.290 um      427 rows of 0.27 um, rounded up
+core width                        172.962 um      3,203 sites of 0.054 um, 3:2
+================================  ==============  ===================================
+
+The block holds about 60% of the planned 50,000 cells, so the outline is
+smaller than the first estimate and the middle band is 29 um tall. The final
+revision's 8% of logic lands near 55% on the same basis.
 
 7.2 Macros
 ----------
@@ -371,6 +390,36 @@ clocked by its own strong clock gate (ICGx8DC class), taken one buffer
 level above the flip-flop leaves. The multiplexer, the tree buffers and the
 clock gates are low or super-low threshold, within the SLVT share of 35% of
 cells.
+
+9.1 Tree settings
+-----------------
+
+The tree is built at the slow corner from the output of the scan clock
+multiplexer. ``core_clk`` has 7,356 clock pins: 7,342 registers and the 14
+SRAM pins, each SRAM behind its own ICGx8DC gate. ``axil_clk`` has 188,
+behind one clock gate at the first levels of the tree. The settings are
+derived below.
+
+===========================  ================  ==========================================================
+Setting                      Value             Derivation
+===========================  ================  ==========================================================
+clock wire estimate          M5                19 ohm/um, against the platform's 51 ohm/um for clock wires
+leaf cluster                 24 pins in 20 um  24 x 0.46 fF of pins and about 40 um of wire, 18 fF a leaf
+leaf count                   about 600         7,356 / 24 = 307 at least; clusters also end at 20 um
+levels                       6 to 7            leaves, three levels of fanout 8, root buffer, multiplexer
+tree cells                   SLVT BUFx4f to    about 30 ps a stage at SS, so 7 stages give some 240 ps,
+                             BUFx16f           under the 350 ps limit
+slew aim at SS               60 ps             SS is 1.4 times TT, so about 43 ps at TT against 60 ps
+skew bound                   50 ps             80 ps less 30 ps for routing and for the spread of corners
+SRAM gate                    one level above   its CLK pin takes the place of a leaf buffer's input, and it
+                             the leaves        drives 25 fF as a leaf buffer drives 18 fF
+non-default rules            none              a rule on the root nets can stop repair after the tree
+===========================  ================  ==========================================================
+
+The multiplexer and the 38 clock gates are swapped to their SLVT twins
+before the tree is built. With the 677 tree buffers they are about 2% of
+the cells, within the SLVT share of 35%. The figures that the tree reached
+are in the run records and the README.
 
 10 Sign-off
 ===========

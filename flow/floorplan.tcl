@@ -46,10 +46,12 @@ set weight_keepout [expr {$halo * $macro_height + ($macro_width + $halo) * $halo
 set keepout_area   [expr {2 * $gram_keepout + 2 * $weight_keepout}]
 set core_area      [expr {$std_area / $target_util + $macro_area + $keepout_area}]
 
-# Trial outline, derived from the synthesized netlist. Setting both values
-# freezes it.
-set core_width  {}
-set core_height {}
+# Outline frozen at RTL freeze from the base netlist: 4,577.9 um2 of cells at
+# 51% over the core less macros and keep-outs gives 19,853.9 um2, which at
+# 3:2 rounds up to 427 rows and 3,203 sites. Clearing both values derives a
+# trial outline from the netlist again.
+set core_width  172.962
+set core_height 115.290
 if {$core_width eq "" || $core_height eq ""} {
     set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
     set core_width  [expr {ceil($aspect * $core_height / $site_width) * $site_width}]

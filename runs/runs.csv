@@ -3,3 +3,7 @@ r01_first_placement,place,30.8,0.0,-8.6,0.0985,not routed,4749.9,27779,8.4,first
 r02_pin_channels,place,33.9,0.0,-9.6,0.0995,not routed,4834.1,28676,9.9,pin channels 9.72 um; RTL revised in between; ideal clocks
 r04_clean_rebuild,place,36.0,0.0,-8.5,0.1000,not routed,4842.8,28785,9.9,clean rebuild of r02 with DFFASRHQNx1 barred in synthesis; ideal clocks
 r05_rtl_update,place,24.1,0.0,-8.3,0.0995,not routed,5237.7,31453,10.8,RTL revised again (29409 synthesized cells); outline follows at 51%; ideal clocks
+r06_first_signoff,signoff,-146.0,-710.2,5.7,0,0,5619.0,36096,26.4,first tree and route; RTL path from core_clk joint reset to AXI4-Lite outputs; scan_en tree slew; 7 scan outputs unbuffered
+r07_scan_enable_and_ports,signoff,38.1,0.0,0.2,1,0,5620.7,36640,11.1,scan_en tree repaired with case analysis lifted; scan output buffers; SPEF read back; RTL gates AXI4-Lite ports by their own synchronizer
+r08_shift_hold_signoff,signoff,38.0,0.0,3.2,1,0,5670.0,37483,10.9,hold repair with 18 ps axil_clk hold uncertainty; outline frozen; SIGNOFF PASS
+r09_scan_clock_input,signoff,30.7,0.0,8.3,0,0,5647.1,37245,13.1,scan_clk input cells strengthened; SIGNOFF PASS with record

@@ -1,0 +1,88 @@
+# ==============================================================================
+# backend.mk : clock tree, routing, GDS, ECO and sign-off targets
+# ==============================================================================
+
+include tools/backend_tools.mk
+
+BACKEND_COMMON = flow/corners.tcl $(FUNC_SDC)
+SIGNOFF_CONFIG ?= signoff/mdet.toml
+CLOCK_SPEF     ?= $(FLOW)/10_eco.spef
+
+GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FLOW)/final.gds \
+             $(PINNED) klayout -zz -r flow/gds.py
+
+.PHONY: cts route final gds eco signoff own-checks own-checks-fail \
+        clock-report slvt-share scan-sim xcheck layout-picture
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+cts: place
+	$(call stage,6_cts,$(FLOW)/6_cts.odb,$(FLOW)/5_place.odb.hash flow/cts.tcl $(BACKEND_COMMON),$(call layout_recipe,cts,$(FLOW)/5_place.odb))
+
+route: cts
+	$(call stage,7_groute,$(FLOW)/7_groute.odb,$(FLOW)/6_cts.odb.hash flow/groute.tcl $(BACKEND_COMMON),$(call layout_recipe,groute,$(FLOW)/6_cts.odb))
+	$(call stage,8_droute,$(FLOW)/8_droute.odb,$(FLOW)/7_groute.odb.hash flow/droute.tcl $(BACKEND_COMMON),$(call layout_recipe,droute,$(FLOW)/7_groute.odb))
+
+final: route
+	$(call stage,9_final,$(FLOW)/9_final.odb,$(FLOW)/8_droute.odb.hash flow/final.tcl $(BACKEND_COMMON),$(call layout_recipe,final,$(FLOW)/8_droute.odb))
+
+# The ECO stage leaves the database as it is when nothing misses, so the
+# hand-off files always come from it.
+eco: final
+	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
+	@cp $(FLOW)/10_eco.def $(FLOW)/final.def
+	@cp $(FLOW)/10_eco.odb $(FLOW)/final.odb
+	@cp $(FLOW)/10_eco.v   $(FLOW)/final.v
+
+gds: eco
+	$(call stage,gds,$(FLOW)/final.gds,$(FLOW)/10_eco.odb.hash flow/gds.py,$(GDS_RECIPE))
+
+# ------------------------------------------------------------------------------
+# Own checks beside sign-off
+# ------------------------------------------------------------------------------
+
+# The kit has one set of wire rules, so the extraction of the ECO stage
+# serves every corner.
+clock-report:
+	@test -f $(CLOCK_SPEF) || { echo "clock-report: no parasitics in $(CLOCK_SPEF)"; exit 1; }
+	@status=0; for corner in SS TT FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LAYOUT=$(FLOW)/final.def SPEF=$(CLOCK_SPEF) SDC=$(FUNC_SDC) \
+	        $(PINNED) openroad -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(corner|clock|         |CLOCK)' $(BUILD)/clock_report_$$corner.log || status=1; \
+	done; exit $$status
+
+slvt-share:
+	python3 scripts/slvt_share.py --def $(FLOW)/final.def --limit 35
+
+scan-sim:
+	$(SCAN_SIM_RECIPE)
+
+xcheck:
+	$(XCHECK_RECIPE)
+
+own-checks: clock-report slvt-share scan-sim xcheck
+
+# Each own check on an input that must fail
+own-checks-fail:
+	$(OWN_CHECKS_FAIL_RECIPE)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Sign-off and the own checks both run; the target fails if either fails.
+signoff: gds
+	@signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status; \
+	    tail -40 $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: sign-off failed, see $(BUILD)/signoff.log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+layout-picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW)/final.def PICTURE=doc/layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1

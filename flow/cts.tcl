@@ -1,0 +1,147 @@
+# ==============================================================================
+# cts.tcl : clock tree, timing repair at both corners
+# ==============================================================================
+
+set clock_tree_built 0
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Clock cells to super-low threshold
+# ------------------------------------------------------------------------------
+
+# The scan clock multiplexer and every clock gate come from the RTL in RVT.
+# Each becomes its SLVT twin of the same footprint, which takes 20 to 30 ps
+# out of the insertion at the slow corner.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+|AO22x2|INVx1)_ASAP7_75t_R$} $master -> base]} continue
+    if {![string match ICG* $base] && ![string match *u_clock_mux* $name]} continue
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+}
+puts "cts: $swapped clock cells swapped to SLVT"
+
+# ------------------------------------------------------------------------------
+# Scan clock input
+# ------------------------------------------------------------------------------
+
+# scan_clk is no clock in functional mode, so repair sized its way from the
+# port to the multiplexer as untimed data, with the weakest cells. Each
+# buffer and inverter on it becomes a strong SLVT cell that repair may not
+# touch.
+set net [[$block findBTerm scan_clk] getNet]
+set strengthened 0
+while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+        $inst swapMaster [$db findMaster BUFx4f_ASAP7_75t_SL]
+    } elseif {[regexp {^INV} $master]} {
+        $inst swapMaster [$db findMaster INVx4_ASAP7_75t_SL]
+    } else {
+        break
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    incr strengthened
+    set net [[$inst findITerm Y] getNet]
+}
+puts "cts: $strengthened cells on the scan clock input strengthened"
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Stitching moved each scan output onto the QN net of its chain's last
+# flip-flop, behind no port buffer.
+set added 0
+foreach port [get_ports scan_out*] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver ne "" && [string match BUF* [$driver getName]]} continue
+    set index [regsub -all {\D} [get_full_name $port] ""]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name scan_out_buffer_$index -net_name scan_out_$index
+    incr added
+}
+puts "cts: $added scan outputs given a port buffer"
+
+estimate_parasitics -placement
+repair_scan_enable -slew_margin 20
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set max_skew     50
+set max_slew     60
+set cluster_size 24
+set cluster_span 20
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf                     BUFx16f_ASAP7_75t_SL \
+    -buf_list                     $tree_buffers \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_span \
+    -max_skew                     $max_skew \
+    -max_slew                     $max_slew \
+    -apply_ndr                    none
+report_cts -out_file $flow_dir/6_cts.rpt
+
+# ------------------------------------------------------------------------------
+# Constraints with the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_stage 6_cts_tree
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
+
+# Hold at the fast corner. Every SRAM input needs 50 ps, so the pin channels
+# take the delay buffers.
+# Shift mode times the functional inputs on scan_clk from the mean arrival
+# of all its registers, which comes before that of the AXI4-Lite registers
+# behind their gate, so their hold is about 8 ps tighter there. Their repair
+# here takes 10 ps more hold uncertainty on axil_clk for it.
+estimate_parasitics -placement
+set_clock_uncertainty -hold 18 [get_clocks axil_clk]
+repair_timing -hold -hold_margin 8
+read_sdc $func_sdc
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 6_cts
+
+save_stage 6_cts

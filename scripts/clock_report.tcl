@@ -1,0 +1,109 @@
+# ==============================================================================
+# clock_report.tcl : clock insertion and skew at one corner
+# ==============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set corner       $::env(CORNER)
+set layout       $::env(LAYOUT)
+set spef         [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+
+# Limits of the clock plan, ps
+set limits {core_clk 350 axil_clk 420}
+set max_skew 80
+
+# ------------------------------------------------------------------------------
+# Views and layout
+# ------------------------------------------------------------------------------
+
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+    read_lef $lef_dir/$lef
+}
+
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+read_def $layout
+source $platform_dir/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Extracted wires where given, else estimates from the placement
+if {$spef ne ""} {
+    read_spef $spef
+    set wires "extracted ([file tail $spef])"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set wires "estimated from the placement"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals at the sinks
+# ------------------------------------------------------------------------------
+
+# Late rising arrivals with the constraints' derates, at every register and
+# SRAM clock pin. Skew is the spread over all sinks of a clock, which is
+# wider than the skew between related registers.
+set failed 0
+puts "corner $corner, wires $wires"
+foreach {clock limit} $limits {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {[llength $sinks] == 0} {
+        puts "FAIL clock $clock has no sinks"
+        incr failed
+        continue
+    }
+    set low  1e9
+    set high -1e9
+    set sram_low  1e9
+    set sram_high -1e9
+    set srams 0
+    set slew 0
+    foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            puts "FAIL clock $clock has no arrival at [get_full_name $pin]"
+            incr failed
+            continue
+        }
+        if {$arrival < $low}  { set low $arrival ;  set early [get_full_name $pin] }
+        if {$arrival > $high} { set high $arrival ; set late  [get_full_name $pin] }
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+            incr srams
+            set sram_low  [expr {min($sram_low, $arrival)}]
+            set sram_high [expr {max($sram_high, $arrival)}]
+        }
+    }
+    set skew [expr {$high - $low}]
+    set verdict pass
+    if {$high > $limit || $skew > $max_skew} {
+        set verdict FAIL
+        incr failed
+    }
+    puts [format "clock %-8s %s  sinks %5d  insertion %6.1f ps (limit %d)  skew %5.1f ps (limit %d)  %s" \
+        $clock $corner [llength $sinks] $high $limit $skew $max_skew $verdict]
+    puts [format "         earliest %6.1f ps  %s" $low $early]
+    puts [format "         latest   %6.1f ps  %s" $high $late]
+    puts [format "         slew     %6.1f ps at most" $slew]
+    if {$srams > 0} {
+        puts [format "         SRAMs    %6.1f to %6.1f ps over %d clock pins" $sram_low $sram_high $srams]
+    }
+}
+
+if {$failed > 0} {
+    puts "CLOCK REPORT FAIL: $failed checks beyond the plan's limits"
+    exit 1
+}
+puts "CLOCK REPORT PASS"
