@@ -11,7 +11,7 @@ CLOCK_SPEF     ?= $(FLOW)/10_eco.spef
 GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FLOW)/final.gds \
              $(PINNED) klayout -zz -r flow/gds.py
 
-.PHONY: cts route final gds eco signoff own-checks own-checks-fail \
+.PHONY: cts route final gds eco handoff signoff own-checks own-checks-fail \
         clock-report slvt-share scan-sim xcheck layout-picture
 
 # ------------------------------------------------------------------------------
@@ -38,6 +38,30 @@ eco: final
 
 gds: eco
 	$(call stage,gds,$(FLOW)/final.gds,$(FLOW)/10_eco.odb.hash flow/gds.py,$(GDS_RECIPE))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF ?= $(BUILD)/handoff
+
+# One session a corner writes each timing view; the slow one also writes
+# the abstract.
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	@for corner in SS TT FF; do \
+	    echo "views $$corner: running"; \
+	    VIEW_DIR=$(HANDOFF) CORNER=$$corner $(call layout_recipe,views,$(FLOW)/final.odb) \
+	        > $(HANDOFF)/views_$$corner.log 2>&1 || { echo "views $$corner: failed, see $(HANDOFF)/views_$$corner.log"; exit 1; }; \
+	    test -s $(HANDOFF)/mdet_$$corner.lib || { echo "views $$corner: no timing view"; exit 1; }; \
+	done
+	@test -s $(HANDOFF)/mdet.lef || { echo "handoff: no abstract"; exit 1; }
+	@rm -f $(HANDOFF)/mdet_views_*.sdc
+	@cp $(FLOW)/final.gds $(HANDOFF)/mdet.gds
+	@cp $(FLOW)/final.v $(HANDOFF)/mdet.v
+	@cp $(FLOW)/10_eco.spef $(HANDOFF)/mdet.spef
+	@cp constraints/mdet_func.sdc constraints/mdet_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Own checks beside sign-off
