@@ -320,6 +320,11 @@ unit, and the result buffer at the east pins. Placing the lanes as one
 straight chain would need two arms of about 22 um around the update unit,
 which the band cannot hold beside the macros, so the chain folds.
 
+Back-to-back pairs stand two placement sites (0.108 um) apart. The macros'
+M4 obstructions reach their edges, and two abutting macros break the M4
+spacing rule. The gaps add 0.5 um2 of keep-out, well inside the frozen
+outline.
+
 Each macro input needs 50 ps of hold at every corner, which takes up to five
 delay buffers per pin at the fast corner. The pin channels between mirrored
 pairs are sized for those buffers and for the 64 + 64 + 10 signals of each

@@ -40,7 +40,7 @@ source flow/plan.tcl
 # each pin channel and the row's east end, plus the west and band sides of
 # each weight macro. Utilization is cell area over the core less macros and
 # keep-outs, which is the area of the rows that remain.
-set row_length [expr {3 * (2 * $macro_width + $channel)}]
+set row_length [expr {3 * (2 * $macro_width + $channel) + 2 * $pair_gap}]
 set gram_keepout   [expr {($row_length + $halo) * $halo + 7 * $halo * $macro_height}]
 set weight_keepout [expr {$halo * $macro_height + ($macro_width + $halo) * $halo}]
 set keepout_area   [expr {2 * $gram_keepout + 2 * $weight_keepout}]
@@ -120,7 +120,7 @@ foreach inst $macros {
     set name [$inst getName]
     if {[regexp {g_bank\D*(\d+)\D+g_group\D*(\d+)\D+g_part\D*(\d+)} $name -> bank group part]} {
         set slot [expr {2 - $part}]
-        set x [expr {$core_x0 + $slot * (2 * $macro_width + $channel)}]
+        set x [expr {$core_x0 + $slot * (2 * $macro_width + $channel + $pair_gap)}]
         if {$group == 1} {
             set x [expr {$x + $macro_width + $channel}]
         }

@@ -15,3 +15,7 @@ set halo         1.08
 # (about five for each of the 74 data inputs, some 60 um2 a channel) on top of
 # the read and write logic that placement puts there, about 120 um2.
 set channel      9.72
+
+# Back-to-back pairs stand two sites apart, since their M4 obstructions
+# reach the macro edge and two abutting ones break the M4 spacing rule
+set pair_gap     0.108

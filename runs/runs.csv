@@ -7,3 +7,4 @@ r06_first_signoff,signoff,-146.0,-710.2,5.7,0,0,5619.0,36096,26.4,first tree and
 r07_scan_enable_and_ports,signoff,38.1,0.0,0.2,1,0,5620.7,36640,11.1,scan_en tree repaired with case analysis lifted; scan output buffers; SPEF read back; RTL gates AXI4-Lite ports by their own synchronizer
 r08_shift_hold_signoff,signoff,38.0,0.0,3.2,1,0,5670.0,37483,10.9,hold repair with 18 ps axil_clk hold uncertainty; outline frozen; SIGNOFF PASS
 r09_scan_clock_input,signoff,30.7,0.0,8.3,0,0,5647.1,37245,13.1,scan_clk input cells strengthened; SIGNOFF PASS with record
+r10_pair_gap,signoff,33.2,0.0,1.8,0,0,5596.5,36233,8.6,two-site gap between back-to-back SRAMs; router markers 4 to 0; clean rebuild; SIGNOFF PASS
