@@ -9,20 +9,23 @@ source flow/corners.tcl
 # ------------------------------------------------------------------------------
 
 load_extraction $flow_dir/10_eco_before.spef
+
+# Slews on the scan enable tree count too, with its case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+
+# The port budgets follow the tree's mean arrival, so the constraints are
+# read again on the extracted tree. A load set after the SPEF is timed
+# wrongly, so the SPEF is read again too.
+read_sdc $func_sdc
+read_spef -corner slow $flow_dir/10_eco_before.spef
+read_spef -corner fast $flow_dir/10_eco_before.spef
 report_stage 10_eco_before
 
 # The timer answers in seconds.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set cap_misses  [sta::max_capacitance_violation_count]
-
-# Slews on the scan enable tree count too, with its case analysis lifted.
-# A load set after the SPEF is timed wrongly, so the SPEF is read again.
-unset_case_analysis [get_ports scan_en]
-set slew_misses [sta::max_slew_violation_count]
-read_sdc $func_sdc
-read_spef -corner slow $flow_dir/10_eco_before.spef
-read_spef -corner fast $flow_dir/10_eco_before.spef
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $setup_slack $hold_slack $slew_misses $cap_misses]
 
@@ -31,8 +34,10 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misse
 # ------------------------------------------------------------------------------
 
 # The round runs only where something misses, so a clean layout leaves this
-# stage unchanged.
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
+# stage unchanged. Hold counts as missed below 5 ps, since sign-off read the
+# fast corner's input paths up to 1 ps below this figure (run r10).
+set hold_floor 5
+if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $cap_misses > 0} {
     set block [ord::get_db_block]
     remove_fillers
 
@@ -49,7 +54,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} 
     repair_scan_enable -slew_margin 10
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 8
     set locked {}
     foreach name $standing {
         set inst [$block findInst $name]
