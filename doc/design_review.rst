@@ -95,8 +95,8 @@ Findings R1 to R10 are from the first review and S1 to S4 from the second.
      - high
      - Vertical M7 straps join M6 and M8, and their signal tracks are
        counted.
-     - Grid and IR checks of the first whole sign-off run; the floorplan
-       check of grid layers in CI.
+     - Grid and IR checks of every whole sign-off run from r06 on (1.01%
+       in r11); the floorplan check of grid layers in CI.
    * - R9
      - An SRAM clock pin of 25 fF behind a weak clock gate, after an LVT tree
        and a logic-cell multiplexer, lands at 407 to 504 ps, past the 350 ps
@@ -105,7 +105,8 @@ Findings R1 to R10 are from the first review and S1 to S4 from the second.
      - Each SRAM has its own ICGx8DC-class gate one level above the
        flip-flop leaves; multiplexer, tree and gates are low threshold.
      - The clock script (insertion and skew at every corner, SRAM pins
-       included) on the first clock tree run.
+       included) on every routed run from r06 on (SRAM pins 215.0 to
+       241.5 ps against a 241.5 ps insertion at SS in r11).
    * - R10
      - With 115 ps clock to output, 33 ps setup, 28 ps uncertainty and 5%
        derate a stage has about 715 ps, not 800 ps, and 595 ps after an SRAM
