@@ -12,7 +12,7 @@ GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FL
              $(PINNED) klayout -zz -r flow/gds.py
 
 .PHONY: cts route final gds eco handoff signoff own-checks own-checks-fail \
-        clock-report slvt-share scan-sim xcheck layout-picture
+        clock-report slvt-share scan-sim xcheck final-floorplan-check layout-picture
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -86,7 +86,11 @@ scan-sim:
 xcheck:
 	$(XCHECK_RECIPE)
 
-own-checks: clock-report slvt-share scan-sim xcheck
+# Outline, utilization, pins, macros, chains and layers of the final layout
+final-floorplan-check:
+	@$(MAKE) --no-print-directory floorplan-check PLACED_DEF=$(FLOW)/final.def
+
+own-checks: clock-report slvt-share scan-sim xcheck final-floorplan-check
 
 # Each own check on an input that must fail
 own-checks-fail:
