@@ -26,3 +26,11 @@ XCHECK_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/x
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS_FAIL_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/own_checks_fail.sh $(FLOW) $(BUILD)/own_checks_fail
+
+# ------------------------------------------------------------------------------
+# Scan clock multiplexer
+# ------------------------------------------------------------------------------
+
+CLOCK_MUX_DIR ?= $(BUILD)/clock_mux
+
+CLOCK_MUX_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/clock_mux_sim.sh
