@@ -39,7 +39,8 @@ endef
 
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl $(FUNC_SDC)
 
-.PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails picture clean
+.PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
+        clock-mux-check clock-mux-check-fails picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -94,6 +95,20 @@ floorplan-check-fails:
 	@grep -q 'FAIL pin s_vec_tdata\[0\] is on the north edge, expected west' $(BUILD)/floorplan_check_fails.log || \
 	    { echo "floorplan-check-fails: failed, but not on the moved pin"; exit 1; }
 	@echo "floorplan-check-fails: failed as expected"
+
+# Scan clock multiplexer across scan_en changes with both clocks low; with
+# the scan clock parked high the run must fail on the extra edge.
+clock-mux-check:
+	$(CLOCK_MUX_RECIPE) $(BUILD)/clock_mux
+
+clock-mux-check-fails:
+	@mkdir -p $(BUILD)
+	@if $(CLOCK_MUX_RECIPE) $(BUILD)/clock_mux_fails +park_high > $(BUILD)/clock_mux_fails.log 2>&1; then \
+	    echo "clock-mux-check-fails: the rule-breaking sequence passed"; exit 1; \
+	fi
+	@grep -q 'CLOCK MUX scan_en rising: 1 extra rising edges' $(BUILD)/clock_mux_fails.log || \
+	    { echo "clock-mux-check-fails: failed, but not on the extra edge"; exit 1; }
+	@echo "clock-mux-check-fails: failed as expected"
 
 # Layout picture, drawn by OpenROAD from the DEF
 picture:

@@ -156,5 +156,7 @@ Findings R1 to R10 are from the first review and S1 to S4 from the second.
      - Both ``core_clk`` and ``scan_clk`` are low from before ``scan_en``
        changes until it has settled; stated in the interface specification
        and the integration notes.
-     - The scan shift simulation, which changes ``scan_en`` only with both
-       clocks low.
+     - The clock multiplexer test in CI: no extra edge when ``scan_en``
+       changes with both clocks low, and a run with ``scan_clk`` parked
+       high that must fail on the extra edge. The scan shift simulation
+       follows the same rule.
