@@ -471,6 +471,10 @@ VALID output of a domain is low from the edge at which its logic enters
 reset until the edge at which it leaves it, so no port accepts a transfer
 while the logic behind it is in reset. A transfer completed before that edge
 is taken by the running logic, and then lost with everything else in flight.
+On release the registers still see the reset on the second edge, and READY
+outputs are registered, so a transfer offered during the reset or in the
+first cycle after it is accepted on the fourth edge of the domain's clock
+after the pin rises.
 
 The effect of each reset is listed below.
 

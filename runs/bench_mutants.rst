@@ -57,3 +57,49 @@ Mutant    Finding
 
 Survivor 12 is a weakness of the bench, and survivor 92 is unexplained;
 both stay listed here until a directed test or a finding settles them.
+
+3. Release edge check
+=====================
+
+The runs ``axil_reset`` and ``core_reset`` now release each reset pin at
+several instants against the clock, with an access offered during the reset
+or in the first cycle after it. They check that every READY and VALID
+output of the domain is low on the second and third edges after the pin
+rises and that the access is accepted on the fourth edge, as the interface
+specification (section 8.2) states. On copies of the RTL outside the
+repository, a first synchronizer stage on the falling edge, a missing
+synchronizer and a three-stage one each failed these trials.
+
+Sign-off's function checks were then run again with
+``--only lock,design,bench,mutants``. Every bench run passed, and mutant 12
+is now caught by run ``axil_reset``:
+
+.. code-block:: text
+
+   all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   note: survivor 92 (control): rtl/sequencer.sv:87: the value after 'load_valid <= 1'b1;' inverted, in the logic of u_sequencer.load_valid
+   note: survivor 96 (control): rtl/sequencer.sv:94: u_gram_fill.admit stuck at 1 as the condition of 'if (admit) begin', in the logic of u_sequencer.load_bundle
+   note: survivor 109 (control): rtl/sequencer.sv:85: u_clock_reset.u_core_sync.data_out stuck at 1 in 'load_valid <= 1'b0;', in the logic of u_sequencer.load_valid
+
+Survivor 107 of the first run is drawn as 109 in this one, with the same
+change.
+
+4. Survivor 92 explained
+========================
+
+The mutation step's netlist writes the next ``load_valid`` as the OR of
+"held" (``load_valid`` while the column is not 7) and ``admit``. The drawn
+mutant inverts that OR, not the constant, so ``load_valid`` alternates
+between 0 and 1 whenever no load is running, and after an admission the
+columns are read every other cycle, column j at D + 2 + 2j instead of
+D + 1 + j. Between admissions the same bundle is read again and again.
+Column j is thus written into the row registers j + 1 cycles late. Every
+pair starts from x = 0, so in layer 0 the products G x are zero whatever
+the row registers hold, and by the first use in layer 1 (eight cycles after
+layer 0's) every column has been written. The repeated reads go to the bank
+of the last admission, which stays readable until a pair of the other bank
+is admitted. By reading the RTL no input can change a result, so the
+mutant is taken as equivalent, not proved. The fill and load meeting check
+in the RTL would catch the repeated reads if they met a fill, but
+assertions are left out of the mutation step.
