@@ -94,10 +94,12 @@ mutant inverts that OR, not the constant, so ``load_valid`` alternates
 between 0 and 1 whenever no load is running, and after an admission the
 columns are read every other cycle, column j at D + 2 + 2j instead of
 D + 1 + j. Between admissions the same bundle is read again and again.
-Column j is thus written into the row registers j + 1 cycles late. Every
-pair starts from x = 0, so in layer 0 the products G x are zero whatever
-the row registers hold, and by the first use in layer 1 (eight cycles after
-layer 0's) every column has been written. The repeated reads go to the bank
+Column j is thus written into the row registers at s + 2j instead of
+s - 1 + j (design specification, section 3.3), after lane 7 of the pair
+before has read its old value. Every pair starts from x = 0, so in layer 0
+(cycles s to s + 15 at lane 0) the products G x are zero whatever the row
+registers hold, and column j is first used with a nonzero operand in layer
+1, at s + 16 + j in lane 0 and later in the other lanes. The repeated reads go to the bank
 of the last admission, which stays readable until a pair of the other bank
 is admitted. By reading the RTL no input can change a result, so the
 mutant is taken as equivalent, not proved. The fill and load meeting check
