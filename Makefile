@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-LAYOUT_COMMON = flow/load.tcl flow/plan.tcl $(FUNC_SDC)
+LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
         clock-mux-check clock-mux-check-fails picture clean

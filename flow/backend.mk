@@ -4,7 +4,7 @@
 
 include tools/backend_tools.mk
 
-BACKEND_COMMON = flow/corners.tcl $(FUNC_SDC)
+BACKEND_COMMON = flow/corners.tcl flow/libraries.tcl $(FUNC_SDC)
 SIGNOFF_CONFIG ?= signoff/mdet.toml
 CLOCK_SPEF     ?= $(FLOW)/10_eco.spef
 

@@ -31,16 +31,9 @@ close $copy
 # slow one, which the timer passes by at the fast corner (STA-1122, at the
 # first timing update). That one warning is held back for the whole session.
 suppress_message STA 1122
-foreach {corner process sram} [list slow SS $sram_lib fast FF $sram_fast_lib] {
-    foreach vt {RVT LVT SLVT} {
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $process]
-        }
-    }
-    read_liberty -corner $corner $sram
-}
+source flow/libraries.tcl
+read_corner_libraries SS slow $sram_lib
+read_corner_libraries FF fast $sram_fast_lib
 
 # ------------------------------------------------------------------------------
 # Stage input

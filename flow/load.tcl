@@ -21,15 +21,8 @@ set cell_lefs [list \
 # Slow corner timing views
 # ------------------------------------------------------------------------------
 
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
-    }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+source flow/libraries.tcl
+read_corner_libraries SS
 
 # ------------------------------------------------------------------------------
 # Stage input

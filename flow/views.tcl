@@ -15,18 +15,10 @@ set_thread_count $::env(THREADS)
 # Each view is written in a session of its own with one corner loaded. With
 # several corners loaded, a fast view takes the slow clock to output and
 # hides hold misses at the top.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-    }
-}
-
 # The SRAM has one typical view, so its arcs in every view are estimates.
-read_liberty $lib_dir/fakeram_256x64.lib
 suppress_message STA 1122
+source flow/libraries.tcl
+read_corner_libraries $corner
 
 read_db $::env(STAGE_INPUT)
 

@@ -22,15 +22,8 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $lef_dir/$lef
 }
 
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-    }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+source flow/libraries.tcl
+read_corner_libraries $corner
 
 read_def $layout
 source $platform_dir/setRC.tcl
