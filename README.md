@@ -30,7 +30,7 @@ The table below gives each target of the specification with the figure measured 
 | Scan | 16 chains, shift through each | 1,536 bits through 16 chains | *own* scan shift simulation |
 | Four-state reset | no unknown control output | passes on RTL and final netlist | *own* four-state check |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
 | Size | about 50,000 cells | 29,839 synthesized, 37,754 placed | sign-off size |
 
 Power is 61.36 mW at TT over the sustained workload, 47.5 mW of it in the SRAMs. The SRAMs have a typical timing view only, so every path through a macro, the power and the IR drop are estimates (the macro carries a 10% derate either way).
@@ -39,7 +39,7 @@ Power is 61.36 mW at TT over the sustained workload, 47.5 mW of it in the SRAMs.
 
 - **Size.** At the widest estimate (W = 10) the design has 29,839 cells, about 60% of the planned 50,000. Neither function nor cells were added to reach it (runs/width_sweep.rst).
 - **Final revision.** The momentum drop, its sign-off configuration and the script that compares pin and macro placement across revisions are not built. The spare weight field, the model's momentum option and the outline's room for 55% are in place.
-- **Mutants.** Four survive, within the bars. Three (92, 96, 109 of the draw) are taken as equivalent by reading the RTL, not by proof. See runs/bench_mutants.rst.
+- **Mutants.** Three control mutants survive (92, 96 and 109 of the draw), within the bars. They are taken as equivalent by reading the RTL, not by proof (runs/bench_mutants.rst).
 - **Equivalence.** Sign-off's RTL check settles 631 of 23,383 compare points by random simulation only. The CI proof treats unknown values as don't-care.
 - **Scan.** The shift simulation checks shift only; capture and pattern generation are not run.
 - **IR drop** is static, fed from the supply pins on M9; no bump map exists yet.
