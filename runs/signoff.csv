@@ -1,15 +1,15 @@
 name,figure,value
 mdet,bench_cycles_per_vector,48
-mdet,cell_area_um2,5647.13
+mdet,cell_area_um2,5685.18
 mdet,core_area_um2,19940.8
 mdet,die_area_um2,20568.1
 mdet,excepted_endpoints,12
 mdet,exceptions,7
-mdet,hold_slack_ns,0.008338
+mdet,hold_slack_ns,0.010994
 mdet,max_delays_ns,0.941
 mdet,period_ns,0.941
-mdet,power_mw,61.4583
-mdet,setup_slack_ns,0.030693
+mdet,power_mw,61.3561
+mdet,setup_slack_ns,0.032999
 mdet,synth_cells,29839
 mdet,timed_endpoints,32118
-mdet,wire_length_um,269030
+mdet,wire_length_um,266410
