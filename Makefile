@@ -91,7 +91,8 @@ floorplan-check:
 	    --flow flow
 
 # The altered copy has one west pin moved to the north edge. The check must
-# fail on it, and for that reason.
+# fail on it, and for that reason. The same floorplan (50.6% of its rows)
+# held to the final revision's 53.4% must fail on the utilization.
 floorplan-check-fails:
 	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge.def \
 	        --settings tests/cases/pin_on_wrong_edge.json \
@@ -101,6 +102,13 @@ floorplan-check-fails:
 	@grep 'FAIL' $(BUILD)/floorplan_check_fails.log
 	@grep -q 'FAIL pin s_vec_tdata\[0\] is on the north edge, expected west' $(BUILD)/floorplan_check_fails.log || \
 	    { echo "floorplan-check-fails: failed, but not on the moved pin"; exit 1; }
+	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge.def \
+	        --settings tests/cases/utilization_off_target.json \
+	        --flow flow > $(BUILD)/floorplan_check_fails_util.log 2>&1; then \
+	    echo "floorplan-check-fails: the floorplan held to the wrong utilization passed"; exit 1; \
+	fi
+	@grep -q 'FAIL utilization 50.6% is off the target 53.4% by more than 1.5 points' $(BUILD)/floorplan_check_fails_util.log || \
+	    { echo "floorplan-check-fails: failed, but not on the utilization"; exit 1; }
 	@echo "floorplan-check-fails: failed as expected"
 
 # Frozen floorplan, abstract, timing views and GDS of the final revision

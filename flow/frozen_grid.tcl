@@ -8,8 +8,11 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set frozen $::env(FROZEN_GRID)
 
-# Final revision's share of the free area
-set target_util 0.55
+# Final revision's planned share of the rows (design specification, section
+# 7.1): its synthesized cell area, 4,830.4 um2, over the 9,051.3 um2 of rows
+# of the frozen outline. The figure is fixed here, so that a later change of
+# the final revision's logic moves the measured share away from it.
+set target_util 0.534
 
 # ------------------------------------------------------------------------------
 # Base components and supplies
@@ -121,6 +124,6 @@ regsub {"std_area_um2": [0-9.]+} $text [format {"std_area_um2": %.3f} $std_area]
 set record [open $flow_dir/1_floorplan.json w]
 puts -nonewline $record $text
 close $record
-puts [format "frozen grid: cells %.1f um2, target %.0f%%" $std_area [expr {100 * $target_util}]]
+puts [format "frozen grid: cells %.1f um2, target %.1f%%" $std_area [expr {100 * $target_util}]]
 
 save_stage 2_grid

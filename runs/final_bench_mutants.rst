@@ -24,7 +24,7 @@ Every check that ran passed. The report lines are:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files were present, so nothing was compared)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 28 s
    figures: bench_cycles_per_vector=48
@@ -145,7 +145,9 @@ and its changes to the sequencer and the AXI4-Lite slave were not read.
 5. Not checked
 ==============
 
-The lock check had no lock file to compare. Gate-level simulation and every
+The lock check had no lock file to compare: no locked files were present
+in that working copy, so the report line above gives the check's verdict
+and its reason in the project's words, not the command's own text. Gate-level simulation and every
 layout check were not run. As a cross-check the twelve runs also passed in
 the four-state simulator, and runs ``momentum`` and ``joint_reset`` passed
 from random start states of seeds 1 to 3.

@@ -78,6 +78,11 @@ hold_slack_ns                  0.0110          0.0066
 power_mw                       61.356          62.226
 =============================  ==============  ==============
 
-Release 1.0 is tagged ``v1.0`` on the commit that records these runs.
-Commits after ``dec7ce1`` change only documents and run records, so the
-tagged commit builds the same databases.
+Release 1.0 is the commit ``875afa6``, which records these runs; it was
+built from ``dec7ce1``, whose sources it equals: the commits between them
+change only documents and run records, so ``875afa6`` builds the same
+databases. A tag named ``v1.0`` was made on ``875afa6`` in the working
+repository, but tags did not land with the history, so the release is named
+by its commit; a tag is only a convenience. Release 1.0 is rebuilt with
+``git worktree add ../mdet-1.0 875afa6`` and ``make signoff`` in that
+worktree (with its own ``build`` folder).

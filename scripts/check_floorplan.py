@@ -132,10 +132,10 @@ def check_utilization(design, settings, sizes):
         row_area += count_x * count_y * width * height
     target = settings["target_utilization"]
     planned = settings["std_area_um2"] / row_area
-    note("utilization %.1f%% on the synthesized cell area %.1f um2 over %.1f um2 of rows (target %.0f%%)"
+    note("utilization %.1f%% on the synthesized cell area %.1f um2 over %.1f um2 of rows (target %.1f%%)"
          % (100 * planned, settings["std_area_um2"], row_area, 100 * target))
     if abs(planned - target) > UTIL_TOLERANCE:
-        fail("utilization %.1f%% is off the target %.0f%% by more than %.1f points"
+        fail("utilization %.1f%% is off the target %.1f%% by more than %.1f points"
              % (100 * planned, 100 * target, 100 * UTIL_TOLERANCE))
     placed = 0.0
     for master, x, y, orient in design["components"].values():
