@@ -20,7 +20,7 @@ GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FL
 # ------------------------------------------------------------------------------
 
 cts: place
-	$(call stage,6_cts,$(FLOW)/6_cts.odb,$(FLOW)/5_place.odb.hash flow/cts.tcl $(BACKEND_COMMON),$(call layout_recipe,cts,$(FLOW)/5_place.odb))
+	$(call stage,6_cts,$(FLOW)/6_cts.odb,$(FLOW)/5_place.odb.hash flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON),$(call layout_recipe,cts,$(FLOW)/5_place.odb))
 
 route: cts
 	$(call stage,7_groute,$(FLOW)/7_groute.odb,$(FLOW)/6_cts.odb.hash flow/groute.tcl $(BACKEND_COMMON),$(call layout_recipe,groute,$(FLOW)/6_cts.odb))

@@ -104,6 +104,19 @@ clock_tree_synthesis \
 report_cts -out_file $flow_dir/6_cts.rpt
 
 # ------------------------------------------------------------------------------
+# Scan chains on the tree's leaves
+# ------------------------------------------------------------------------------
+
+# Before any hold repair, the chains are stitched again so that neighbours
+# share a clock leaf (flow/scan_restitch.tcl). A neighbour more than 8 um
+# away is fed through a buffer beside the flip-flop before it, and each
+# scan output gets a port buffer beside its chain's last flip-flop. The new
+# lengths replace the record of global placement, which the scan shift
+# simulation reads.
+source flow/scan_restitch.tcl
+restitch_scan_chains $block 16 $flow_dir/scan_chains.txt $flow_dir/6_scan_order.txt 8 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 
