@@ -33,7 +33,7 @@ final: route
 # hand-off files always come from it. An unchanged copy is not rewritten,
 # since sign-off may be reading it.
 eco: final
-	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
+	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl flow/vt_recovery.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
 	@for kind in def odb v; do \
 	    cmp -s $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind || cp $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind; \
 	done

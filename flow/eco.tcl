@@ -33,9 +33,9 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misse
 # Repair round
 # ------------------------------------------------------------------------------
 
-# The round runs only where something misses, so a clean layout leaves this
-# stage unchanged. Hold counts as missed below 5 ps, since sign-off read the
-# fast corner's input paths up to 1 ps below this figure (run r10).
+# The round runs only where something misses. Hold counts as missed below
+# 5 ps, since sign-off read the fast corner's input paths up to 1 ps below
+# this figure (run r10).
 set hold_floor 5
 if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $cap_misses > 0} {
     set block [ord::get_db_block]
@@ -81,13 +81,30 @@ if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $cap_mi
     puts "eco: nothing misses, the database is kept"
 }
 
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+
+# On the extracted wires, off-path cells go one threshold up where their
+# slow-corner setup slack exceeds 60 ps, and keep the step where it stays
+# at 40 ps or more (flow/vt_recovery.tcl). The worst paths, under 40 ps,
+# keep their cells, and no wire moves, so the extraction stands. The
+# recovery is undone if the worst setup slack ends under 20 ps (sign-off
+# read 6.7 to 7.8 ps more than this stage on runs r16 and r17) or the worst
+# hold slack under the 8 ps repair margin, where either was above it.
+load_extraction $flow_dir/10_eco.spef
+read_sdc $func_sdc
+read_spef -corner slow $flow_dir/10_eco.spef
+read_spef -corner fast $flow_dir/10_eco.spef
+source flow/vt_recovery.tcl
+recover_threshold_voltage 60 40 2 20 8
+
 save_stage 10_eco
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-load_extraction $flow_dir/10_eco.spef
 report_stage 10_eco
 
 unset_case_analysis [get_ports scan_en]
