@@ -40,7 +40,7 @@ endef
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
-        identity-check identity-check-fails clock-mux-check clock-mux-check-fails mutant-proofs picture clean
+        identity-check identity-check-fails release-compare clock-mux-check clock-mux-check-fails mutant-proofs picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -127,6 +127,27 @@ COMPARE_LAYOUTS  = python3 scripts/compare_layouts.py
 identity-check:
 	$(COMPARE_LAYOUTS) --base-def $(BASE_DEF) --base-lef $(BASE_LEF) --base-lib $(BASE_LIB) --base-gds $(BASE_GDS) \
 	    --final-def $(FINAL_DEF) --final-lef $(FINAL_LEF) --final-lib $(FINAL_LIB) --final-gds $(FINAL_GDS)
+
+# Each revision against its build from an earlier release (the release's
+# commit checked out in a worktree of its own and built there with make
+# signoff, or make gds, make final-layout and the views of make handoff):
+# outline, pins, macros, grid, abstract, timing view interfaces and GDS
+# outline must be identical. RELEASE_BUILD names that worktree's build
+# folder; nothing of it is committed.
+RELEASE_BUILD ?= ../mdet-1.0/build
+
+release-compare:
+	@test -d $(RELEASE_BUILD) || { echo "release-compare: no release build in $(RELEASE_BUILD)"; exit 1; }
+	@status=0; \
+	echo "release-compare: base revision"; \
+	$(COMPARE_LAYOUTS) --base-def $(RELEASE_BUILD)/flow/final.def --base-lef $(RELEASE_BUILD)/handoff/mdet.lef \
+	    --base-lib $(foreach corner,SS TT FF,$(RELEASE_BUILD)/handoff/mdet_$(corner).lib) --base-gds $(RELEASE_BUILD)/flow/final.gds \
+	    --final-def $(BASE_DEF) --final-lef $(BASE_LEF) --final-lib $(BASE_LIB) --final-gds $(BASE_GDS) || status=1; \
+	echo "release-compare: final revision"; \
+	$(COMPARE_LAYOUTS) --base-def $(RELEASE_BUILD)/final/flow/final.def --base-lef $(RELEASE_BUILD)/final/handoff/mdet.lef \
+	    --base-lib $(foreach corner,SS TT FF,$(RELEASE_BUILD)/final/handoff/mdet_$(corner).lib) --base-gds $(RELEASE_BUILD)/final/flow/final.gds \
+	    --final-def $(FINAL_DEF) --final-lef $(FINAL_LEF) --final-lib $(FINAL_LIB) --final-gds $(FINAL_GDS) || status=1; \
+	exit $$status
 
 IDENTITY_REFERENCE = --base-def $(IDENTITY_CASES)/reference.def --base-lef $(IDENTITY_CASES)/reference.lef \
                      --base-lib $(IDENTITY_CASES)/reference.lib --base-gds $(IDENTITY_CASES)/reference.gds
