@@ -289,3 +289,49 @@ The final revision's hold slack inside the block is 4.4 ps smaller than the
 base revision's. Hold inside a block can read a few ps worse in flat chip
 timing than in the block alone, so the chip's analysis of the final
 revision should be flat or keep that margin in mind.
+
+9 Release 1.1
+=============
+
+Release 1.1 stitches the scan chains again once the clock tree is built,
+so that chain neighbours share a clock leaf, and ends the layout with a
+power recovery by threshold voltage (run record r16 to r19). The die, the
+pins, the macros, the supply grid, the abstract and the interfaces of the
+timing views are those of release 1.0: ``make release-compare`` found each
+revision identical to its release 1.0 layout in these (run record r16,
+section 6). The views of release 1.1 replace those of release 1.0 file for
+file. The scan chains keep their ports and their number; their lengths are
+458 or 459 flip-flops (base) and 485 or 486 (final), and each still
+inverts, so a chip-level scan test must take the new lengths and order
+from the hand-off netlist.
+
+The clock tree is release 1.0's, built before the chains are stitched
+again; the insertion moved by the routing and extraction around it. The
+figures below are from ``make clock-report`` (latest arrival) and ``make
+clock-figures`` (mean over the sinks, spread in parentheses) on the
+signed-off layouts, in ps: release 1.0 is run r11 (base) and r13 (final),
+release 1.1 run r18 (base) and r19 (final).
+
+==================================  ============  ============  ============  ============
+Figure                              Base 1.0      Base 1.1      Final 1.0     Final 1.1
+==================================  ============  ============  ============  ============
+``core_clk`` latest, SS             241.5         243.2         247.6         248.0
+``core_clk`` latest, TT             181.7         183.8         187.9         187.8
+``core_clk`` latest, FF             151.7         154.1         156.1         156.6
+``core_clk`` mean, SS               226.8 (27.7)  229.2 (25.8)  238.8 (21.1)  240.7 (19.9)
+``core_clk`` mean, TT               170.5 (22.0)  171.7 (21.8)  179.8 (17.4)  180.9 (16.6)
+``core_clk`` mean, FF               141.4 (20.3)  142.2 (20.8)  148.2 (16.2)  149.0 (16.4)
+stream input registers, mean, SS    228.6 (22.0)  231.2 (23.3)  240.3 (20.4)  242.3 (18.8)
+stream output registers, mean, SS   230.9 (17.4)  233.6 (17.5)  240.6 (11.7)  243.6 (12.2)
+SRAM clock pins, mean, SS           225.6 (26.4)  227.3 (25.8)  240.1 (11.2)  242.2 (10.5)
+``axil_clk`` mean, SS               234.8 (2.7)   237.6 (2.7)   236.4 (1.7)   239.0 (1.6)
+``axil_clk`` mean, TT               176.6 (2.6)   178.2 (2.6)   177.8 (1.6)   179.5 (1.6)
+``axil_clk`` mean, FF               146.1 (2.7)   147.2 (2.6)   146.1 (1.8)   147.5 (1.8)
+setup slack in the block, SS        +33.0         +34.3         +35.4         +32.7
+hold slack in the block, FF         +11.0         +10.8         +6.6          +10.0
+==================================  ============  ============  ============  ============
+
+The power over the sustained workload at TT is 61.26 mW (base) and
+62.05 mW (final), against 61.36 and 62.23 mW in release 1.0; static IR
+drop is 0.96% and 0.98% (base) and 1.29% and 0.96% (final) of VDD and VSS.
+

@@ -242,7 +242,15 @@ interface specification, section 8.
 
 Every flip-flop except the synchronizer stages is a scan flip-flop (SDFH,
 inverting), in 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location after the first global placement. Clock gates are ICG
+stitched by location after the first global placement and stitched again
+once the clock tree is built, before any hold repair: the flip-flops are
+grouped by the clock leaf that drives them, the groups are walked in
+sixteen columns down and back up (both chain ends at the north edge, near
+the scan pins), and the walk is cut into sixteen chains of equal length
+within one flip-flop, so that a chain changes leaf only between groups.
+Neighbours on one leaf share their whole clock path but its last wire, so
+the derates add almost nothing to their hold check and they need no hold
+buffer (release 1.1, run record r16). Clock gates are ICG
 cells with their test enable on ``scan_en``. The scan clock multiplexer is
 built from logic cells, because ASAP7 has no multiplexer cell. The modes are
 ``func`` (``scan_en`` = 0, also used for capture) and ``shift``

@@ -14,3 +14,8 @@ r12_limits_resync,signoff,33.0,0.0,11.0,0,0,5685.2,37754,8.3,r11 layout signed o
 r13_final_first_layout,signoff,35.4,0.0,6.6,0,0,5847.9,37078,12.1,final revision on the frozen base grid; entry stage reads the base grid without its netlist; SIGNOFF PASS mdet_final with record; own floorplan check misses 55% utilization (53.4%)
 r14_clean_base,signoff,33.0,0.0,11.0,0,0,5685.2,37754,8.3,make signoff from a clean clone; base DEF byte-identical to r11; SIGNOFF PASS; own checks pass; release bars pass in the checkout (29 checks)
 r15_clean_final,signoff,35.4,0.0,6.6,0,0,5847.9,37078,12.1,same make signoff; final DEF byte-identical to r13; SIGNOFF PASS; floorplan check fails at 53.4% against 55%; release bars pass in the checkout (30 checks)
+r16b_restitch_first,signoff,37.9,0.0,10.7,0,0,5507.3,34694,10.6,chains stitched again on clock leaves after the tree (2-opt; 8 um hop buffers); SI hold buffers 3785 to 420; SIGNOFF FAIL equiv rtl gatesim power: scan output port buffer moved the old last flip-flop's functional loads
+r16_restitch,signoff,34.3,0.0,10.8,0,0,5511.2,34756,10.5,own net and port buffer for each scan output; SI hold buffers 432 of 3785; all checks pass but the record; power 61.406 mW above release 1.0's 61.356
+r17_restitch_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,8.5,final revision with the new chains; SI hold buffers 349 of 1822; all checks pass but the record; power 62.139 mW
+r18_vt_recovery,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,threshold recovery in the ECO stage (4478 steps); power 61.264 mW; SIGNOFF PASS with record
+r19_vt_recovery_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,final revision with threshold recovery (3103 steps; setup floor 20 ps); power 62.054 mW; SIGNOFF PASS with record

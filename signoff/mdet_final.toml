@@ -66,7 +66,7 @@ model = ["models/fakeram_256x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops become scan flip-flops after the floorplan and are stitched into sixteen chains after global placement"
+reason = "flip-flops become scan flip-flops after the floorplan and are stitched into sixteen chains after global placement, and stitched again on the clock tree's leaves once the tree is built"
 
 # ------------------------------------------------------------------------------
 # Crossings
