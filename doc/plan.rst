@@ -382,7 +382,8 @@ drops add, so the block keeps its own share well under the limit.
 ---------------------
 
 The picture below shows the placed cells of the signed-off layout of run
-r11, coloured by unit, with the 14 macros outlined and named by bank, group
+r18 (release 1.1, whose placement before the clock tree is run r11's),
+coloured by unit, with the 14 macros outlined and named by bank, group
 and part. ``make unit-picture`` draws it from the layout's DEF. A cell whose
 name carries the RTL hierarchy takes its unit from the name. A cell that
 synthesis or repair named (gates, hold and repair buffers) takes the unit
@@ -393,7 +394,7 @@ clock gates and the scan enable tree belong to no unit and are grey.
 .. figure:: placement.png
    :width: 100%
 
-   Placed cells of run r11 by unit.
+   Placed cells of run r18 by unit.
 
 The lanes fold through the middle band from the update unit westwards to
 the input buffers, and cells of lanes 0, 3, 4, 5 and 7 also fill pin
