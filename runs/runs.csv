@@ -19,3 +19,5 @@ r16_restitch,signoff,34.3,0.0,10.8,0,0,5511.2,34756,10.5,own net and port buffer
 r17_restitch_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,8.5,final revision with the new chains; SI hold buffers 349 of 1822; all checks pass but the record; power 62.139 mW
 r18_vt_recovery,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,threshold recovery in the ECO stage (4478 steps); power 61.264 mW; SIGNOFF PASS with record
 r19_vt_recovery_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,final revision with threshold recovery (3103 steps; setup floor 20 ps); power 62.054 mW; SIGNOFF PASS with record
+r20_clean_base,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,make signoff from a clean clone of b5f2dff; base DEF byte-identical to r18; SIGNOFF PASS with record; own checks pass; release bars pass in the checkout (29 checks)
+r21_clean_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,same make signoff; final DEF byte-identical to r19; SIGNOFF PASS with record; floorplan check passes at 53.4%; release bars pass in the checkout (30 checks); make signoff exits 0
