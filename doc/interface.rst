@@ -196,8 +196,10 @@ is two consecutive vectors A and B of the same bundle and bank. Vector A
 stands alone, and its pair runs with the B slot idle, in either of two
 cases: A has TLAST high, or the next vector differs from A in bundle or
 bank. A vector without TLAST whose successor has not yet arrived waits for
-it, so a source must end each burst with TLAST. The vector after a
-complete pair starts a new pair, whatever its TLAST.
+it. In the base revision it waits without limit, so a source must end each
+burst with TLAST there; in metal fix 1 and the final revision it waits at
+most 128 counted cycles (section 4.5). The vector after a complete pair
+starts a new pair, whatever its TLAST.
 
 4.2 Detection
 -------------
@@ -224,6 +226,50 @@ are buffered, its bundle is available in a readable bank (section 5.1), and
 two entries of the four-entry result buffer are free. Once admitted, a pair
 runs to its result without a stall. Back-pressure on ``m_det`` therefore
 stops admission, not a running pair.
+
+4.5 Bounded wait for a partner (metal fix 1 and final revision)
+---------------------------------------------------------------
+
+Metal fix 1 of the base revision and the final revision close a vector that
+waits too long for its partner. The base revision does not.
+
+Counted cycles. A vector A without TLAST is open for a partner from the
+rising edge of ``core_clk`` that accepts it (edge 0). Each later cycle of
+``core_clk`` in which ``s_vec_tready`` is high while A is still open is a
+counted cycle; the first cycle that can count is the one that ends at edge 1.
+Cycles with ``s_vec_tready`` low do not count: a full vector buffer, held by
+back-pressure on ``m_det`` or by a busy array, and a core reset never split a
+pair that the source formed.
+
+The limit. If no vector is accepted up to and including the edge that ends
+the 128th counted cycle, A closes at that edge as a lone vector. A vector
+accepted at that same edge is still A's successor: it pairs with A when it
+matches A's bundle and bank, exactly as before the limit. A vector accepted
+at any later edge is no successor of A and starts a new pair. In short, a
+successor accepted at the end of the n-th counted cycle pairs with A for n
+from 1 to 128 and not for n of 129 or more.
+
+Other events. Any accepted vector ends the wait as before: a successor pairs
+with A or closes it, and a vector discarded on arrival (bundle 53 to 63,
+section 5.3) closes A at once. Every acceptance that opens a vector starts
+its count from zero, so the count carries nothing from an earlier vector. A
+discard at the head of the buffer (section 5.3) removes only closed vectors
+and does not change the count. A core reset closes A (its result is lost,
+as every buffered vector is) and its count restarts with the next accepted
+vector. A scan load may leave any value in the count; a core reset must
+follow scan before the streams are used (section 8.3), and the next
+acceptance restarts the count.
+
+Results. The results of the vectors and their order are those of section
+4.3; only the pairing of a vector whose successor comes late, and the time
+at which a lone vector's result leaves, change. With the block otherwise
+idle (nothing buffered or running, the vector's bundle in a readable bank,
+``m_det_tready`` high), the result of a lone vector without TLAST leaves
+exactly 128 cycles later than the same vector with TLAST would: its
+``m_det_tvalid`` rises at edge L + 128 after its acceptance, where L is the
+latency of the same vector sent with TLAST. The limit of 128 is above the 96
+cycles of one pair, so a source that sends at least one vector per 96 cycles
+loses no throughput by it.
 
 5 Shared resources
 ==================
@@ -424,7 +470,10 @@ Offset   Name              Access  Side   Contents
 =======  ================  ======  =====  ===========================================
 0x000    ``ID``            RO      axil   0x4D444554
 0x004    ``VERSION``       RO      axil   [7:0] revision (1 base, 2 final),
-                                          [11:8] estimate width W
+                                          [11:8] estimate width W,
+                                          [15:12] metal fix number (0 in the
+                                          base and final revisions, 1 in
+                                          metal fix 1), [31:16] 0
 0x008    ``SCRATCH``       RW      axil   32 bits, reset 0
 0x010    ``STATUS``        RO      core   see section 7.3
 0x014    ``STATUS_CLEAR``  WO      core   writing 1 clears that sticky bit of STATUS;
@@ -538,4 +587,6 @@ clocked by ``scan_clk`` and shifts along one of 16 chains from
 logic gates, so ``core_clk`` and ``scan_clk`` must both be low from before
 ``scan_en`` changes until it has settled throughout the block. Otherwise the
 multiplexer can give an extra edge. The chains invert, since the scan
-flip-flop has only an inverting output.
+flip-flop has only an inverting output. After shift, every flip-flop holds
+what the chains loaded; a core reset and an AXI4-Lite reset bring the block
+to its reset state before the streams and registers are used again.
