@@ -219,22 +219,34 @@ mutant-proofs:
 # Final revision sources
 # ------------------------------------------------------------------------------
 
-# The final revision is the base sources with the patches of eco/ applied in
-# name order. The base sources stay untouched, so the base database is
-# rebuilt from them alone.
-FINAL_BUILD ?= $(BUILD)/final
-FINAL_SRC   ?= $(FINAL_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The final revision is the base sources with the momentum and bounded-wait
+# patches of eco/ applied in this order; metal fix 1 is the base sources with
+# the bounded-wait and fix-number patches. The base sources stay untouched,
+# so the base database is rebuilt from them alone.
+FINAL_BUILD   ?= $(BUILD)/final
+FINAL_SRC     ?= $(FINAL_BUILD)/src
+FINAL_PATCHES := eco/10_momentum_rtl.patch eco/20_momentum_bench.patch eco/30_bounded_wait_rtl.patch
+FIX1_BUILD    ?= $(BUILD)/fix1
+FIX1_SRC      ?= $(FIX1_BUILD)/src
+FIX1_PATCHES  := eco/30_bounded_wait_rtl.patch eco/31_fix1_version_rtl.patch
 
-.PHONY: final-src
-final-src:
-	@rm -rf $(FINAL_SRC).new && mkdir -p $(FINAL_SRC).new
-	@cp -r rtl tb $(FINAL_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(FINAL_SRC).new < $$patch || { echo "final-src: $$patch does not apply"; exit 1; }; \
+# patched_sources DIR PATCHES: the base RTL and bench with PATCHES applied
+define patched_sources
+	@rm -rf $(1).new && mkdir -p $(1).new
+	@cp -r rtl tb $(1).new/
+	@for patch in $(2); do \
+	    patch -s -p1 -d $(1).new < $$patch || { echo "sources: $$patch does not apply"; exit 1; }; \
 	done
-	@rm -rf $(FINAL_SRC) && mv $(FINAL_SRC).new $(FINAL_SRC)
-	@echo "final-src: $(words $(ECO_PATCHES)) patches applied in $(FINAL_SRC)"
+	@rm -rf $(1) && mv $(1).new $(1)
+	@echo "sources: $(words $(2)) patches applied in $(1)"
+endef
+
+.PHONY: final-src fix1-src
+final-src:
+	$(call patched_sources,$(FINAL_SRC),$(FINAL_PATCHES))
+
+fix1-src:
+	$(call patched_sources,$(FIX1_SRC),$(FIX1_PATCHES))
 
 # The final layout runs the base stages in its own build folder, from the
 # base grid database on.
