@@ -64,7 +64,7 @@ global-place: floorplan
 	$(call stage,4_global_place,$(FLOW)/4_global_place.odb,$(FLOW)/3_scan_swap.odb.hash flow/global_place.tcl $(LAYOUT_COMMON),$(call layout_recipe,global_place,$(FLOW)/3_scan_swap.odb))
 
 place: global-place
-	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
+	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -116,6 +116,11 @@ report_cts -out_file $flow_dir/6_cts.rpt
 source flow/scan_restitch.tcl
 restitch_scan_chains $block 16 $flow_dir/scan_chains.txt $flow_dir/6_scan_order.txt 8 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+# The spare flip-flops now hang on the tree and sit in the chains, so repair
+# may leave them alone from here. Set earlier, the tree builder and the
+# restitch could not reconnect their pins.
+set_dont_touch [get_cells spare_*_dff*]
+
 # ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------

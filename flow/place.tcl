@@ -7,6 +7,14 @@ source flow/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The clusters go in on the globally placed database, ahead of the legal
+# placement that clears their sites (flow/spares.tcl).
+source flow/spares.tcl
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 

@@ -10,10 +10,10 @@
 # LVT to RVT) and keeps the step only where the cell's worst slack stays at
 # keep_ps or more once every step is timed. Twin cells of the three
 # thresholds share one layout but for the threshold implant, so no wire
-# moves. Slower cells only add hold slack. Sequential cells, clock gates
-# and every cell on a clock net stay as they are. The whole recovery is
-# undone if the worst setup or hold slack falls below its floor, or a slew
-# or capacitance limit breaks.
+# moves. Slower cells only add hold slack. Sequential cells, clock gates,
+# spare cells and every cell on a clock net stay as they are. The whole
+# recovery is undone if the worst setup or hold slack falls below its floor,
+# or a slew or capacitance limit breaks.
 
 proc vt_recovery_step {master_name} {
     if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} { return ${base}_ASAP7_75t_L }
@@ -33,6 +33,7 @@ proc vt_recovery_cell_slack {inst} {
 }
 
 proc vt_recovery_candidate {inst} {
+    if {[string match spare_* [$inst getName]]} { return 0 }
     set master [$inst getMaster]
     if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
     if {[regexp {^(ICG|TAPCELL|FILL|DECAP)} [$master getName]]} { return 0 }
