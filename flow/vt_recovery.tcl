@@ -98,6 +98,34 @@ proc recover_threshold_voltage {take_ps keep_ps passes setup_floor_ps hold_floor
             $pass [expr {[llength $stepped]}] $taken_back]
     }
 
+    # A weak cell on a long net can keep its slack one threshold up and still
+    # break a slew limit (a hold buffer into two SRAM rows, say). The steps
+    # on the driver and loads of every pin that breaks a limit go back
+    # before the figures are judged, so that one such net does not undo the
+    # whole recovery.
+    if {[sta::max_slew_violation_count] > $slew_before} {
+        with_output_to_variable report { report_check_types -max_slew -violators }
+        set breaking {}
+        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $report] {
+            foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+                lappend breaking [get_full_name [get_cells -of_objects $other]]
+            }
+        }
+        set kept {}
+        set taken_back 0
+        foreach entry $log {
+            if {[llength $entry] == 3 && [[lindex $entry 0] getName] in $breaking} {
+                [lindex $entry 0] swapMaster [$db findMaster [lindex $entry 1]]
+                lappend kept [lrange $entry 0 1]
+                incr taken_back
+            } else {
+                lappend kept $entry
+            }
+        }
+        set log $kept
+        puts "vt recovery: $taken_back steps taken back on nets that break a slew limit"
+    }
+
     set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
     set slew_after  [sta::max_slew_violation_count]
