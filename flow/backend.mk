@@ -13,7 +13,8 @@ GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FL
 
 .PHONY: cts route final gds eco handoff handoff-one handoff-sdc handoff-sdc-check handoff-sdc-check-fails \
         signoff signoff-one own-checks own-checks-fail clock-report slvt-share scan-sim xcheck \
-        final-floorplan-check layout-picture unit-picture clock-figures clock-figures-fails hold-census
+        final-floorplan-check layout-picture unit-picture clock-figures clock-figures-fails hold-census \
+        spare-check final-spare-check spare-check-fails
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -157,7 +158,37 @@ xcheck:
 final-floorplan-check:
 	@$(MAKE) --no-print-directory floorplan-check PLACED_DEF=$(FLOW)/final.def
 
-own-checks: clock-report slvt-share scan-sim xcheck final-floorplan-check handoff-sdc-check-fails
+# Spare clusters of the routed layout against their insertion record. The
+# figures go to the revision's committed record under runs/.
+SPARE_RECORD ?= runs/spares_$(if $(FROZEN_GRID),final,base).txt
+SPARE_FAILS  ?= $(BUILD)/spare_check_fails
+CHECK_SPARES  = python3 scripts/check_spares.py --lef-dir $(PLATFORM_DIR)/lef --record $(FLOW)/spares.txt
+
+spare-check:
+	$(CHECK_SPARES) --def $(FLOW)/final.def --out $(SPARE_RECORD)
+
+final-spare-check:
+	@$(FINAL_MAKE) spare-check
+
+# A copy of the layout with one spare NAND moved 0.54 um east and one input
+# of a spare NOR taken off its tie net must fail on exactly those two.
+spare-check-fails:
+	@mkdir -p $(SPARE_FAILS)
+	@awk '$$2 == "spare_c2_r2_nand20" && $$5 == "FIXED" { $$7 += 540 } { print }' $(FLOW)/final.def | \
+	    sed 's/ ( spare_c2_r2_nor20 A )//' > $(SPARE_FAILS)/altered.def
+	@test $$(diff $(FLOW)/final.def $(SPARE_FAILS)/altered.def | grep -c '^>') = 2 || \
+	    { echo "spare-check-fails: the copy was not altered in two lines"; exit 1; }
+	@if $(CHECK_SPARES) --def $(SPARE_FAILS)/altered.def > $(SPARE_FAILS)/altered.log 2>&1; then \
+	    echo "spare-check-fails: the altered layout passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(SPARE_FAILS)/altered.log
+	@grep -q '^FAIL spare_c2_r2_nand20 is at .*, inserted at ' $(SPARE_FAILS)/altered.log && \
+	    grep -q '^FAIL spare_c2_r2_nor20/A is on no net, expected spare_c2_r2_lo' $(SPARE_FAILS)/altered.log && \
+	    test $$(grep -c '^FAIL' $(SPARE_FAILS)/altered.log) = 2 || \
+	    { echo "spare-check-fails: failed, but not exactly on the moved spare and the open input"; exit 1; }
+	@echo "spare-check-fails: failed as expected"
+
+own-checks: clock-report slvt-share scan-sim xcheck final-floorplan-check handoff-sdc-check-fails spare-check spare-check-fails
 
 # Each own check on an input that must fail
 own-checks-fail:
