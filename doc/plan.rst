@@ -668,3 +668,135 @@ derives the base revision's; no logic is added to reach a size. After
 routing, release 1.0's final revision had 5,847.9 um2 of cells, 64.6% of
 the rows, and global routing ended without overflow that detailed routing
 could not clear (0 markers).
+
+11.6 Spare cells
+----------------
+
+Both revisions carry clusters of spare cells, so that a later change of
+logic can be made in metal alone. The placement stage inserts them on the
+globally placed database, before the legal placement, on a regular grid
+over the rows. Each cluster is a block of four rows whose cells are placed
+FIRM, so every later legal placement moves other cells around it. The
+clusters depend only on the rows, taps and SRAMs, so they stand in the same
+places in both revisions.
+
+Every cluster contains the cells listed below, all RVT with whole drive
+strengths (3.60 um2, 247 sites).
+
+==================  =====  ==================================================
+Cell                Count  Use in a change
+==================  =====  ==================================================
+``SDFHx1``          2      state bit of a counter or register, in a chain
+``NAND2x1``         5      AND with an inverter, decode and compare trees
+``NOR2x1``          5      OR with an inverter, compare trees
+``INVx1``           6      polarity, select of an AO22, AND and OR
+``AO22x1``          2      2:1 select with an inverter (the kit has no mux)
+``AOI21x1``         2      carry, enable and set-reset terms
+``OAI21x1``         2      the same in the other polarity
+``XOR2x1``          2      counter bit
+``XNOR2x1``         2      compare bit
+``BUFx2``           3      hold delay, drive of a longer wire
+``TIELOx1``         1      constant 0, ties every spare input
+``TIEHIx1``         1      constant 1 for unused inputs of a used spare
+==================  =====  ==================================================
+
+Every gate input and flip-flop D is tied to the cluster's TIELO, and every
+gate output is left open. Each spare flip-flop is connected to the ungated
+``core_clk`` net (the output of the scan clock multiplexer) before the tree
+is built, so the tree builder hangs it on a ``core_clk`` leaf and no clock
+gate stands in front of it. Its SE pin takes the scan enable net of the
+nearest scan flip-flop, and its SI pin is stitched when the chains are
+stitched again on the tree's leaves (section 5.3), so the chains stay equal
+within one flip-flop. The spare gates, the tie cells and the tie nets are
+``dont_touch`` from insertion, and the flip-flops from the restitch on,
+since the tree builder and the restitch must reconnect their pins. The
+threshold recovery of the ECO stage skips every spare. The names are listed
+below, with ``<col>`` and ``<row>`` counted from the south-west corner of
+the grid and ``<n>`` from 0 for each kind.
+
+==================  ============================================
+Object              Name
+==================  ============================================
+cluster             ``c<col>_r<row>``
+spare cell          ``spare_c<col>_r<row>_<kind><n>``, kind one of
+                    ``nand2``, ``nor2``, ``inv``, ``ao22``, ``aoi21``,
+                    ``oai21``, ``xor2``, ``xnor2``, ``buf``, ``dff``,
+                    ``tielo``, ``tiehi``
+tie nets            ``spare_c<col>_r<row>_lo``, ``spare_c<col>_r<row>_hi``
+==================  ============================================
+
+The placement stage writes every spare with its master, place, orientation
+and pin connections to ``spares.txt`` in the layout's build folder, and
+``make spare-check`` (``make final-spare-check`` for the final revision)
+holds the routed layout to that record and to the figures derived below.
+
+The mix follows from the base netlist of release 1.1 and from the changes
+that a metal fix usually makes. Its 29,839 synthesized cells are listed
+below by function.
+
+=============================  ======  =====
+Function                       Cells   Share
+=============================  ======  =====
+flip-flops                     7,342   24.6%
+AO, OA                         7,790   26.1%
+inverters and buffers          6,457   21.6%
+AND, OR, NAND, NOR             3,979   13.3%
+full adders, majority          2,369   7.9%
+XOR, XNOR                      1,244   4.2%
+AOI, OAI                       621     2.1%
+clock gates, tie               37      0.1%
+=============================  ======  =====
+
+A fix is built from two-input gates rather than from the wide AO and OA
+cells of synthesis. A counter bit takes a flip-flop, an XOR2 and an AND
+(NAND2 and INV), a compare bit an XNOR2 and a share of a NAND2 and NOR2
+tree, a select an AO22 and an INV, and a hold repair a buffer. The 29 gates
+of a cluster therefore hold 10 NAND2 and NOR2, 9 inverters and buffers, 6
+AO22, AOI21 and OAI21 and 4 XOR2 and XNOR2, against the netlist's larger
+share of wide cells and adders. The planned metal fix of the vector input
+(``vec_in``) needs about 8 flip-flops and 30 gates. At two flip-flops a
+cluster, four clusters must lie within reach of that unit, which the grid
+below gives with 116 gates to spare.
+
+The spacing is derived below. Distances are straight lines from a cell's
+centre to the centre of its nearest cluster.
+
+===============================  ===============  ==========================================
+Item                             Value            Derivation
+===============================  ===============  ==========================================
+distance to a cluster            at most 25 um    longest wire planned from a fix to its spares
+grid                             7 x 5 points     pitch at most 25 um over the 172.962 x 115.290 um core
+pitch                            24.71 x 23.06    core width / 7, core height / 5
+farthest point on a free grid    16.9 um          half the cell diagonal
+grid points on free rows         19               within 2 um of their free footprint
+grid points moved                12               over an SRAM or keep-out, to the nearest free footprint
+                                                  (pin channels, band edges, the gaps east of the rows)
+grid points dropped              4                their nearest free footprint lies within half a pitch of
+                                                  a cluster already placed (c1_r0, c1_r4, c3_r0, c3_r4)
+clusters                         31               35 - 4
+spare area                       111.6 um2        31 x 3.60 um2
+spare share target               1.7% to 2.3%     about 2% of the standard-cell area of the routed layout
+===============================  ===============  ==========================================
+
+The figures measured on the routed layouts of runs r22 (base) and r23
+(final) are listed below.
+The spare check fails where a share or distance leaves these bounds, or
+fewer than 8 flip-flops and 30 gates lie within 25 um of the median point
+of the vector input's cells.
+
+===========================================  ===============  ===============
+Figure                                       Base (r22)       Final (r23)
+===========================================  ===============  ===============
+standard cells, spares included              35,967           38,249
+standard-cell area, spares included          5,629.9 um2      5,980.3 um2
+spare share                                  1.98%            1.87%
+farthest standard cell from a cluster        18.9 um          19.0 um
+farthest row point from a cluster            19.1 um          19.1 um
+clusters within 25 um of ``vec_in``          4                4
+spare flip-flops and gates there             8 and 116        8 and 116
+scan chains                                  462 to 463       489 to 490
+===========================================  ===============  ===============
+
+Note that the clusters near the vector input give exactly the 8 flip-flops
+that its planned fix needs, so a larger fix there must also take spares from
+the next ring of clusters, 30 to 35 um away.

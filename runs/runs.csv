@@ -21,3 +21,5 @@ r18_vt_recovery,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,threshold recovery in
 r19_vt_recovery_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,final revision with threshold recovery (3103 steps; setup floor 20 ps); power 62.054 mW; SIGNOFF PASS with record
 r20_clean_base,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,make signoff from a clean clone of b5f2dff; base DEF byte-identical to r18; SIGNOFF PASS with record; own checks pass; release bars pass in the checkout (29 checks)
 r21_clean_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,same make signoff; final DEF byte-identical to r19; SIGNOFF PASS with record; floorplan check passes at 53.4%; release bars pass in the checkout (30 checks); make signoff exits 0
+r22_spares,eco,33.2,0.0,10.2,not taken,0,5629.9,35967,8.3,base with 31 spare clusters (1023 cells; 111.6 um2; 1.98%); farthest cell 18.9 um from a cluster; threshold recovery takes back 2 steps on a net that broke a slew limit; sign-off timing group alone: setup +37.3 ps SS; hold +10.0 ps FF; scan shift passes
+r23_spares_final,eco,18.6,0.0,9.9,not taken,0,5980.3,38249,7.9,final revision (bounded wait included) with the same 31 clusters (1.87%); farthest cell 19.0 um; no sign-off run; scan shift passes; floorplan check passes at 53.4%
