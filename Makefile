@@ -221,14 +221,17 @@ mutant-proofs:
 
 # The final revision is the base sources with the momentum and bounded-wait
 # patches of eco/ applied in this order; metal fix 1 is the base sources with
-# the bounded-wait and fix-number patches. The base sources stay untouched,
-# so the base database is rebuilt from them alone.
+# the bounded-wait and fix-number patches. Each revision's bench patch comes
+# last. The base sources stay untouched, so the base database is rebuilt
+# from them alone.
 FINAL_BUILD   ?= $(BUILD)/final
 FINAL_SRC     ?= $(FINAL_BUILD)/src
-FINAL_PATCHES := eco/10_momentum_rtl.patch eco/20_momentum_bench.patch eco/30_bounded_wait_rtl.patch
+FINAL_PATCHES := eco/10_momentum_rtl.patch eco/20_momentum_bench.patch eco/30_bounded_wait_rtl.patch \
+                 eco/40_bounded_wait_final_bench.patch
 FIX1_BUILD    ?= $(BUILD)/fix1
 FIX1_SRC      ?= $(FIX1_BUILD)/src
-FIX1_PATCHES  := eco/30_bounded_wait_rtl.patch eco/31_fix1_version_rtl.patch
+FIX1_PATCHES  := eco/30_bounded_wait_rtl.patch eco/31_fix1_version_rtl.patch \
+                 eco/41_bounded_wait_fix1_bench.patch
 
 # patched_sources DIR PATCHES: the base RTL and bench with PATCHES applied
 define patched_sources
