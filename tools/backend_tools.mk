@@ -34,3 +34,10 @@ OWN_CHECKS_FAIL_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) s
 CLOCK_MUX_DIR ?= $(BUILD)/clock_mux
 
 CLOCK_MUX_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/clock_mux_sim.sh
+
+# ------------------------------------------------------------------------------
+# Bench run on other sources
+# ------------------------------------------------------------------------------
+
+# BENCH_SIM_RECIPE WORK RTL_DIR BENCH PLUSARGS...
+BENCH_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/bench_sim.sh
