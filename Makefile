@@ -40,7 +40,8 @@ endef
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
-        identity-check identity-check-fails release-compare clock-mux-check clock-mux-check-fails mutant-proofs picture clean
+        identity-check identity-check-fails release-compare clock-mux-check clock-mux-check-fails bounded-wait-fails \
+        mutant-proofs picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -198,6 +199,19 @@ clock-mux-check-fails:
 	@grep -q 'CLOCK MUX scan_en rising: 1 extra rising edges' $(BUILD)/clock_mux_fails.log || \
 	    { echo "clock-mux-check-fails: failed, but not on the extra edge"; exit 1; }
 	@echo "clock-mux-check-fails: failed as expected"
+
+# The bench of metal fix 1 on the base RTL, whose vector without TLAST waits
+# for its partner without limit, must fail on the bounded wait.
+bounded-wait-fails: fix1-src
+	@mkdir -p $(BUILD)
+	@if $(BENCH_SIM_RECIPE) $(BUILD)/bounded_wait_fails rtl $(FIX1_SRC)/tb/mdet_tb.sv \
+	        +test=bounded_wait +period_ns=0.941 > $(BUILD)/bounded_wait_fails.log 2>&1; then \
+	    echo "bounded-wait-fails: the base RTL passed"; exit 1; \
+	fi
+	@grep 'BENCH FAIL' $(BUILD)/bounded_wait_fails.log
+	@grep -q 'BENCH FAIL lone vector without TLAST: 1 results not sent' $(BUILD)/bounded_wait_fails.log || \
+	    { echo "bounded-wait-fails: failed, but not on the lone vector without TLAST"; exit 1; }
+	@echo "bounded-wait-fails: failed as expected"
 
 # Surviving control mutants against the RTL, with the macros compared at all
 # pins and then only at the pins that act. The unmutated RTL runs first in

@@ -47,6 +47,7 @@ step "floorplan check on a bad floorplan" make floorplan-check-fails
 step "identity check on altered layouts and views" make identity-check-fails
 step "scan clock multiplexer" make clock-mux-check
 step "scan clock multiplexer, clock parked high" make clock-mux-check-fails
+step "bench of metal fix 1 on the base RTL" make bounded-wait-fails
 
 echo
 echo "failed checks: ${failures[*]:-none}"
