@@ -265,9 +265,9 @@ Results. The results of the vectors and their order are those of section
 at which a lone vector's result leaves, change. With the block otherwise
 idle (nothing buffered or running, the vector's bundle in a readable bank,
 ``m_det_tready`` high), the result of a lone vector without TLAST leaves
-exactly 128 cycles later than the same vector with TLAST would: its
-``m_det_tvalid`` rises at edge L + 128 after its acceptance, where L is the
-latency of the same vector sent with TLAST. The limit of 128 is above the 96
+exactly 128 cycles later than the same vector with TLAST would. Counted
+from the edge that accepts it, ``m_det_tvalid`` rises at edge 109 for the
+vector with TLAST and at edge 237 for the same vector without. The limit of 128 is above the 96
 cycles of one pair, so a source that sends at least one vector per 96 cycles
 loses no throughput by it.
 
