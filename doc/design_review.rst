@@ -297,3 +297,56 @@ The reviewer also found the middle band and the pin spacing still given
 for the first estimate's core height; both now use the frozen outline. Not
 checked by the review: the base stage delays, local congestion around the
 update unit, and the address path of the weight read.
+
+3 Spare cells and metal fix 1
+=============================
+
+The plan for spare cells and the first metal fix of the base revision
+(design specification, sections 11.6 and 12, and interface specification,
+section 4.5) was reviewed in the same way. Findings E1 to E3 are listed
+below with their cover.
+
+.. list-table:: Spare cell and metal fix findings
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every bench case ends its bursts with TLAST, results and their order
+       are the same whether an open vector closes at 128 cycles or waits,
+       and VERSION is compared under a mask of bits [11:0]. A timer that
+       never fires, or fires at 127 or 255 cycles, passes every run, and
+       the final revision's bench already has the twelve runs that sign-off
+       allows.
+     - high
+     - Each revision that takes the change gets a bench patch that ends a
+       burst without TLAST and bounds when its result leaves, offers
+       successors at 127, 128 and 129 counted cycles, holds ``m_det`` back
+       past the limit with a pair open, and compares VERSION bits [15:0].
+       In the final revision the cases join an existing run.
+     - COVER_E1
+   * - E2
+     - With ``m_det_tready`` low for 300 cycles the vector buffer fills as
+       lone, A, B, A'. B waits at the port with TREADY low, A' closes 128
+       cycles after its acceptance, and after the stall A' and B run as two
+       lone vectors in 192 cycles where one pair takes 96, though the
+       source did nothing wrong.
+     - high
+     - Only cycles in which ``s_vec_tready`` is high count, from the open
+       vector's acceptance, and the specification states the limit as 128
+       such cycles.
+     - COVER_E2
+   * - E3
+     - The cluster asked for a MUX2, which the kit does not have, and with
+       every input tied, a spare scan flip-flop with SE tied low captures
+       its D in shift and breaks its chain, since the chain stage
+       reconnects SI only.
+     - high
+     - AO22 and an inverter stand in for a multiplexer. A spare flip-flop
+       has its clock on an ungated ``core_clk`` leaf, SI in a chain and SE
+       on ``scan_en``, and only D is tied.
+     - COVER_E3
