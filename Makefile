@@ -40,7 +40,8 @@ endef
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
-        identity-check identity-check-fails release-compare clock-mux-check clock-mux-check-fails mutant-proofs picture clean
+        identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases \
+        clock-mux-check clock-mux-check-fails mutant-proofs picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -184,6 +185,64 @@ identity-check-fails:
 	$(call identity_case,outside,reference.def,reference.lef,reference.lib,outside.gds)
 	$(call identity_case,not_gds,reference.def,reference.lef,reference.lib,reference.lef)
 	@echo "identity-check-fails: failed as expected"
+
+# ------------------------------------------------------------------------------
+# Metal fix 1 against the base
+# ------------------------------------------------------------------------------
+
+# Layer by layer XOR of two GDS files: every layer below M1 must be
+# identical, and the metal and via layers that differ are listed.
+GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+COMPARE_GDS   = PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(GDS_PYTHON) scripts/compare_gds_layers.py --threads $(THREADS)
+FIX1_GDS     ?= $(FIX1_BUILD)/flow/final.gds
+GDS_CASES    ?= $(BUILD)/gds_cases
+
+fix1-gds-compare:
+	$(COMPARE_GDS) --base $(BASE_GDS) --other $(FIX1_GDS) --report $(FIX1_BUILD)/gds_compare.rpt
+
+# The final revision places other cells on the base floorplan. Its GDS must
+# fail below M1, and on nothing but layers that follow the cells.
+fix1-gds-compare-fails:
+	@mkdir -p $(GDS_CASES)
+	@if $(COMPARE_GDS) --base $(BASE_GDS) --other $(FINAL_GDS) --report $(GDS_CASES)/final_revision.rpt \
+	        > $(GDS_CASES)/final_revision.log 2>&1; then \
+	    echo "fix1-gds-compare-fails: the final revision passed"; exit 1; \
+	fi
+	@grep -E '^(FAIL|CHANGED|DIFFERENT)' $(GDS_CASES)/final_revision.log
+	@grep -qF 'FAIL layer Gate 7/0 (below M1) differs' $(GDS_CASES)/final_revision.log || \
+	    { echo "fix1-gds-compare-fails: failed, but not on the gates"; exit 1; }
+	@! grep '^FAIL' $(GDS_CASES)/final_revision.log | grep -vE ' \((below M1|marker)\) differs' || \
+	    { echo "fix1-gds-compare-fails: failed on more than the cells"; exit 1; }
+	@echo "fix1-gds-compare-fails: failed as expected"
+
+# gds_case NAME CHANGE STATUS LINE: the base GDS against a copy altered by
+# CHANGE must exit with STATUS and print a line that matches LINE whole.
+comma := ,
+
+define gds_case
+	@$(PINNED) $(GDS_PYTHON) scripts/alter_gds.py --input $(BASE_GDS) --output $(GDS_CASES)/$(1).gds $(2) \
+	    > $(GDS_CASES)/$(1)_alter.log 2>&1 || { echo "gds-compare-cases: $(1) not made, see $(GDS_CASES)/$(1)_alter.log"; exit 1; }
+	@$(COMPARE_GDS) --base $(BASE_GDS) --other $(GDS_CASES)/$(1).gds --report $(GDS_CASES)/$(1).rpt \
+	    > $(GDS_CASES)/$(1).log 2>&1; status=$$?; \
+	    test $$status = $(3) || { echo "gds-compare-cases: $(1) exited $$status, expected $(3)"; exit 1; }
+	@grep -xE '$(4)' $(GDS_CASES)/$(1).log | sed 's/^/gds-compare-cases: $(1): /' | grep . || \
+	    { echo "gds-compare-cases: $(1) printed no line like $(4)"; exit 1; }
+endef
+
+# The base against itself first, as the control, then one moved M3 wire,
+# which passes, and four copies that must fail
+gds-compare-cases:
+	@mkdir -p $(GDS_CASES)
+	@$(COMPARE_GDS) --base $(BASE_GDS) --other $(BASE_GDS) --report $(GDS_CASES)/same.rpt > $(GDS_CASES)/same.log 2>&1 || \
+	    { echo "gds-compare-cases: the base differs from itself, see $(GDS_CASES)/same.log"; exit 1; }
+	@grep -xF 'SAME BELOW M1: metal and via layers changed: none' $(GDS_CASES)/same.log | sed 's/^/gds-compare-cases: same: /' | grep . || \
+	    { echo "gds-compare-cases: the base against itself lists changed layers"; exit 1; }
+	$(call gds_case,moved_m3,--move-shape 30/0,0,SAME BELOW M1: metal and via layers changed: M3 30/0)
+	$(call gds_case,moved_cell,--move-cell,1,FAIL layer Gate 7/0 \(below M1\) differs: .*)
+	$(call gds_case,unknown_layer,--add-shape 4/0,1,FAIL unknown layer 4/0 .*)
+	$(call gds_case,other_top,--rename-top mdet_other,1,FAIL .*/other_top.gds has top cell mdet_other$(comma) expected mdet)
+	$(call gds_case,wider_die,--grow-die 235/0,1,FAIL die boxes differ: .*)
+	@echo "gds-compare-cases: every case as expected"
 
 # Scan clock multiplexer across scan_en changes with both clocks low; with
 # the scan clock parked high the run must fail on the extra edge.
