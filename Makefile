@@ -41,7 +41,7 @@ LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
         identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases \
-        clock-mux-check clock-mux-check-fails mutant-proofs picture clean
+        fix1-identity-check clock-mux-check clock-mux-check-fails mutant-proofs picture clean
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -195,6 +195,7 @@ identity-check-fails:
 GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 COMPARE_GDS   = PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(GDS_PYTHON) scripts/compare_gds_layers.py --threads $(THREADS)
 FIX1_GDS     ?= $(FIX1_BUILD)/flow/final.gds
+FIX1_HANDOFF ?= $(FIX1_BUILD)/handoff
 GDS_CASES    ?= $(BUILD)/gds_cases
 
 fix1-gds-compare:
@@ -243,6 +244,13 @@ gds-compare-cases:
 	$(call gds_case,other_top,--rename-top mdet_other,1,FAIL .*/other_top.gds has top cell mdet_other$(comma) expected mdet)
 	$(call gds_case,wider_die,--grow-die 235/0,1,FAIL die boxes differ: .*)
 	@echo "gds-compare-cases: every case as expected"
+
+# Metal fix 1's views against the base views: outline, pins, macros, grid,
+# abstract and view interfaces must be identical.
+fix1-identity-check:
+	$(COMPARE_LAYOUTS) --base-def $(BASE_DEF) --base-lef $(BASE_LEF) --base-lib $(BASE_LIB) --base-gds $(BUILD)/handoff/mdet.gds \
+	    --final-def $(FIX1_BUILD)/flow/final.def --final-lef $(FIX1_HANDOFF)/mdet.lef \
+	    --final-lib $(foreach corner,SS TT FF,$(FIX1_HANDOFF)/mdet_$(corner).lib) --final-gds $(FIX1_HANDOFF)/mdet.gds
 
 # Scan clock multiplexer across scan_en changes with both clocks low; with
 # the scan clock parked high the run must fail on the extra edge.

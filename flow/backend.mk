@@ -11,7 +11,7 @@ CLOCK_SPEF     ?= $(FLOW)/10_eco.spef
 GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FLOW)/final.gds \
              $(PINNED) klayout -zz -r flow/gds.py
 
-.PHONY: cts route final gds eco handoff handoff-one handoff-sdc handoff-sdc-check handoff-sdc-check-fails \
+.PHONY: cts route final gds eco handoff handoff-one fix1-handoff handoff-sdc handoff-sdc-check handoff-sdc-check-fails \
         signoff signoff-one own-checks own-checks-fail clock-report slvt-share scan-sim xcheck \
         final-floorplan-check layout-picture unit-picture clock-figures clock-figures-fails hold-census
 
@@ -58,7 +58,11 @@ HANDOFF_MODES    = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 # the abstract. The SPEF is sign-off's own extraction, which sets the via
 # resistances that the ECO stage's extraction leaves out, so the integrator
 # times what was signed off. The constraints and their check come last.
-handoff-one: gds
+# The layout target ahead of the views. Metal fix 1 leaves it empty, since
+# its layout is made from the base database by a target of its own.
+HANDOFF_LAYOUT ?= gds
+
+handoff-one: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@for corner in SS TT FF; do \
 	    echo "views $$corner: running"; \
@@ -76,12 +80,25 @@ handoff-one: gds
 	@ls $(HANDOFF)
 	@$(MAKE) --no-print-directory handoff-sdc-check
 
-# Both revisions, the base into build/handoff and the final revision into
-# its own build folder's handoff
+# Metal fix 1's views are written from its build folder alone, with its
+# design file and sign-off configuration, the way the final revision's are.
+FIX1_MAKE   = $(MAKE) --no-print-directory DESIGN=design_fix1.json BUILD=$(FIX1_BUILD) \
+              SIGNOFF_CONFIG=signoff/mdet_fix1.toml HANDOFF_LAYOUT=
+FIX1_LAYOUT = final.gds final.def final.odb final.v 10_eco.spef
+
+fix1-handoff:
+	@for file in $(FIX1_LAYOUT); do \
+	    test -s $(FIX1_BUILD)/flow/$$file || { echo "fix1-handoff: no $(FIX1_BUILD)/flow/$$file, make fix1-layout first"; exit 1; }; \
+	done
+	@$(FIX1_MAKE) handoff-one
+
+# All three, the base into build/handoff and the final revision and metal
+# fix 1 into their own build folders' handoff
 handoff:
 	@$(MAKE) --no-print-directory handoff-one
 	@$(MAKE) --no-print-directory final-src
 	@$(FINAL_MAKE) handoff-one
+	@$(MAKE) --no-print-directory fix1-handoff
 
 # Each mode's constraints at each corner, with every port delay a number,
 # so that the integrator needs none of the sign-off command's procedures
