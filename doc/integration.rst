@@ -335,3 +335,101 @@ The power over the sustained workload at TT is 61.26 mW (base) and
 62.05 mW (final), against 61.36 and 62.23 mW in release 1.0; static IR
 drop is 0.96% and 0.98% (base) and 1.29% and 0.96% (final) of VDD and VSS.
 
+
+10 Metal fix 1
+==============
+
+10.1 Change
+-----------
+
+Metal fix 1 is the base revision with the bounded wait for a partner
+(interface specification, section 4.5). A vector without TLAST that finds
+no successor within 128 counted cycles closes as a lone vector, where the
+base revision waits without limit. ``VERSION`` reads 1 in bits [15:12]
+(interface specification, section 7.2). Every other register, port and
+budget is that of the base revision.
+
+The fix is made on the routed database of the base revision and changes
+metal and vias only. Every cell keeps its master and its placement, so the
+masks of the front end and the contacts are those of the base revision.
+
+10.2 Mask layers
+----------------
+
+``make fix1-gds-compare`` compares the GDS of metal fix 1 with the base
+revision's layer by layer, each layer flattened and compared by an exact
+XOR, and writes its report to ``build/fix1/gds_compare.rpt``. The layers of
+the kit's layer map fall into the classes below. A difference on a layer
+below M1 or on a marker fails the comparison, and so does a layer that the
+map does not name, another top cell or another die.
+
+========  =========================================================  ============
+Class     Layers                                                     A difference
+========  =========================================================  ============
+below M1  well, fin, Active, Gate, Dummy, GCut, Nselect, Pselect,    fails
+          P_SUB, SDT, LVT, SLVT, SRAMVT, LIG, LISD, V0
+metal     M1 to M9, with their pin and label datatypes               is listed
+via       V1 to V9                                                   is listed
+marker    BOUNDARY, TEXT, die area, placement keep-outs, SRAMDRC     fails
+========  =========================================================  ============
+
+The comparison also fails on the final revision's GDS, whose cells differ
+(``make fix1-gds-compare-fails``), and ``make gds-compare-cases`` runs it on
+altered copies of the base GDS. A moved M3 wire passes with M3 listed,
+while a moved cell, a layer outside the map, a renamed top cell and a wider
+die each fail.
+
+The metal and via layers of metal fix 1 are listed below with the area of
+their XOR against the base revision, as the report gives it. The last row
+names the run that made the fix 1 layout.
+
+=====  =========  ==============
+Layer  GDS layer  XOR area, um2
+=====  =========  ==============
+M1     19/0
+M2     20/0
+M3     30/0
+M4     40/0
+M5     50/0
+M6     60/0
+M7     70/0
+M8     80/0
+M9     90/0
+V1     21/0
+V2     25/0
+V3     35/0
+V4     45/0
+V5     55/0
+V6     65/0
+V7     75/0
+V8     85/0
+Run
+=====  =========  ==============
+
+10.3 Views
+----------
+
+``make fix1-handoff`` writes the views of metal fix 1 to
+``build/fix1/handoff/`` from the fix 1 layout, with the same names and in
+the same way as the base views (section 3), and checks its SDC against
+sign-off of metal fix 1. The views replace the base views file for file, as
+listed below.
+
+==============================  =======================================  ===========
+File                            Contents                                 Metal fix 1
+==============================  =======================================  ===========
+``mdet.lef``                    abstract                                 unchanged
+``mdet.gds``                    layout                                   new
+``mdet.v``                      netlist                                  new
+``mdet.spef``                   sign-off's extraction                    new
+``mdet_SS.lib`` and so on       timing view of each corner               new
+``mdet_func_SS.sdc`` and so on  constraints of each mode at each corner  new
+==============================  =======================================  ===========
+
+The outline, pins, macro placement, supply straps and abstract are those
+of the base revision, so the chip floorplan keeps its instance, its
+placement and its grid. ``make fix1-identity-check`` compares the base
+views with those of metal fix 1 and must find them identical in die, rows,
+pins, macros, keep-outs, supply wiring, abstract and timing view
+interfaces. The chip must be timed again with the new netlist, SPEF,
+Liberty and SDC.

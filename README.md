@@ -89,6 +89,8 @@ The final revision is built from the base sources with the patches in `eco/` (mo
 
 `make handoff` writes each revision's views, the base revision's to `build/handoff/` and the final revision's to `build/final/handoff/`: GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). Both revisions' SDC matched sign-off within 0.005 ps and the flow's SDC within 1.6 ps. The integration notes say how the final views replace the base views (section 8).
 
+Metal fix 1 changes only metal and vias of the base revision's routed layout. `make fix1-handoff`, which `make handoff` also runs, writes its views to `build/fix1/handoff/` in the same way, from the layout in `build/fix1/flow/`. `make fix1-gds-compare` compares its GDS with the base GDS layer by layer and fails if any layer below M1 differs, and its report lists the metal and via layers that changed. `make fix1-identity-check` compares its views with the base views (integration notes, section 10).
+
 ## Tools
 
 The sign-off command `signoff` must be installed; only its SIGNOFF PASS signs the block off. Synthesis, the router, the simulator and the equivalence checker are named, with their versions and the steps that each runs, in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures, KLayout merges the GDS, and Verilator runs the testbench.
