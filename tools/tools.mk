@@ -62,3 +62,11 @@ EQUIVALENCE_RECIPE = THREADS=$(THREADS) GATESYN="$(PINNED) $(GATESYN)" EQCHECK="
 # mutant_proof_recipe MUTANT PINS
 mutant_proof_recipe = THREADS=$(THREADS) GATESYN="$(PINNED) $(GATESYN)" EQCHECK="$(PINNED) $(EQCHECK)" \
                       PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) sh tools/mutant_proof.sh $(1) $(2)
+
+# ------------------------------------------------------------------------------
+# Metal fix 1 patch mapping
+# ------------------------------------------------------------------------------
+
+# fix1_map_recipe PATCH_DIR: the patch module onto the spare kinds
+fix1_map_recipe = PATCH_DIR=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  $(PINNED) $(GATESYN) tools/fix1_map.tcl
