@@ -10,10 +10,10 @@
 # LVT to RVT) and keeps the step only where the cell's worst slack stays at
 # keep_ps or more once every step is timed. Twin cells of the three
 # thresholds share one layout but for the threshold implant, so no wire
-# moves. Slower cells only add hold slack. Sequential cells, clock gates
-# and every cell on a clock net stay as they are. The whole recovery is
-# undone if the worst setup or hold slack falls below its floor, or a slew
-# or capacitance limit breaks.
+# moves. Slower cells only add hold slack. Sequential cells, clock gates,
+# spare cells and every cell on a clock net stay as they are. The whole
+# recovery is undone if the worst setup or hold slack falls below its floor,
+# or a slew or capacitance limit breaks.
 
 proc vt_recovery_step {master_name} {
     if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} { return ${base}_ASAP7_75t_L }
@@ -33,6 +33,7 @@ proc vt_recovery_cell_slack {inst} {
 }
 
 proc vt_recovery_candidate {inst} {
+    if {[string match spare_* [$inst getName]]} { return 0 }
     set master [$inst getMaster]
     if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
     if {[regexp {^(ICG|TAPCELL|FILL|DECAP)} [$master getName]]} { return 0 }
@@ -95,6 +96,34 @@ proc recover_threshold_voltage {take_ps keep_ps passes setup_floor_ps hold_floor
         foreach entry $stepped { lappend log [list [lindex $entry 0] [lindex $entry 1] stepped] }
         puts [format "vt recovery: pass %d, %d cells one threshold up, %d taken back" \
             $pass [expr {[llength $stepped]}] $taken_back]
+    }
+
+    # A weak cell on a long net can keep its slack one threshold up and still
+    # break a slew limit (a hold buffer into two SRAM rows, say). The steps
+    # on the driver and loads of every pin that breaks a limit go back
+    # before the figures are judged, so that one such net does not undo the
+    # whole recovery.
+    if {[sta::max_slew_violation_count] > $slew_before} {
+        with_output_to_variable report { report_check_types -max_slew -violators }
+        set breaking {}
+        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $report] {
+            foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+                lappend breaking [get_full_name [get_cells -of_objects $other]]
+            }
+        }
+        set kept {}
+        set taken_back 0
+        foreach entry $log {
+            if {[llength $entry] == 3 && [[lindex $entry 0] getName] in $breaking} {
+                [lindex $entry 0] swapMaster [$db findMaster [lindex $entry 1]]
+                lappend kept [lrange $entry 0 1]
+                incr taken_back
+            } else {
+                lappend kept $entry
+            }
+        }
+        set log $kept
+        puts "vt recovery: $taken_back steps taken back on nets that break a slew limit"
     }
 
     set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
