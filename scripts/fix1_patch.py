@@ -18,7 +18,12 @@ import netlist_sim  # noqa: E402
 WORDS = 1024
 SEED = 20
 RARE = 32
-REACH = 30.0
+PERIOD = 941.0
+REACH = 60.0
+LATE = 500.0
+SLACK_GUARD = 80.0
+TAP_PENALTY = 1000.0
+ENDPOINT_WEIGHT = 10.0
 
 SPARE_KINDS = {
     "NAND2x1": "nand2", "NOR2x1": "nor2", "INVx1": "inv", "AO22x1": "ao22",
@@ -91,9 +96,113 @@ def distance(first, second):
 # Patch cone
 # ------------------------------------------------------------------------------
 
+TERM_NETS = 60
+
+
+def find_term(fix, fix_sim, cells, register, old, matches_base):
+    """A term t of one or two literals of fix nets with new = old & t or
+    new = old | t, where old is the base next state. Literals that the base
+    netlist already has are preferred."""
+    new = fix_sim.next_state(register)
+    if not (new & ~old).any():
+        form, care = "and", old
+    elif not (old & ~new).any():
+        form, care = "or", ~old
+    else:
+        return None
+
+    # Nets of the new next state's cone, nearest first
+    nets = []
+    frontier = [fix.instances[register].pins["D"]]
+    seen = set(frontier)
+    while frontier and len(nets) < TERM_NETS:
+        following = []
+        for net in frontier:
+            nets.append(net)
+            source = fix_sim.driver.get(net)
+            if source is None or source[0] != "cell":
+                continue
+            instance = fix.instances[source[1]]
+            for pin in cells[instance.master].inputs:
+                other = instance.pins.get(pin)
+                if other and other not in seen and other not in netlist_sim.CONSTANTS:
+                    seen.add(other)
+                    following.append(other)
+        frontier = following
+    nets = nets[1:]
+
+    def fits(values):
+        return not ((values ^ new) & care).any()
+
+    # Gates from the nearest data input port: a term that the ports reach
+    # late would put them back on the patch's depth.
+    depths = {}
+
+    def port_depth(net):
+        if net in depths:
+            return depths[net]
+        depths[net] = -1
+        source = fix_sim.driver.get(net)
+        if source is None or source[0] == "box" or net in netlist_sim.CONSTANTS:
+            depth = -1
+        elif source[0] == "port":
+            depth = 0 if net not in ("core_rst_n", "axil_rst_n", "scan_en") else -1
+        elif source[0] == "assign":
+            depth = port_depth(source[1])
+        else:
+            instance = fix.instances[source[1]]
+            reached = [port_depth(instance.pins[pin]) for pin in cells[instance.master].inputs
+                       if instance.pins.get(pin)]
+            depth = max(reached) + 1 if reached and max(reached) >= 0 else -1
+        depths[net] = depth
+        return depth
+
+    literals = [(invert, net) for net in nets for invert in (False, True)]
+    values = {literal: (~fix_sim.values[literal[1]] if literal[0] else fix_sim.values[literal[1]])
+              for literal in literals}
+    best = None
+    for literal in literals:
+        if fits(values[literal]):
+            cost = (port_depth(literal[1]), 0 if matches_base(literal[1]) else 1)
+            if best is None or cost < best[0]:
+                best = (cost, [literal])
+    for first in range(len(literals)):
+        for second in range(first + 1, len(literals)):
+            one, two = literals[first], literals[second]
+            if one[1] == two[1]:
+                continue
+            for operator, combined in (("&", values[one] & values[two]), ("|", values[one] | values[two])):
+                if fits(combined):
+                    cost = (max(port_depth(one[1]), port_depth(two[1])),
+                            2 - matches_base(one[1]) - matches_base(two[1]))
+                    if best is None or cost < best[0]:
+                        best = (cost, [one, two], operator)
+    if best is None:
+        return None
+    return form, best[1], best[2] if len(best) > 2 else "&"
+
+
 
 def sanitized(name):
     return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def read_arrivals(path):
+    registers = {}
+    nets = {}
+    slacks = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "register":
+                registers[words[1].replace("\\", "")] = (words[2], float(words[3]), float(words[4]))
+            elif words[0] == "net":
+                nets[words[1].replace("\\", "")] = float(words[3])
+                slacks[words[1].replace("\\", "")] = float(words[4])
+    read_arrivals.slacks = slacks
+    return registers, nets
 
 
 def find_patch(args):
@@ -104,6 +213,7 @@ def find_patch(args):
     base_sim = netlist_sim.Simulation(base, cells, WORDS, SEED, held)
     fix_sim = netlist_sim.Simulation(fix, cells, WORDS, SEED, held)
     places, ports = read_def_places(args.base_def)
+    register_times, arrivals = read_arrivals(args.arrivals)
 
     # Changed and new registers
     targets = []
@@ -145,6 +255,17 @@ def find_patch(args):
                 points.append(places[instance][1:])
         return points
 
+    # A base net is tapped where it arrives first, with its distance from
+    # the patch's register counted at about 1 ps an um. A net with little
+    # setup slack of its own is passed over where another copy exists,
+    # since the patch's load would take that slack.
+    slacks = read_arrivals.slacks
+
+    def tap_cost(net, where):
+        spread = min([distance(p, where) for p in position(net)] or [1e3])
+        guard = TAP_PENALTY if slacks.get(net, 1e6) < SLACK_GUARD else 0.0
+        return arrivals.get(net, 1e4) + spread + guard
+
     prefix_centres = {}
     for name, (master, x, y) in places.items():
         prefix = name.split(".")[0]
@@ -166,15 +287,65 @@ def find_patch(args):
     inputs = {}
     cone = []
     seen = set()
-    queue = []
-    for name, new in targets:
-        net = fix.instances[name].pins["D"]
-        queue.append((net, reference(name, new)))
-    while queue:
-        net, where = queue.pop()
-        if net in seen:
+    reached = {}
+
+    def item_inputs(item):
+        if item[0] == "assign":
+            return [item[2]]
+        instance = fix.instances[item[2]]
+        return [instance.pins[pin] for pin in cells[instance.master].inputs if instance.pins.get(pin)]
+
+    def matches_base(net):
+        values = fix_sim.values[net]
+        return digest(values) in signatures or digest(~values) in signatures
+
+    # A changed register whose new next state is its old one gated by a
+    # term (new = old & t, or new = old | t) keeps the old logic, and only
+    # the term is built. The old D net, or its complement, then enters the
+    # patch at the last gate, which keeps late inputs off the patch's depth.
+    decomposed = {}
+    for index, (name, new) in enumerate(targets):
+        if new:
             continue
-        seen.add(net)
+        term = find_term(fix, fix_sim, cells, name, base_sim.next_state(name), matches_base)
+        if term is None:
+            continue
+        form, literals, operator = term
+        base_d = base.instances[name].pins["D"]
+        values = base_sim.values[base_d]
+        complement = signatures.get(digest(~values), [])
+        where = reference(name, False)
+        if complement:
+            chosen = min(complement, key=lambda n: (tap_cost(n, where), n))
+            entry = {"kind": "base", "net": chosen, "invert": True}
+        else:
+            entry = {"kind": "base", "net": base_d, "invert": False}
+        key = "old_d_%d" % index
+        inputs[key] = entry
+        reached[key] = {index}
+        decomposed[index] = (form, literals, key, operator)
+        print("fix1 patch: %s keeps its old D, %s a term of %d literals"
+              % (name, "and" if form == "and" else "or", len(literals)))
+
+    queue = []
+    for index, (name, new) in enumerate(targets):
+        if index in decomposed:
+            for invert, net in decomposed[index][1]:
+                queue.append((net, reference(name, new), index))
+            continue
+        net = fix.instances[name].pins["D"]
+        queue.append((net, reference(name, new), index))
+    while queue:
+        net, where, index = queue.pop()
+        if (net, index) in seen:
+            continue
+        seen.add((net, index))
+        reached.setdefault(net, set()).add(index)
+        if net in inputs or any(item[1] == net for item in cone):
+            for item in cone:
+                if item[1] == net:
+                    queue += [(n, where, index) for n in item_inputs(item)]
+            continue
         values = fix_sim.values[net]
         if net in register_outputs:
             register, pin = register_outputs[net]
@@ -184,25 +355,24 @@ def find_patch(args):
             inputs[net] = {"kind": "constant", "value": int(bool(values[0] & np.uint64(1)))}
             continue
         source = fix_sim.driver.get(net)
-        for invert, key in ((False, digest(values)), (True, digest(~values))):
-            candidates = signatures.get(key)
-            if candidates and (minority(values) >= RARE or source[0] in ("port", "box")):
-                chosen = min(candidates, key=lambda n: (min([distance(p, where) for p in position(n)] or [1e9]), n))
+        if minority(values) >= RARE or source[0] in ("port", "box"):
+            candidates = [(False, name) for name in signatures.get(digest(values), [])]
+            candidates += [(True, name) for name in signatures.get(digest(~values), [])]
+            if candidates:
+                invert, chosen = min(candidates, key=lambda c: (tap_cost(c[1], where), c[1]))
                 inputs[net] = {"kind": "base", "net": chosen, "invert": invert}
-                break
-        if net in inputs:
-            continue
+                continue
         if source is None or source[0] in ("port", "box"):
             sys.exit("fix1 patch: net %s of the fix netlist matches no base net and is no register output" % net)
         if source[0] == "assign":
             cone.append(("assign", net, source[1]))
-            queue.append((source[1], where))
+            queue.append((source[1], where, index))
             continue
         instance = fix.instances[source[1]]
         cone.append(("cell", net, instance.name, source[2]))
         for pin in cells[instance.master].inputs:
             if instance.pins.get(pin):
-                queue.append((instance.pins[pin], where))
+                queue.append((instance.pins[pin], where, index))
 
     # Patch module
     lines = ["module fix1_patch ("]
@@ -210,15 +380,36 @@ def find_patch(args):
     ports_out = []
     body = []
     patch_inputs = []
-    for index, (net, entry) in enumerate(sorted(inputs.items())):
+    wires_extra = set()
+    # One port for each base net or new register, whatever the polarity
+    # that the fix nets take of it. A late base net gets a second port for
+    # its complement, which an inverter spare beside its driver will give,
+    # so that the mapping can put either polarity on the last gate.
+    core_latency = sorted(latency for clock, latency, _ in register_times.values() if clock == "core_clk")
+    core_latency = core_latency[len(core_latency) // 2]
+    port_of = {}
+    late = {}
+    for net, entry in sorted(inputs.items()):
         if entry["kind"] == "constant":
             body.append("  assign %s = 1'b%d;" % (sanitized(net), entry["value"]))
             continue
-        port = "in_%d" % index
-        ports_in.append(port)
-        entry = dict(entry, port=port, fix_net=net)
-        patch_inputs.append(entry)
-        body.append("  assign %s = %s%s;" % (sanitized(net), "~" if entry["invert"] else "", port))
+        source = entry.get("net", entry.get("register"))
+        for complement in (False, True):
+            key = (source, complement)
+            if complement and not (entry["kind"] == "base" and not net.startswith("old_d_")
+                                   and arrivals.get(source, 0.0) - core_latency > LATE):
+                continue
+            if complement:
+                late[source] = (port_of[(source, False)], port_of.get(key, "in_%d" % len(port_of)))
+            if key not in port_of:
+                port_of[key] = "in_%d" % len(port_of)
+                ports_in.append(port_of[key])
+                patch_inputs.append(dict(entry, port=port_of[key], fix_net=net, invert=False,
+                                         kind="complement" if complement else entry["kind"]))
+            else:
+                first = next(e for e in patch_inputs if e["port"] == port_of[key])
+                reached[first["fix_net"]] = reached[first["fix_net"]] | reached[net]
+        body.append("  assign %s = %s%s;" % (sanitized(net), "~" if entry["invert"] else "", port_of[(source, False)]))
     done = set()
     for item in cone:
         if item[1] in done:
@@ -234,15 +425,87 @@ def find_patch(args):
         for pin in sorted(cell.inputs, key=len, reverse=True):
             expression = re.sub(r"\b%s\b" % pin, sanitized(instance.pins.get(pin, "1'b0")), expression)
         body.append("  assign %s = %s;" % (sanitized(item[1]), expression))
+
+    # Each output that a late base net reaches is split on the latest such
+    # net (v ? f1 : f0, with both cofactors from copies of the cone), so
+    # that the late net enters at the last gate. With a constant cofactor
+    # the mapping is left one gate, fed by the net or its complement.
+    copies = []
+    latest = {}
+    for source, (direct, inverse) in late.items():
+        readers = [net for net, entry in inputs.items() if entry.get("net") == source and not net.startswith("old_d_")]
+        for index in set().union(*[reached[net] for net in readers]):
+            if index in decomposed:
+                continue
+            if index not in latest or arrivals[source] > arrivals[latest[index][0]]:
+                latest[index] = (source, direct, inverse)
+    for source, direct, inverse in sorted(set(latest.values())):
+        for value in (0, 1):
+            suffix = "__%s_%d" % (direct, value)
+            for line in body:
+                left, right = line[len("  assign "):-1].split(" = ", 1)
+                if right in (direct, "~" + direct):
+                    right = "1'b%d" % (value ^ right.startswith("~"))
+                else:
+                    right = re.sub(r"\b(n_\w+)", lambda m: m.group(1) + suffix, right)
+                copies.append("  assign %s%s = %s;" % (left, suffix, right))
+                wires_extra.add(left + suffix)
+    body += copies
+
+    # Values of the patch's wires on the simulated patterns
+    definitions = {}
+    for line in body:
+        left, right = line[len("  assign "):-1].split(" = ", 1)
+        definitions[left] = right
+    port_values = {}
+    for entry in patch_inputs:
+        if entry["kind"] == "register":
+            port_values[entry["port"]] = fix_sim.values[entry["fix_net"]]
+        elif entry["kind"] == "complement":
+            port_values[entry["port"]] = ~base_sim.values[entry["net"]]
+        else:
+            port_values[entry["port"]] = base_sim.values[entry["net"]]
+    evaluated = {}
+
+    def evaluate(wire):
+        if wire in port_values:
+            return port_values[wire]
+        if wire not in evaluated:
+            expression = definitions[wire].replace("1'b0", "ZERO").replace("1'b1", "ONE")
+            names = set(re.findall(r"\b(?:n_\w+|in_\d+)\b", expression))
+            scope = {name: evaluate(name) for name in names}
+            scope["ZERO"] = np.zeros(WORDS, dtype=np.uint64)
+            scope["ONE"] = ~scope["ZERO"]
+            evaluated[wire] = eval(expression, {}, scope)
+        return evaluated[wire]
+
     patch_outputs = []
     for index, (name, new) in enumerate(targets):
         port = "out_%d" % index
         ports_out.append(port)
         net = fix.instances[name].pins["D"]
-        body.append("  assign %s = %s;" % (port, sanitized(net)))
+        if index in decomposed:
+            form, literals, key, operator = decomposed[index]
+            term = (" %s " % operator).join(
+                "%s%s" % ("~" if invert else "", sanitized(literal)) for invert, literal in literals)
+            body.append("  assign %s = %s %s (%s);" % (port, sanitized(key), "&" if form == "and" else "|", term))
+        elif index in latest:
+            source, direct, inverse = latest[index]
+            high, low = sanitized(net) + "__%s_1" % direct, sanitized(net) + "__%s_0" % direct
+            final = last_gate(evaluate(high), evaluate(low), direct, inverse, port)
+            if final is None:
+                sys.exit("fix1 patch: no single last gate for %s on its late input" % name)
+            kind, pins, inner = final
+            body.append("  assign %s = ~%s;" % (port, high if inner == "high" else low))
+            patch_outputs.append({"port": port, "register": name, "new": new, "fix_net": net,
+                                  "base_d": None if new else base.instances[name].pins.get("D"),
+                                  "final": {"kind": kind, "pins": pins}})
+            continue
+        else:
+            body.append("  assign %s = %s;" % (port, sanitized(net)))
         patch_outputs.append({"port": port, "register": name, "new": new, "fix_net": net,
                               "base_d": None if new else base.instances[name].pins.get("D")})
-    wires = sorted({sanitized(net) for net in inputs} | {sanitized(item[1]) for item in cone})
+    wires = sorted({sanitized(net) for net in inputs} | {sanitized(item[1]) for item in cone} | wires_extra)
     lines[0] = "module fix1_patch (%s);" % ", ".join(ports_in + ports_out)
     lines += ["  input %s;" % port for port in ports_in]
     lines += ["  output %s;" % port for port in ports_out]
@@ -254,10 +517,15 @@ def find_patch(args):
         out.write("// Generated by scripts/fix1_patch.py find (make fix1-layout)\n")
         out.write("\n".join(lines) + "\n")
 
-    # Inputs and targets for the timer, which writes the mapping's constraints
+    write_constraints(os.path.join(args.out, "patch.sdc"), patch_inputs, patch_outputs, reached,
+                      register_times, arrivals)
+
+    # Inputs and targets, for the record
     with open(os.path.join(args.out, "patch_inputs.txt"), "w") as out:
         for entry in patch_inputs:
-            out.write("%s %s %s\n" % (entry["port"], entry["kind"], entry.get("net", entry.get("register"))))
+            feeds = sorted(reached[entry["fix_net"]])
+            out.write("%s %s %s %s\n" % (entry["port"], entry["kind"], entry.get("net", entry.get("register")),
+                                         ",".join("out_%d" % index for index in feeds)))
     with open(os.path.join(args.out, "patch_targets.txt"), "w") as out:
         for entry in patch_outputs:
             out.write("%s %s %s\n" % (entry["port"], "new" if entry["new"] else "changed", entry["register"]))
@@ -273,6 +541,79 @@ def find_patch(args):
     for entry in patch_inputs:
         print("  input  %-8s %-10s %s%s" % (entry["port"], entry["kind"], "~" if entry["invert"] else "",
                                             entry.get("net", entry.get("register"))))
+
+
+def last_gate(high, low, direct, inverse, port):
+    """The spare gate that joins a late net v to the rest of its output,
+    v ? high : low, when one cofactor is constant; the mapped patch gives
+    the complement of the other cofactor on the output port."""
+    if not low.any():
+        return "nor2", {"A": inverse, "B": port}, "high"
+    if not high.any():
+        return "nor2", {"A": direct, "B": port}, "low"
+    if not (~low).any():
+        return "nand2", {"A": direct, "B": port}, "high"
+    if not (~high).any():
+        return "nand2", {"A": inverse, "B": port}, "low"
+    return None
+
+
+# ------------------------------------------------------------------------------
+# Constraints of the mapping
+# ------------------------------------------------------------------------------
+
+# A spare gate with its wire to the next cluster took about five times the
+# mapping's estimate of a gate in the first routed trials (80 to 110
+# against 20 ps), and a sixth leaves room for the load on tapped nets. Every time of the patch is divided by this ratio, so that the
+# mapping weighs each gate on a late path as the routed patch will.
+TIME_SCALE = 6.0
+CLOCK_TO_OUTPUT = 100.0
+INVERTER_TAP = 50.0
+LAST_GATE = 50.0
+
+
+def write_constraints(path, patch_inputs, patch_outputs, reached, register_times, arrivals):
+    # Each output is timed against a virtual copy of its register's clock,
+    # from the mean clock arrival at the changed registers of that clock.
+    # New registers hang on core_clk leaves.
+    clocks = {}
+    latencies = {}
+    budgets = []
+    for entry in patch_outputs:
+        if entry["new"]:
+            clocks[entry["port"]] = "core_clk"
+            continue
+        clock, latency, budget = register_times[entry["register"]]
+        clocks[entry["port"]] = clock
+        latencies.setdefault(clock, []).append(latency)
+        if clock == "core_clk":
+            budgets.append(budget)
+    periods = {"core_clk": PERIOD, "axil_clk": 2 * PERIOD}
+    # Every output keeps what setup, uncertainty and skew take at the changed
+    # core_clk register, whose paths are the tight ones. AXI4-Lite paths
+    # that start on core_clk are held to the core_clk period there too.
+    budget = max(budgets)
+    lines = ["# Generated by scripts/fix1_patch.py find (make fix1-layout)"]
+    for clock in sorted(set(clocks.values())):
+        lines.append("create_clock -name patch_%s -period %.1f" % (clock, periods[clock] / TIME_SCALE))
+    latency = {clock: sum(values) / len(values) for clock, values in latencies.items()}
+    for entry in patch_inputs:
+        port_out = "out_%d" % min(reached[entry["fix_net"]])
+        clock = clocks[port_out]
+        if entry["kind"] in ("base", "complement"):
+            arrival = arrivals.get(entry["net"], latency[clock]) - latency[clock]
+            if entry["kind"] == "complement":
+                arrival += INVERTER_TAP
+        else:
+            arrival = CLOCK_TO_OUTPUT
+        lines.append("set_input_delay -clock patch_%s %.1f [get_ports %s]"
+                     % (clock, max(arrival, 0.0) / TIME_SCALE, entry["port"]))
+    for entry in patch_outputs:
+        extra = LAST_GATE if entry.get("final") else 0.0
+        lines.append("set_output_delay -clock patch_%s %.1f [get_ports %s]"
+                     % (clocks[entry["port"]], (budget + extra) / TIME_SCALE, entry["port"]))
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 # ------------------------------------------------------------------------------
@@ -334,10 +675,20 @@ def assign_spares(args):
         for pin, net in instance.pins.items():
             loads.setdefault(net, []).append(instance.name)
 
+    # A base net counts at its driver, since its delay grows with the
+    # distance from there.
+    drivers = {}
+    for instance in base.instances.values():
+        for pin, net in instance.pins.items():
+            if pin in ("Y", "QN", "Q", "CON", "SN", "L", "H", "GCLK") or pin.startswith("rd_out"):
+                drivers[net] = instance.name
+
     def net_points(net):
-        points = [ports[net]] if net in ports else []
-        points += [places[name][1:] for name in loads.get(net, []) if name in places]
-        return points
+        if net in ports:
+            return [ports[net]]
+        if drivers.get(net) in places:
+            return [places[drivers[net]][1:]]
+        return [places[name][1:] for name in loads.get(net, []) if name in places]
 
     # Patch gates, the new registers among them
     gates = {}
@@ -349,30 +700,164 @@ def assign_spares(args):
         gates[instance.name] = Gate(instance.name, kind, dict(instance.pins))
     inputs = {entry["port"]: entry for entry in patch["inputs"]}
     outputs = {entry["port"]: entry for entry in patch["targets"]}
+    # A target with a last gate takes its D from that gate.
+    target_net = {}
+    for port, entry in outputs.items():
+        target_net[port] = port
+        if entry.get("final"):
+            target_net[port] = port + "_final"
+            pins = dict(entry["final"]["pins"], Y=target_net[port])
+            gates["last_" + port] = Gate("last_" + port, entry["final"]["kind"], pins)
     for port, entry in outputs.items():
         if entry["new"]:
-            gates[entry["register"]] = Gate(entry["register"], "dff", {"D": port})
+            gates[entry["register"]] = Gate(entry["register"], "dff", {"D": target_net[port]})
     for port, entry in inputs.items():
         if entry["kind"] == "register":
             gates[entry["register"]].pins["QN"] = port
+        elif entry["kind"] == "complement":
+            gates["tap_" + port] = Gate("tap_" + port, "inv", {"A": "base:" + entry["net"], "Y": port})
     aliases = dict(mapped.assigns)
+
+    # Lateness of each base input, from the routed base's arrivals
+    register_times, arrivals = read_arrivals(args.arrivals)
+    core_latency = sorted(latency for clock, latency, _ in register_times.values() if clock == "core_clk")
+    core_latency = core_latency[len(core_latency) // 2]
+
+    def base_net(port):
+        if port.startswith("base:"):
+            return port[len("base:"):]
+        entry = inputs.get(port)
+        return entry["net"] if entry is not None and entry["kind"] == "base" else None
+
+    def lateness(port):
+        net = base_net(port)
+        return 0.0 if net is None else arrivals.get(net, core_latency) - core_latency
+
+    # A late base net, and one whose own setup slack is small, reaches its
+    # patch loads through one free BUFx2 beside its driver, so that the base
+    # paths that share it see one small load and the spread patch has a
+    # stronger driver.
+    readers = {}
+    for gate in gates.values():
+        for pin, net in gate.pins.items():
+            if pin not in ("Y", "QN", "QN_new"):
+                readers.setdefault(aliases.get(net, net), []).append((gate, pin))
+    slacks = read_arrivals.slacks
+    for port in sorted(inputs):
+        # The old D of a kept register loses its own load, so it needs none.
+        old_d = inputs.get(port, {}).get("fix_net", "").startswith("old_d_")
+        tight = base_net(port) is not None and slacks.get(base_net(port), 1e6) < SLACK_GUARD and not old_d
+        if (lateness(port) > LATE and len(readers.get(port, [])) > 1) or (tight and readers.get(port)):
+            tap = "tap_" + port
+            for gate, pin in readers[port]:
+                gate.pins[pin] = tap
+            gates[tap] = Gate(tap, "buf", {"A": port, "Y": tap})
 
     def fixed_points(net):
         net = aliases.get(net, net)
-        if net in inputs and inputs[net]["kind"] == "base":
-            return net_points(inputs[net]["net"])
-        if net in outputs and not outputs[net]["new"]:
-            return [places[outputs[net]["register"]][1:]]
+        weight = 1.0 + max(0.0, lateness(net) - LATE) / 25.0
+        if base_net(net) is not None:
+            return [point + (weight,) for point in net_points(base_net(net))]
+        for port, entry in outputs.items():
+            if net == target_net[port] and not entry["new"]:
+                return [places[entry["register"]][1:] + (ENDPOINT_WEIGHT,)]
         return []
 
     members = {}
     for gate in gates.values():
         for net in gate.pins.values():
             members.setdefault(aliases.get(net, net), []).append(gate)
+    drivers_in_patch = {}
+    for gate in gates.values():
+        for pin, net in gate.pins.items():
+            if pin in ("Y", "QN_new") or (gate.kind == "dff" and pin == "QN"):
+                drivers_in_patch[aliases.get(net, net)] = gate
 
-    # Nearest free spare of the kind to the centroid of the connected pins
+    def readers_of(net):
+        return [(gate, pin) for gate in gates.values() for pin, other in gate.pins.items()
+                if pin not in ("Y", "QN", "QN_new") and aliases.get(other, other) == net]
+
+    def centre_of(points):
+        total = sum(p[2] for p in points)
+        return (sum(p[0] * p[2] for p in points) / total, sum(p[1] * p[2] for p in points) / total)
+
     used = []
+
+    def place(gate, centre):
+        free = [spare for spare in spares.get(gate.kind, []) if spare[0] not in used]
+        reachable = [spare for spare in free if distance(spare[1:], centre) <= args.reach]
+        if not reachable:
+            sys.exit("fix1 assign: FAIL no free %s spare within %.1f um of (%.1f, %.1f) for patch cell %s; "
+                     "%d free in the block, the nearest %s"
+                     % (gate.kind, args.reach, centre[0], centre[1], gate.name, len(free),
+                        "%.1f um away" % min(distance(s[1:], centre) for s in free) if free else "none"))
+        gate.spare = min(reachable, key=lambda spare: (distance(spare[1:], centre), spare[0]))
+        used.append(gate.spare[0])
+
+    # New registers first, each as near as it can be to the late base nets
+    # of its next-state logic, which decide its setup
     pending = set(gates)
+    for name in sorted(gates):
+        gate = gates[name]
+        if gate.kind != "dff":
+            continue
+        points = []
+        stack = [gate.pins["D"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            net = aliases.get(net, net)
+            if net in seen:
+                continue
+            seen.add(net)
+            points += fixed_points(net)
+            driver = drivers_in_patch.get(net)
+            if driver is not None and driver.kind != "dff":
+                stack += [n for pin, n in driver.pins.items() if pin != "Y"]
+        late = [p for p in points if p[2] > 1.0] or points
+        place(gate, centre_of(late))
+        pending.discard(name)
+
+    # Last gates next, each beside the register that it feeds. Then the
+    # taps beside their base net's driver, an inverter tap once for each
+    # cluster of last gates that read a late complement: one long net from
+    # a single tap to every cluster was the slowest part of the patch.
+    for name in sorted(gates):
+        gate = gates[name]
+        if not name.startswith("last_"):
+            continue
+        register = [other for other in gates.values() if other.kind == "dff" and other.pins["D"] == gate.pins["Y"]]
+        if register:
+            where = (register[0].spare[1], register[0].spare[2])
+        else:
+            where = fixed_points(gate.pins["Y"])[0][:2]
+        place(gate, where)
+        pending.discard(name)
+    for name in sorted(gates):
+        gate = gates[name]
+        if name.startswith("tap_") and gate.kind == "buf":
+            place(gate, fixed_points(gate.pins["A"])[0][:2])
+            pending.discard(name)
+        if not name.startswith("tap_") or gate.kind != "inv":
+            continue
+        groups = {}
+        for reader, pin in readers_of(gate.pins["Y"]):
+            cluster = SPARE_NAME.match(reader.spare[0]).group(1, 2) if reader.spare else ("", "")
+            groups.setdefault(cluster, []).append((reader, pin))
+        groups = groups or {("", ""): []}
+        driver = fixed_points(gate.pins["A"])[0][:2]
+        for number, (cluster, members_of_group) in enumerate(sorted(groups.items())):
+            if number == 0:
+                tap = gate
+            else:
+                tap = Gate("%s_%d" % (name, number), "inv", {"A": gate.pins["A"], "Y": "%s_%d" % (gate.pins["Y"], number)})
+                gates[tap.name] = tap
+                for reader, pin in members_of_group:
+                    reader.pins[pin] = tap.pins["Y"]
+            place(tap, driver)
+        pending.discard(name)
+
+    # Then each gate at the weighted centroid of its placed connections
     while pending:
         best = None
         for name in sorted(pending):
@@ -381,24 +866,15 @@ def assign_spares(args):
             for net in gate.pins.values():
                 net = aliases.get(net, net)
                 points += fixed_points(net)
-                points += [(other.spare[1], other.spare[2]) for other in members.get(net, [])
+                points += [(other.spare[1], other.spare[2], 1.0) for other in members.get(net, [])
                            if other.spare and other is not gate]
-            if points and (best is None or len(points) > best[1]):
-                best = (name, len(points), points)
+            weight = sum(point[2] for point in points)
+            if points and (best is None or weight > best[1]):
+                best = (name, weight, points)
         if best is None:
             sys.exit("fix1 assign: gates %s join nothing placed" % ", ".join(sorted(pending)))
         name, _, points = best
-        gate = gates[name]
-        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        free = [spare for spare in spares.get(gate.kind, []) if spare[0] not in used]
-        reachable = [spare for spare in free if distance(spare[1:], centre) <= args.reach]
-        if not reachable:
-            sys.exit("fix1 assign: FAIL no free %s spare within %.1f um of (%.1f, %.1f) for patch cell %s; "
-                     "%d free in the block, the nearest %s"
-                     % (gate.kind, args.reach, centre[0], centre[1], name, len(free),
-                        "%.1f um away" % min(distance(s[1:], centre) for s in free) if free else "none"))
-        gate.spare = min(reachable, key=lambda spare: (distance(spare[1:], centre), spare[0]))
-        used.append(gate.spare[0])
+        place(gates[name], centre_of(points))
         pending.discard(name)
 
     # The cluster's tie net, or else the nearest tie cell's
@@ -419,7 +895,10 @@ def assign_spares(args):
     touched = set()
     net_names = {}
     for port, entry in inputs.items():
-        if entry["kind"] == "base":
+        if entry["kind"] == "complement":
+            net_names["base:" + entry["net"]] = entry["net"]
+            net_names[port] = "fix1_%s" % port
+        elif entry["kind"] == "base":
             net_names[port] = entry["net"]
         else:
             spare = gates[entry["register"]].spare[0]
@@ -453,8 +932,8 @@ def assign_spares(args):
             key = net + gate.spare[0] if net in ("1'b0", "1'b1") else net
             edits.append(("connect", gate.spare[0], pin, net_names[key]))
     for port, entry in outputs.items():
-        net = aliases.get(port, port)
-        target = net_names.get(net + "", net_names.get(net))
+        net = aliases.get(target_net[port], target_net[port])
+        target = net_names.get(net)
         if entry["new"]:
             continue
         edits.append(("connect", entry["register"], "D", target))
@@ -544,7 +1023,7 @@ def write_record(args):
     lines += [
         "",
         "%-38s %10s" % ("Figure", "Value"),
-        "%-38s %10d" % ("Patch inputs from base nets", sum(1 for e in patch["inputs"] if e["kind"] == "base")),
+        "%-38s %10d" % ("Patch inputs from base nets", len({e["net"] for e in patch["inputs"] if e["kind"] in ("base", "complement")})),
         "%-38s %10d" % ("Fix netlist cells in the patch cone", patch["cone_cells"]),
         "%-38s %10d" % ("Random patterns", patch["patterns"]),
         "%-38s %10d" % ("Nets rerouted", rerouted),
@@ -572,6 +1051,7 @@ def main():
     find.add_argument("--base-netlist", required=True)
     find.add_argument("--base-def", required=True)
     find.add_argument("--fix-netlist", required=True)
+    find.add_argument("--arrivals", required=True)
     find.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR"))
     find.add_argument("--out", required=True)
     assign = commands.add_parser("assign")
@@ -580,6 +1060,7 @@ def main():
     assign.add_argument("--base-netlist", required=True)
     assign.add_argument("--base-def", required=True)
     assign.add_argument("--reach", type=float, default=REACH)
+    assign.add_argument("--arrivals", required=True)
     assign.add_argument("--mark-used", default="")
     assign.add_argument("--out", required=True)
     record = commands.add_parser("record")
