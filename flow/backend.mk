@@ -282,7 +282,7 @@ hold-census: clock-figures
 # kinds and laid on free spares, and the changed nets are routed again. No
 # cell is added, removed, moved or resized.
 FIX1_MAKE  = $(MAKE) --no-print-directory DESIGN=design_fix1.json BUILD=$(FIX1_BUILD) BASE_FLOW=$(abspath $(FLOW))
-FIX1_REACH ?= 30
+FIX1_REACH ?= 60
 FIX1_PATCH  = $(BUILD)/patch
 FIX1_RECORD = runs/fix1_patch.txt
 PATCH_SCRIPTS = scripts/fix1_patch.py scripts/netlist_sim.py
@@ -293,22 +293,24 @@ fix1-layout: fix1-src gds
 	$(FIX1_MAKE) fix1-stages
 
 fix1-stages: synth
-	$(call stage,fix1_find,$(FIX1_PATCH)/patch.v,$(SYNTH)/mdet.v.hash $(BASE_FLOW)/final.v $(PATCH_SCRIPTS),\
+	@mkdir -p $(FLOW)
+	$(call stage,fix1_arrivals,$(FIX1_PATCH)/base_arrivals.txt,$(BASE_FLOW)/final.odb $(BASE_FLOW)/10_eco.spef flow/fix1_arrivals.tcl,\
+	    ARRIVALS=$(FIX1_PATCH)/base_arrivals.txt BASE_SPEF=$(BASE_FLOW)/10_eco.spef $(call layout_recipe,fix1_arrivals,$(BASE_FLOW)/final.odb))
+	$(call stage,fix1_find,$(FIX1_PATCH)/patch.v,$(SYNTH)/mdet.v.hash $(FIX1_PATCH)/base_arrivals.txt.hash $(BASE_FLOW)/final.v $(PATCH_SCRIPTS),\
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) python3 scripts/fix1_patch.py find --base-netlist $(BASE_FLOW)/final.v \
-	    --base-def $(BASE_FLOW)/final.def --fix-netlist $(SYNTH)/mdet.v --out $(FIX1_PATCH))
-	$(call stage,fix1_arrivals,$(FIX1_PATCH)/patch.sdc,$(FIX1_PATCH)/patch.v.hash flow/fix1_arrivals.tcl,\
-	    PATCH_DIR=$(FIX1_PATCH) BASE_SPEF=$(BASE_FLOW)/10_eco.spef $(call layout_recipe,fix1_arrivals,$(BASE_FLOW)/final.odb))
-	$(call stage,fix1_map,$(FIX1_PATCH)/mapped.v,$(FIX1_PATCH)/patch.sdc.hash tools/fix1_map.tcl,$(call fix1_map_recipe,$(FIX1_PATCH)))
+	    --base-def $(BASE_FLOW)/final.def --fix-netlist $(SYNTH)/mdet.v --arrivals $(FIX1_PATCH)/base_arrivals.txt --out $(FIX1_PATCH))
+	$(call stage,fix1_map,$(FIX1_PATCH)/mapped.v,$(FIX1_PATCH)/patch.v.hash tools/fix1_map.tcl,$(call fix1_map_recipe,$(FIX1_PATCH)))
 	$(call stage,fix1_assign,$(FIX1_PATCH)/edits.tsv,$(FIX1_PATCH)/mapped.v.hash $(BASE_FLOW)/final.def $(PATCH_SCRIPTS),\
 	    $(PINNED) python3 scripts/fix1_patch.py assign --patch $(FIX1_PATCH)/patch.json --mapped $(FIX1_PATCH)/mapped.v \
-	    --base-netlist $(BASE_FLOW)/final.v --base-def $(BASE_FLOW)/final.def --reach $(FIX1_REACH) --out $(FIX1_PATCH))
+	    --base-netlist $(BASE_FLOW)/final.v --base-def $(BASE_FLOW)/final.def --arrivals $(FIX1_PATCH)/base_arrivals.txt \
+	    --reach $(FIX1_REACH) --out $(FIX1_PATCH))
 	@grep -h '^fix1' $(FIX1_PATCH)/patch.log $(FIX1_PATCH)/edits.log
 	$(call stage,11_fix1,$(FLOW)/11_fix1.odb,$(FIX1_PATCH)/edits.tsv.hash $(BASE_FLOW)/final.odb flow/fix1_eco.tcl $(BACKEND_COMMON),\
 	    FIX1_EDITS=$(FIX1_PATCH)/edits.tsv $(call layout_recipe,fix1_eco,$(BASE_FLOW)/final.odb))
 	@grep '^fix1:' $(FLOW)/11_fix1.log
 	@for view in $(HANDOFF_MODES); do \
 	    mode=$${view%%:*}; sdc=$${view#*:}; \
-	    MODE=$$mode FUNC_SDC=$$sdc $(call layout_recipe,fix1_timing,$(FLOW)/11_fix1.odb) > $(FLOW)/fix1_timing_$$mode.log 2>&1 || \
+	    MODE=$$mode MODE_SDC=$$sdc $(call layout_recipe,fix1_timing,$(FLOW)/11_fix1.odb) > $(FLOW)/fix1_timing_$$mode.log 2>&1 || \
 	        { echo "fix1 timing $$mode: failed, see $(FLOW)/fix1_timing_$$mode.log"; exit 1; }; \
 	    cat $(FLOW)/fix1_timing_$$mode.txt; \
 	done
@@ -322,7 +324,8 @@ fix1-stages: synth
 # new register, with the message that names the kind.
 fix1-map-fails:
 	@if $(PINNED) python3 scripts/fix1_patch.py assign --patch $(FIX1_BUILD)/patch/patch.json --mapped $(FIX1_BUILD)/patch/mapped.v \
-	        --base-netlist $(FLOW)/final.v --base-def $(FLOW)/final.def --reach $(FIX1_REACH) --mark-used dff \
+	        --base-netlist $(FLOW)/final.v --base-def $(FLOW)/final.def --arrivals $(FIX1_BUILD)/patch/base_arrivals.txt \
+	        --reach $(FIX1_REACH) --mark-used dff \
 	        --out $(FIX1_BUILD)/patch_fails > $(FIX1_BUILD)/fix1_map_fails.log 2>&1; then \
 	    echo "fix1-map-fails: the patch was laid with no spare flip-flop free"; exit 1; \
 	fi

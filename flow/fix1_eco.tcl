@@ -8,7 +8,9 @@ set block     [ord::get_db_block]
 set hold_floor 5
 set touched   {}
 
-# Moves one pin onto a net; the net it leaves is rerouted too.
+# Moves one pin onto a net; the net it leaves is rerouted too. Spares, tie
+# cells and tie nets are dont_touch, which the database enforces on every
+# connection, so the flag is lifted for the move and set again after it.
 proc reconnect {inst_name pin net_name} {
     set block [ord::get_db_block]
     set inst [$block findInst $inst_name]
@@ -17,12 +19,20 @@ proc reconnect {inst_name pin net_name} {
     set net [$block findNet $net_name]
     if {$iterm eq "NULL" || $net eq "NULL"} { error "fix1: no pin $inst_name/$pin or net $net_name" }
     set old [$iterm getNet]
+    set held {}
+    foreach object [list $inst $net $old] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {$old ne "NULL"} {
         lappend ::touched [$old getName]
         $iterm disconnect
     }
     $iterm connect $net
     lappend ::touched $net_name
+    foreach object $held { $object setDoNotTouch 1 }
 }
 
 # The router keeps every wire that is left, so only the nets whose pins

@@ -2,6 +2,9 @@
 # fix1_timing.tcl : worst slack of one mode on the fix 1 database
 # ==============================================================================
 
+# The mode's constraints stand in for the functional ones that the
+# corners script reads.
+set ::env(FUNC_SDC) $::env(MODE_SDC)
 source flow/corners.tcl
 
 set mode $::env(MODE)
