@@ -15,11 +15,24 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim  # noqa: E402
 
+# Signatures
+# A net whose rarer value shows fewer than 32 times in 65,536 patterns is
+# not matched by signature, since a rare function could match by chance;
+# its own cone is patched instead.
 WORDS = 1024
 SEED = 20
 RARE = 32
 PERIOD = 941.0
+
+# Spare reach
+# The seven new registers need four clusters, two flip-flops each, on the
+# 25 um grid with no cluster over an SRAM. The fourth cluster nearest the
+# vector input logic lies 51.5 um from it, so a patch cell may sit up to
+# 60 um (Manhattan) from the centroid of its connections. Farther, one x1
+# spare's wire alone takes most of the 100 ps that the late paths leave.
 REACH = 60.0
+
+# Late and tight base nets (ps after the clock's arrival, and setup slack)
 LATE = 500.0
 SLACK_GUARD = 80.0
 TAP_PENALTY = 1000.0
@@ -179,8 +192,7 @@ def find_term(fix, fix_sim, cells, register, old, matches_base):
                         best = (cost, [one, two], operator)
     if best is None:
         return None
-    return form, best[1], best[2] if len(best) > 2 else "&"
-
+    return form, best[1], best[2]
 
 
 def sanitized(name):
@@ -201,8 +213,7 @@ def read_arrivals(path):
             elif words[0] == "net":
                 nets[words[1].replace("\\", "")] = float(words[3])
                 slacks[words[1].replace("\\", "")] = float(words[4])
-    read_arrivals.slacks = slacks
-    return registers, nets
+    return registers, nets, slacks
 
 
 def find_patch(args):
@@ -213,7 +224,7 @@ def find_patch(args):
     base_sim = netlist_sim.Simulation(base, cells, WORDS, SEED, held)
     fix_sim = netlist_sim.Simulation(fix, cells, WORDS, SEED, held)
     places, ports = read_def_places(args.base_def)
-    register_times, arrivals = read_arrivals(args.arrivals)
+    register_times, arrivals, slacks = read_arrivals(args.arrivals)
 
     # Changed and new registers
     targets = []
@@ -244,7 +255,7 @@ def find_patch(args):
     for net, values in base_sim.values.items():
         if net in netlist_sim.CONSTANTS or net in clock_nets or net.startswith("spare_"):
             continue
-        if net == "scan_en" or base_sim.driver.get(net, ("", ""))[0] == "" and net not in base.inputs:
+        if net == "scan_en" or net not in base_sim.driver:
             continue
         signatures.setdefault(digest(values), []).append(net)
 
@@ -259,8 +270,6 @@ def find_patch(args):
     # the patch's register counted at about 1 ps an um. A net with little
     # setup slack of its own is passed over where another copy exists,
     # since the patch's load would take that slack.
-    slacks = read_arrivals.slacks
-
     def tap_cost(net, where):
         spread = min([distance(p, where) for p in position(net)] or [1e3])
         guard = TAP_PENALTY if slacks.get(net, 1e6) < SLACK_GUARD else 0.0
@@ -351,7 +360,7 @@ def find_patch(args):
             register, pin = register_outputs[net]
             inputs[net] = {"kind": "register", "register": register, "pin": pin, "invert": False}
             continue
-        if net in netlist_sim.CONSTANTS or not values.any() or (~values).any() == False:  # noqa: E712
+        if net in netlist_sim.CONSTANTS or not values.any() or not (~values).any():
             inputs[net] = {"kind": "constant", "value": int(bool(values[0] & np.uint64(1)))}
             continue
         source = fix_sim.driver.get(net)
@@ -399,8 +408,6 @@ def find_patch(args):
             if complement and not (entry["kind"] == "base" and not net.startswith("old_d_")
                                    and arrivals.get(source, 0.0) - core_latency > LATE):
                 continue
-            if complement:
-                late[source] = (port_of[(source, False)], port_of.get(key, "in_%d" % len(port_of)))
             if key not in port_of:
                 port_of[key] = "in_%d" % len(port_of)
                 ports_in.append(port_of[key])
@@ -409,6 +416,8 @@ def find_patch(args):
             else:
                 first = next(e for e in patch_inputs if e["port"] == port_of[key])
                 reached[first["fix_net"]] = reached[first["fix_net"]] | reached[net]
+            if complement:
+                late[source] = (port_of[(source, False)], port_of[key])
         body.append("  assign %s = %s%s;" % (sanitized(net), "~" if entry["invert"] else "", port_of[(source, False)]))
     done = set()
     for item in cone:
@@ -719,7 +728,7 @@ def assign_spares(args):
     aliases = dict(mapped.assigns)
 
     # Lateness of each base input, from the routed base's arrivals
-    register_times, arrivals = read_arrivals(args.arrivals)
+    register_times, arrivals, slacks = read_arrivals(args.arrivals)
     core_latency = sorted(latency for clock, latency, _ in register_times.values() if clock == "core_clk")
     core_latency = core_latency[len(core_latency) // 2]
 
@@ -742,7 +751,6 @@ def assign_spares(args):
         for pin, net in gate.pins.items():
             if pin not in ("Y", "QN", "QN_new"):
                 readers.setdefault(aliases.get(net, net), []).append((gate, pin))
-    slacks = read_arrivals.slacks
     for port in sorted(inputs):
         # The old D of a kept register loses its own load, so it needs none.
         old_d = inputs.get(port, {}).get("fix_net", "").startswith("old_d_")
