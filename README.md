@@ -85,6 +85,8 @@ This is what `.ci/run` calls on every landing: the model's self-check, sign-off'
 
 The final revision is built from the base sources with the patches in `eco/` (momentum RTL, final testbench), applied by `make final-src` to a copy under `build/final/src`. `make final-layout` synthesizes that copy and lays it on the base revision's grid database, taking outline, pins, macros, keep-outs, taps and grid from it, and then runs the base stages in `build/final`. The base sources, testbench and scripts stay as they were, so `make` still rebuilds the base database.
 
+Metal fix 1 of the base revision (the bounded wait and fix number 1 in `VERSION`) is made on the base revision's routed database by `make fix1-layout` in `build/fix1`. It synthesizes the fix sources, finds the differing logic by random simulation against the routed base netlist, maps it onto the spare kinds, lays it on free spare cells within 60 um and routes the changed nets again; no cell is added, removed, moved or resized. `runs/fix1_patch.txt` is its generated record and `runs/fix1_eco.rst` its first run.
+
 ## Hand-off
 
 `make handoff` writes each revision's views, the base revision's to `build/handoff/` and the final revision's to `build/final/handoff/`: GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). Both revisions' SDC matched sign-off within 0.005 ps and the flow's SDC within 1.6 ps. The integration notes say how the final views replace the base views (section 8).
