@@ -4,9 +4,8 @@
 
 source flow/corners.tcl
 
-set block     [ord::get_db_block]
-set hold_floor 5
-set touched   {}
+set block   [ord::get_db_block]
+set touched {}
 
 # Moves one pin onto a net; the net it leaves is rerouted too. Spares, tie
 # cells and tie nets are dont_touch, which the database enforces on every
@@ -65,7 +64,6 @@ set rerouted {}
 global_route -start_incremental
 
 set source [open $::env(FIX1_EDITS) r]
-set patch_pins {}
 foreach line [split [read $source] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     set fields [split $line "\t"]
@@ -76,7 +74,6 @@ foreach line [split [read $source] "\n"] {
         connect {
             lassign $fields - inst_name pin net_name
             reconnect $inst_name $pin $net_name
-            if {$pin eq "D"} { lappend patch_pins $inst_name/D }
         }
         default {
             error "fix1: unknown edit $line"
@@ -91,9 +88,13 @@ reroute 1
 # Hold on extracted wires
 # ------------------------------------------------------------------------------
 
-# A D pin under the floor gets a free BUFx2 spare in front of it, the one
-# nearest the pin, and the changed nets are routed again. The patch pins
-# come first; other pins would have been disturbed by the reroute.
+# Every endpoint under the block's 5 ps hold margin at the fast corner gets
+# the nearest free BUFx2 spare in front of it, and the changed nets are
+# routed again, for three rounds at most. Endpoints outside the patch count
+# too, because the router also moves the wires of neighbours. Functional
+# mode is judged here; in shift every D is deselected, and the chains
+# themselves are not changed.
+set hold_floor 5
 set hold_buffers {}
 for {set round 2} {$round <= 4} {incr round} {
     load_extraction $flow_dir/11_fix1.spef
