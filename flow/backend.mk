@@ -67,7 +67,7 @@ handoff-one: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@for corner in SS TT FF; do \
 	    echo "views $$corner: running"; \
-	    VIEW_DIR=$(HANDOFF) CORNER=$$corner $(call layout_recipe,views,$(FLOW)/final.odb) \
+	    VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(call layout_recipe,views,$(FLOW)/final.odb) \
 	        > $(HANDOFF)/views_$$corner.log 2>&1 || { echo "views $$corner: failed, see $(HANDOFF)/views_$$corner.log"; exit 1; }; \
 	    test -s $(HANDOFF)/mdet_$$corner.lib || { echo "views $$corner: no timing view"; exit 1; }; \
 	done
@@ -83,9 +83,15 @@ handoff-one: $(HANDOFF_LAYOUT)
 
 # Metal fix 1's views are written from its build folder alone, with its
 # design file and sign-off configuration, the way the final revision's are.
-FIX1_MAKE   = $(MAKE) --no-print-directory DESIGN=design_fix1.json BUILD=$(FIX1_BUILD) \
-              SIGNOFF_CONFIG=signoff/mdet_fix1.toml HANDOFF_LAYOUT=
-FIX1_LAYOUT = final.gds final.def final.odb final.v 10_eco.spef
+FIX1_MAKE   = $(MAKE) --no-print-directory DESIGN=design_fix1.json BUILD=$(FIX1_BUILD) BASE_FLOW=$(abspath $(FLOW)) \
+              SIGNOFF_CONFIG=signoff/mdet_fix1.toml HANDOFF_LAYOUT= CLOCK_SPEF=$(FIX1_BUILD)/flow/11_fix1.spef \
+              OWN_CHECKS="$(FIX1_OWN_CHECKS)"
+
+# The spare check holds every spare to its insertion record, which the
+# patch changes on purpose. In metal fix 1, sign-off's frozen check holds
+# every cell's master and place, and the patch record lists the spares used.
+FIX1_OWN_CHECKS = clock-report slvt-share scan-sim xcheck final-floorplan-check handoff-sdc-check-fails
+FIX1_LAYOUT = final.gds final.def final.odb final.v 11_fix1.spef
 
 fix1-handoff:
 	@for file in $(FIX1_LAYOUT); do \
@@ -139,7 +145,7 @@ handoff-sdc-check:
 # on it, and for that reason.
 handoff-sdc-check-fails:
 	@mkdir -p $(HANDOFF_CHECK)
-	@if $(call handoff_sdc_check,func,SS,tests/cases/handoff_unknown_port.sdc,$(FUNC_SDC),$(FLOW)/final.v,$(FLOW)/10_eco.spef,$(HANDOFF_CHECK)/unknown_port) \
+	@if $(call handoff_sdc_check,func,SS,tests/cases/handoff_unknown_port.sdc,$(FUNC_SDC),$(FLOW)/final.v,$(CLOCK_SPEF),$(HANDOFF_CHECK)/unknown_port) \
 	        > $(HANDOFF_CHECK)/unknown_port.log 2>&1; then \
 	    echo "handoff-sdc-check-fails: the altered SDC passed"; exit 1; \
 	fi
@@ -205,7 +211,9 @@ spare-check-fails:
 	    { echo "spare-check-fails: failed, but not exactly on the moved spare and the open input"; exit 1; }
 	@echo "spare-check-fails: failed as expected"
 
-own-checks: clock-report slvt-share scan-sim xcheck final-floorplan-check handoff-sdc-check-fails spare-check spare-check-fails
+OWN_CHECKS ?= clock-report slvt-share scan-sim xcheck final-floorplan-check handoff-sdc-check-fails spare-check spare-check-fails
+
+own-checks: $(OWN_CHECKS)
 
 # Each own check on an input that must fail
 own-checks-fail:
@@ -217,22 +225,28 @@ own-checks-fail:
 
 # One revision: sign-off and the own checks both run, and the target fails
 # if either fails.
-signoff-one: gds
+signoff-one: $(HANDOFF_LAYOUT)
 	@signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status; \
 	    tail -40 $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: sign-off failed, see $(BUILD)/signoff.log"; exit 1; }
 
-# Both revisions, one after the other, then their hand-off views and the
-# comparison of their layouts and views. Every part runs, and the target fails if any part failed.
+# The base revision, the final revision and metal fix 1, one after the
+# other, then their hand-off views and the comparison of their layouts and
+# views with the base. Every part runs, and the target fails if any part
+# failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-one || status=1; \
 	$(MAKE) --no-print-directory final-src || status=1; \
 	$(FINAL_MAKE) signoff-one || status=1; \
+	$(MAKE) --no-print-directory fix1-layout || status=1; \
+	$(FIX1_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory identity-check || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: both revisions signed off"; else echo "signoff: a part failed"; fi; \
+	$(MAKE) --no-print-directory fix1-identity-check || status=1; \
+	$(MAKE) --no-print-directory fix1-gds-compare || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: three revisions signed off"; else echo "signoff: a part failed"; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -298,7 +312,6 @@ hold-census: clock-figures
 # found by simulation against the routed base netlist, mapped onto the spare
 # kinds and laid on free spares, and the changed nets are routed again. No
 # cell is added, removed, moved or resized.
-FIX1_MAKE  = $(MAKE) --no-print-directory DESIGN=design_fix1.json BUILD=$(FIX1_BUILD) BASE_FLOW=$(abspath $(FLOW))
 FIX1_REACH ?= 60
 FIX1_PATCH  = $(BUILD)/patch
 FIX1_RECORD = runs/fix1_patch.txt
@@ -333,6 +346,9 @@ fix1-stages: synth
 	done
 	@for kind in def odb v; do \
 	    cmp -s $(FLOW)/11_fix1.$$kind $(FLOW)/final.$$kind || cp $(FLOW)/11_fix1.$$kind $(FLOW)/final.$$kind; \
+	done
+	@for file in scan_chains.txt 1_floorplan.json; do \
+	    cmp -s $(BASE_FLOW)/$$file $(FLOW)/$$file || cp $(BASE_FLOW)/$$file $(FLOW)/$$file; \
 	done
 	$(call stage,gds,$(FLOW)/final.gds,$(FLOW)/11_fix1.odb.hash flow/gds.py,$(GDS_RECIPE))
 	python3 scripts/fix1_patch.py record --patch $(FIX1_PATCH) --flow $(FLOW) --out $(FIX1_RECORD)

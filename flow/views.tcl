@@ -39,7 +39,7 @@ close $copy
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $flow_dir/10_eco.spef
+read_spef $::env(VIEW_SPEF)
 
 # ------------------------------------------------------------------------------
 # Views
