@@ -40,7 +40,7 @@ endef
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
-        identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases \
+        identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases gds-compare-small \
         fix1-identity-check clock-mux-check clock-mux-check-fails bounded-wait-fails mutant-proofs picture clean
 
 synth:
@@ -71,8 +71,10 @@ place: global-place
 # Checks
 # ------------------------------------------------------------------------------
 
-# Every landing: function checks, flow to global placement, equivalence,
-# early sign-off and floorplan checks
+# Every landing: function checks of the three revisions, flow to global
+# placement, equivalence, early sign-off, floorplan checks, and the failing
+# inputs of the own checks, the spare and patch ones on the base layout
+# routed to the ECO stage
 ci test:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci_checks.sh
 
@@ -229,6 +231,13 @@ define gds_case
 	@grep -xE '$(4)' $(GDS_CASES)/$(1).log | sed 's/^/gds-compare-cases: $(1): /' | grep . || \
 	    { echo "gds-compare-cases: $(1) printed no line like $(4)"; exit 1; }
 endef
+
+# The same cases on a small generated GDS, which takes seconds where the
+# block's GDS takes minutes
+gds-compare-small:
+	@mkdir -p $(BUILD)/gds_case
+	@$(GDS_PYTHON) scripts/gds_case.py --output $(BUILD)/gds_case/case.gds
+	@$(MAKE) --no-print-directory gds-compare-cases BASE_GDS=$(BUILD)/gds_case/case.gds GDS_CASES=$(BUILD)/gds_case/cases
 
 # The base against itself first, as the control, then one moved M3 wire,
 # which passes, and four copies that must fail

@@ -317,12 +317,17 @@ FIX1_PATCH  = $(BUILD)/patch
 FIX1_RECORD = runs/fix1_patch.txt
 PATCH_SCRIPTS = scripts/fix1_patch.py scripts/netlist_sim.py
 
-.PHONY: fix1-layout fix1-stages fix1-map-fails
+.PHONY: fix1-layout fix1-stages fix1-patch fix1-patch-stages fix1-map-fails
 
 fix1-layout: fix1-src gds
 	$(FIX1_MAKE) fix1-stages
 
-fix1-stages: synth
+# The patch alone, laid on spares but not yet wired, for the mapping's
+# failing case
+fix1-patch: fix1-src eco
+	$(FIX1_MAKE) fix1-patch-stages
+
+fix1-patch-stages: synth
 	@mkdir -p $(FLOW)
 	$(call stage,fix1_arrivals,$(FIX1_PATCH)/base_arrivals.txt,$(BASE_FLOW)/final.odb $(BASE_FLOW)/10_eco.spef flow/fix1_arrivals.tcl,\
 	    ARRIVALS=$(FIX1_PATCH)/base_arrivals.txt BASE_SPEF=$(BASE_FLOW)/10_eco.spef $(call layout_recipe,fix1_arrivals,$(BASE_FLOW)/final.odb))
@@ -335,6 +340,8 @@ fix1-stages: synth
 	    --base-netlist $(BASE_FLOW)/final.v --base-def $(BASE_FLOW)/final.def --arrivals $(FIX1_PATCH)/base_arrivals.txt \
 	    --reach $(FIX1_REACH) --out $(FIX1_PATCH))
 	@grep -h '^fix1' $(FIX1_PATCH)/patch.log $(FIX1_PATCH)/edits.log
+
+fix1-stages: fix1-patch-stages
 	$(call stage,11_fix1,$(FLOW)/11_fix1.odb,$(FIX1_PATCH)/edits.tsv.hash $(BASE_FLOW)/final.odb flow/fix1_eco.tcl $(BACKEND_COMMON),\
 	    FIX1_EDITS=$(FIX1_PATCH)/edits.tsv $(call layout_recipe,fix1_eco,$(BASE_FLOW)/final.odb))
 	@grep '^fix1:' $(FLOW)/11_fix1.log

@@ -34,6 +34,9 @@ step "sign-off function, base revision" signoff run signoff/mdet.toml --only loc
 step "final revision sources" make final-src
 step "sign-off function, final revision" signoff run signoff/mdet_final.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci_function_final" -j 4
+step "metal fix 1 sources" make fix1-src
+step "sign-off function, metal fix 1" signoff run signoff/mdet_fix1.toml --only lock,design,bench,coverage,mutants \
+    --out "$BUILD/ci_function_fix1" -j 4
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
@@ -48,6 +51,18 @@ step "identity check on altered layouts and views" make identity-check-fails
 step "scan clock multiplexer" make clock-mux-check
 step "scan clock multiplexer, clock parked high" make clock-mux-check-fails
 step "bench of metal fix 1 on the base RTL" make bounded-wait-fails
+step "layer comparison on a small generated GDS" make gds-compare-small
+
+# ------------------------------------------------------------------------------
+# Spares and the metal fix patch
+# ------------------------------------------------------------------------------
+
+# Both need the spares, which the placement stage inserts, so the base flow
+# runs on to the routed ECO stage here.
+step "base layout to the ECO stage" make eco THREADS="$THREADS"
+step "spare check on an altered layout" make spare-check-fails
+step "metal fix 1 patch" make fix1-patch THREADS="$THREADS"
+step "metal fix 1 patch with no spare flip-flop free" make fix1-map-fails
 
 echo
 echo "failed checks: ${failures[*]:-none}"
