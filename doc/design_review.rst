@@ -328,7 +328,11 @@ below with their cover.
        successors at 127, 128 and 129 counted cycles, holds ``m_det`` back
        past the limit with a pair open, and compares VERSION bits [15:0].
        In the final revision the cases join an existing run.
-     - COVER_E1
+     - Bench run ``bounded_wait`` of metal fix 1 and the same cases in run
+       ``pairing`` of the final revision, on RTL and netlists; ``make
+       bounded-wait-fails`` in CI (the fix bench on the base RTL); the
+       timer mutant of sign-off's draw and three wrong timers, each caught
+       (runs/bounded_wait_bench.rst).
    * - E2
      - With ``m_det_tready`` low for 300 cycles the vector buffer fills as
        lone, A, B, A'. B waits at the port with TREADY low, A' closes 128
@@ -339,7 +343,9 @@ below with their cover.
      - Only cycles in which ``s_vec_tready`` is high count, from the open
        vector's acceptance, and the specification states the limit as 128
        such cycles.
-     - COVER_E2
+     - The stall cases of the same runs, which hold ``m_det`` back for 300
+       cycles with the buffer full and fail unless the pair forms and the
+       cycles with ``s_vec_tready`` low were skipped.
    * - E3
      - The cluster asked for a MUX2, which the kit does not have, and with
        every input tied, a spare scan flip-flop with SE tied low captures
@@ -349,4 +355,14 @@ below with their cover.
      - AO22 and an inverter stand in for a multiplexer. A spare flip-flop
        has its clock on an ungated ``core_clk`` leaf, SI in a chain and SE
        on ``scan_en``, and only D is tied.
-     - COVER_E3
+     - ``make spare-check`` on each revision's routed layout (mix, ties,
+       clock leaf, SE, chain), its failing case in CI, and the scan shift
+       simulation through every chain with the 62 spare flip-flops in
+       (runs r22 and r23, and the release run).
+
+The review also checked, and found no fault in, the wait bound with the
+array busy (an open newest vector waits at most about 97 cycles), the limit
+and a successor in the same cycle, core and AXI4-Lite resets, discards
+during a wait, the timer and ``VERSION`` field built from spares (about 8
+flip-flops and 30 gates), the spare density at 2% of the cell area, and
+hold on the new paths.

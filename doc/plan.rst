@@ -800,3 +800,81 @@ scan chains                                  462 to 463       489 to 490
 Note that the clusters near the vector input give exactly the 8 flip-flops
 that its planned fix needs, so a larger fix there must also take spares from
 the next ring of clusters, 30 to 35 um away.
+
+12 Metal fix 1
+==============
+
+Metal fix 1 (revision ``fix1``) is a change of the base revision in the
+metal and via masks alone. It adds the bounded wait for a partner of the
+interface specification, section 4.5, and gives ``VERSION`` bits [15:12]
+the value 1. The final revision takes the same bounded wait in its RTL and
+keeps bits [15:12] at 0.
+
+12.1 Sources and bench
+----------------------
+
+The base RTL, bench and scripts stay as they are. ``make fix1-src`` copies
+them to ``build/fix1/src`` and applies the bounded-wait patch, the
+fix-number patch and the fix bench patch, which adds the run
+``bounded_wait``. The final revision applies the same bounded-wait patch
+after its momentum patches, and its bench patch adds the same cases to its
+run ``pairing``, since sign-off allows twelve runs and the final revision
+has twelve. The RTL change is a seven-bit count of the cycles in which
+``s_vec_tready`` is high while the newest vector is open, and one more
+condition that closes it.
+
+12.2 Patch
+----------
+
+``make fix1-layout`` works in ``build/fix1`` from the base revision's
+routed database of the same build. The stages are listed below.
+
+==============  ===========================================================
+Stage           Work
+==============  ===========================================================
+synthesis       the fix sources, with the base revision's script; this
+                netlist is the reference of the fix's equivalence check
+arrivals        arrival and setup slack of every net of the routed base
+find            random simulation of the fix netlist and the routed base
+                netlist (65,536 patterns, scan enable low, register
+                outputs, SRAM outputs and inputs shared by name); registers
+                whose next state differs, and new registers, are the
+                targets, and each target's cone is cut at the nearest
+                nets whose values equal a base net's or its complement's
+map             the cone mapped onto the spare kinds only, with the base
+                arrivals at its inputs
+assign          each patch gate and flip-flop laid on the nearest free
+                spare of its kind, within 60 um of its connections
+fix stage       pins moved from the tie nets to the patch nets, the
+                changed nets' wires destroyed and routed again, extraction,
+                hold mended by free BUFx2 spares only
+timing, GDS     each mode timed alone; GDS written as for the base
+==============  ===========================================================
+
+The reach of 60 um follows from the seven new flip-flops, which need four
+clusters at two flip-flops each; the fourth cluster nearest the logic is
+51.5 um away. A change that needs a kind or a number of spares that is not
+free within reach stops the assign stage with a message naming the kind.
+A changed register keeps its old D logic and is gated by a small term, so
+the patch is short. The signals from the ``s_vec`` ports arrive about
+690 ps after the clock, so every late net enters the patch at its last
+gate, that gate is laid beside its register, and base nets with little
+slack are tapped through a spare buffer beside their driver.
+
+No cell is added, removed, moved or resized. Logic whose only load was a
+changed D pin stays in place without load. The spare flip-flops keep SI,
+SE and their clock leaf, so the chains and the tree are those of the base.
+
+12.3 Sign-off
+-------------
+
+The fix has its own configuration, ``signoff/mdet_fix1.toml``, with the
+base revision's limits and a ``[frozen]`` table against the routed base
+layout that keeps ports, base layers, pins, pin order and outline.
+Sign-off's frozen figures ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` must all be 0. Its equivalence check
+compares the fixed layout with the synthesized fix RTL. ``make
+fix1-gds-compare`` compares the fix's GDS with the base GDS layer by layer:
+every layer below M1 must be identical, and the metal and via layers that
+changed are listed. ``make fix1-identity-check`` compares its views with
+the base views.
