@@ -381,30 +381,32 @@ die each fail.
 
 The metal and via layers of metal fix 1 are listed below with the area of
 their XOR against the base revision, as the report gives it. The last row
-names the run that made the fix 1 layout.
+names the run that made the fix 1 layout. Twelve masks change (M2 to M7 and
+V1 to V6). M1, which signal routing does not use, and the layers above M7 are
+identical, as is every layer below M1.
 
-=====  =========  ==============
+=====  =========  ======================================
 Layer  GDS layer  XOR area, um2
-=====  =========  ==============
-M1     19/0
-M2     20/0
-M3     30/0
-M4     40/0
-M5     50/0
-M6     60/0
-M7     70/0
-M8     80/0
-M9     90/0
-V1     21/0
-V2     25/0
-V3     35/0
-V4     45/0
-V5     55/0
-V6     65/0
-V7     75/0
-V8     85/0
-Run
-=====  =========  ==============
+=====  =========  ======================================
+M1     19/0       0 (unchanged)
+M2     20/0       2.184
+M3     30/0       2.316
+M4     40/0       4.462
+M5     50/0       4.311
+M6     60/0       17.945
+M7     70/0       2.418
+M8     80/0       0 (unchanged)
+M9     90/0       0 (unchanged)
+V1     21/0       0.118
+V2     25/0       0.128
+V3     35/0       0.057
+V4     45/0       0.051
+V5     55/0       0.067
+V6     65/0       0.031
+V7     75/0       0 (unchanged)
+V8     85/0       0 (unchanged)
+Run    r26        layout of ``make fix1-layout``
+=====  =========  ======================================
 
 10.3 Views
 ----------

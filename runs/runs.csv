@@ -23,3 +23,6 @@ r20_clean_base,signoff,34.3,0.0,10.8,0,0,5511.2,34756,8.1,make signoff from a cl
 r21_clean_final,signoff,32.7,0.0,10.0,0,0,5810.3,36339,7.2,same make signoff; final DEF byte-identical to r19; SIGNOFF PASS with record; floorplan check passes at 53.4%; release bars pass in the checkout (30 checks); make signoff exits 0
 r22_spares,eco,33.2,0.0,10.2,not taken,0,5629.9,35967,8.3,base with 31 spare clusters (1023 cells; 111.6 um2; 1.98%); farthest cell 18.9 um from a cluster; threshold recovery takes back 2 steps on a net that broke a slew limit; sign-off timing group alone: setup +37.3 ps SS; hold +10.0 ps FF; scan shift passes
 r23_spares_final,eco,18.6,0.0,9.9,not taken,0,5980.3,38249,7.9,final revision (bounded wait included) with the same 31 clusters (1.87%); farthest cell 19.0 um; no sign-off run; scan shift passes; floorplan check passes at 53.4%
+r24_record_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,base with spares (layout of r22 rebuilt at 8 threads); whole sign-off with --record: SIGNOFF PASS (28 checks); power 61.421 mW; IR 1.28%
+r25_record_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,final revision with spares and the bounded wait; whole sign-off with --record: SIGNOFF PASS (29 checks; frozen included); power 62.129 mW; IR 0.95%
+r26_record_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,metal fix 1 on the spares of r24 (54 spares; 73 nets rerouted; longest connection 48.6 um); whole sign-off with --record: SIGNOFF PASS (29 checks); frozen cells added/removed/moved/resized 0; 12 masks changed (M2-M7; V1-V6)
