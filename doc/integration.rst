@@ -435,3 +435,40 @@ views with those of metal fix 1 and must find them identical in die, rows,
 pins, macros, keep-outs, supply wiring, abstract and timing view
 interfaces. The chip must be timed again with the new netlist, SPEF,
 Liberty and SDC.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds 31 clusters of spare cells to the base and final revisions
+(design specification, section 11.6) and delivers metal fix 1 beside them
+(section 10). The die, the pins, the macros, the supply grid, the abstract
+and the interfaces of the timing views are those of release 1.1: ``make
+release-compare`` found both revisions identical to their release 1.1
+layouts in these (runs/release.rst, section 4). The views of release 1.2
+replace those of release 1.1 file for file. The spare flip-flops sit in the
+scan chains, which keep their ports and their number; their lengths are now
+462 or 463 flip-flops (base and metal fix 1) and 489 or 490 (final), so a
+chip-level scan test must take the new lengths and order from the hand-off
+netlist. The spare cells are fixed and tied; they add 1,023 cells and
+111.6 um2 to each revision and about 0.16 mW (base) and 0.08 mW (final) to
+the workload power at TT.
+
+The figures below are from ``make clock-report`` (latest arrival) and
+sign-off on the signed-off layouts of runs r24 (base), r25 (final) and r26
+(metal fix 1), in ps. The final revision's figures also include the bounded
+wait, which its RTL takes in this release.
+
+==================================  ============  ============  ============
+Figure                              Base 1.2      Final 1.2     Fix 1
+==================================  ============  ============  ============
+``core_clk`` latest, SS             249.9         243.4         249.7
+``core_clk`` latest, TT             191.0         181.4         190.8
+``core_clk`` latest, FF             163.6         151.4         163.5
+``axil_clk`` latest, SS             244.3         228.9         244.0
+setup slack in the block, SS        +37.3         +28.2         +24.2
+hold slack in the block, FF         +10.0         +9.8          +10.0
+==================================  ============  ============  ============
+
+The power over the sustained workload at TT is 61.42 mW (base), 62.13 mW
+(final) and 61.42 mW (metal fix 1). Static IR drop on the worse rail is
+1.28% (base and metal fix 1) and 0.95% (final).

@@ -1,11 +1,125 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.2 sign-off
+======================
+
+1. Record runs
+==============
+
+The three layouts were built in the project's checkout at 8 threads (``make
+gds``, ``make final-layout``, ``make fix1-layout``) and signed off one after
+the other with ``--record``, with the locked files present: base run r24
+(SIGNOFF PASS, 28 checks), final run r25 (29 checks, frozen included) and
+metal fix 1 run r26 (29 checks, frozen with base layers included). The
+record renewed runs/signoff.csv, committed as ``a1dd670``.
+
+2. Clean rebuild
+================
+
+``make signoff THREADS=8 CPUS=0-7`` ran in a fresh clone of commit
+``a1dd670``, placed beside the locked files, with an empty build
+folder (runs r27 base, r28 final, r29 metal fix 1). It synthesized and laid
+out the base and final revisions to GDS, made metal fix 1 on the base's
+routed database, ran the three sign-off configurations with their record
+checks, every own check of each revision, the hand-off of all three, the
+layout comparison of the final revision and of fix 1 with the base, and
+the layer comparison of fix 1's GDS. The routed DEF of each revision was
+byte-identical to the one of runs r24, r25 and r26. The results are listed
+below.
+
+=====================================  ===============  ===============  ===============
+Item                                   Base (r27)       Final (r28)      Fix 1 (r29)
+=====================================  ===============  ===============  ===============
+sign-off                               SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                                       29 checks        30 checks        30 checks
+lock, record                           pass, pass       pass, pass       pass, pass
+frozen                                 none             pass             pass (base
+                                                                         layers)
+clock report SS, TT, FF                pass             pass             pass
+SLVT share                             8.3%, pass       7.9%, pass       8.3%, pass
+scan shift, 16 chains                  pass             pass             pass
+four-state reset check                 pass             pass             pass
+hand-off SDC failing input             fails as it      fails as it      fails as it
+                                       must             must             must
+floorplan check                        pass (50.6%)     pass (53.4%)     pass (50.6%)
+spare check and its failing case       pass, fails      pass, fails      not run (spares
+                                       as it must       as it must       rewired)
+hand-off SDC, 2 modes x 3 corners      6 of 6 pass      6 of 6 pass      6 of 6 pass
+layout comparison with the base        none             IDENTICAL        IDENTICAL
+layer comparison with the base GDS     none             none             same below M1;
+                                                                         M2 to M7, V1 to
+                                                                         V6 changed
+=====================================  ===============  ===============  ===============
+
+The hand-off SDC matched sign-off's port slacks within 0.005 ps and the
+flow's SDC within 1.2 ps on all three. The target exited 0 ("signoff:
+three revisions signed off") after 97 minutes on 8 pinned threads (sign-off
+itself uses the cores it finds); the release run of the base and final
+revisions overlapped its last 30 minutes.
+
+3. Release runs
+===============
+
+The release bars were then applied to the three configurations in the same
+clone, on the same layouts, with the locked files beside it, each with a
+folder of its own (every check line in runs/signoff_excerpt_1_2.txt):
+
+.. code-block:: text
+
+   signoff run signoff/mdet.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/mdet_final.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 95 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mdet_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run signoff/mdet_fix1.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 84 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mdet_fix1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+4. Against release 1.1
+======================
+
+Release 1.1 was rebuilt from its commit ``774ea20`` with ``make signoff`` in
+a worktree of its own, with its own build folder. Its sign-off figures
+equal release 1.1's (base: 34,756 cells, 5,511.2 um2, setup +34.3 ps, hold
++10.8 ps, 61.264 mW; final: 36,339 cells, 5,810.3 um2, +32.7 ps, +10.0 ps,
+62.054 mW). ``make release-compare`` against that build found both
+revisions of release 1.2 identical to release 1.1's:
+
+.. code-block:: text
+
+   release-compare: base revision
+   IDENTICAL die, core of 1387 rows, 860 pins, 14 macros, 14 keep-outs, 42184 supply shapes,
+   abstract of 860 pins and 15 obstruction layers, 3 timing views of 858 pins, GDS outline
+   release-compare: final revision
+   IDENTICAL die, core of 1387 rows, 860 pins, 14 macros, 14 keep-outs, 42184 supply shapes,
+   abstract of 860 pins and 15 obstruction layers, 3 timing views of 858 pins, GDS outline
+
+5. The release commit
+=====================
+
+Release 1.2 is the commit that records these runs, the head of the history
+that lands with them. Its sources equal those of ``a1dd670``, where
+the clean build ran: the commits after it change only documents and run
+records. Release 1.1 stays buildable from its commit ``774ea20``.
 
 ======================
 Release 1.1 sign-off
 ======================
+
+Release 1.1 is kept here as it was recorded.
 
 1. Clean rebuild
 ================

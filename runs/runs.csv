@@ -26,3 +26,6 @@ r23_spares_final,eco,18.6,0.0,9.9,not taken,0,5980.3,38249,7.9,final revision (b
 r24_record_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,base with spares (layout of r22 rebuilt at 8 threads); whole sign-off with --record: SIGNOFF PASS (28 checks); power 61.421 mW; IR 1.28%
 r25_record_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,final revision with spares and the bounded wait; whole sign-off with --record: SIGNOFF PASS (29 checks; frozen included); power 62.129 mW; IR 0.95%
 r26_record_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,metal fix 1 on the spares of r24 (54 spares; 73 nets rerouted; longest connection 48.6 um); whole sign-off with --record: SIGNOFF PASS (29 checks); frozen cells added/removed/moved/resized 0; 12 masks changed (M2-M7; V1-V6)
+r27_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff from a clean clone of a1dd670; base DEF byte-identical to r24; SIGNOFF PASS with record and lock (29 checks); own checks pass; release bars pass (29 checks)
+r28_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to r25; SIGNOFF PASS (30 checks; frozen included); floorplan check passes at 53.4%; release bars pass (30 checks)
+r29_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to r26; SIGNOFF PASS (30 checks; frozen with base layers); layer comparison same below M1; identity with the base views; make signoff exits 0
