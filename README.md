@@ -94,7 +94,7 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision and metal fix 1; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone in 15 minutes. `make signoff` rebuilds the three revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the three sign-off configurations and every own check, writes the hand-off views and compares the final revision and fix 1 with the base; it exits non-zero on any failure.
+This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision and metal fix 1; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of the release commit in 10 minutes (20 checks). `make signoff` rebuilds the three revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the three sign-off configurations and every own check, writes the hand-off views and compares the final revision and fix 1 with the base; it exits non-zero on any failure.
 
 ## Revisions
 
