@@ -65,7 +65,7 @@ The table below gives each target of the specification with the figures measured
 | Four-state reset | no unknown control output | passes | passes | passes | *own* four-state check |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
-| Size | about 30,000 cells at W = 10, at most 64,000 | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | sign-off size |
+| Size | about 30,000 cells at W = 10, at most 64,050 (1.5 times the planned 42,700) | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | sign-off size |
 
 The requirements expected the final revision near 55% of the rows, from their estimate of about 8% more logic. The drop as specified adds 5.5% of synthesized cell area, so the specification plans the final revision at 53.4% of the rows, derived from its own netlist as the base's 51% is (design specification, section 7.1), and the floorplan check holds it there within 1.5 points. No logic is added to reach a size; the spare cells are the only cells that serve no function yet, as the requirements ask.
 
