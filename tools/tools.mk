@@ -16,7 +16,7 @@ SIGNOFF_DIR  ?= /opt/signoff
 CPUS         ?= 0-$(shell expr $(THREADS) - 1)
 PINNED        = taskset -c $(CPUS)
 
-LAYOUT_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC)
+LAYOUT_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC) FLOW_GRADE=$(FLOW_GRADE)
 
 # ------------------------------------------------------------------------------
 # Synthesis
