@@ -62,10 +62,10 @@ endif
 
 global-place: floorplan
 	$(call stage,3_scan_swap,$(FLOW)/3_scan_swap.odb,$(FLOW)/2_grid.odb.hash flow/scan_swap.tcl $(LAYOUT_COMMON),$(call layout_recipe,scan_swap,$(FLOW)/2_grid.odb))
-	$(call stage,4_global_place,$(FLOW)/4_global_place.odb,$(FLOW)/3_scan_swap.odb.hash flow/global_place.tcl $(LAYOUT_COMMON),$(call layout_recipe,global_place,$(FLOW)/3_scan_swap.odb))
+	$(call stage,4_global_place,$(FLOW)/4_global_place.odb,$(FLOW)/3_scan_swap.odb.hash flow/global_place.tcl flow/rail_row.tcl $(LAYOUT_COMMON),$(call layout_recipe,global_place,$(FLOW)/3_scan_swap.odb))
 
 place: global-place
-	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
+	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl flow/spares.tcl flow/rail_row.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -130,6 +130,15 @@ COMPARE_LAYOUTS  = python3 scripts/compare_layouts.py
 identity-check:
 	$(COMPARE_LAYOUTS) --base-def $(BASE_DEF) --base-lef $(BASE_LEF) --base-lib $(BASE_LIB) --base-gds $(BASE_GDS) \
 	    --final-def $(FINAL_DEF) --final-lef $(FINAL_LEF) --final-lib $(FINAL_LIB) --final-gds $(FINAL_GDS)
+
+# The fast grade's layout and views against the base, as the final
+# revision's are
+FAST_HANDOFF ?= $(FAST_BUILD)/handoff
+
+fast-identity-check:
+	$(COMPARE_LAYOUTS) --base-def $(BASE_DEF) --base-lef $(BASE_LEF) --base-lib $(BASE_LIB) --base-gds $(BASE_GDS) \
+	    --final-def $(FAST_BUILD)/flow/final.def --final-lef $(FAST_HANDOFF)/mdet.lef \
+	    --final-lib $(foreach corner,SS TT FF,$(FAST_HANDOFF)/mdet_$(corner).lib) --final-gds $(FAST_BUILD)/flow/final.gds
 
 # Each revision against its build from an earlier release (the release's
 # commit checked out in a worktree of its own and built there with make
@@ -319,6 +328,7 @@ FINAL_PATCHES := eco/10_momentum_rtl.patch eco/20_momentum_bench.patch eco/30_bo
                  eco/40_bounded_wait_final_bench.patch
 FIX1_BUILD    ?= $(BUILD)/fix1
 FIX1_SRC      ?= $(FIX1_BUILD)/src
+FAST_RTL_PATCHES :=
 FIX1_PATCHES  := eco/30_bounded_wait_rtl.patch eco/31_fix1_version_rtl.patch \
                  eco/41_bounded_wait_fix1_bench.patch
 
@@ -351,6 +361,42 @@ final-place: final-src floorplan
 
 final-layout: final-src floorplan
 	$(FINAL_MAKE) gds
+
+# ------------------------------------------------------------------------------
+# Fast grade
+# ------------------------------------------------------------------------------
+
+# The fast grade is the final revision at 833 ps: the final revision's
+# sources and patches, then the fast grade's own RTL patches, laid on the
+# base grid database in its own build folder with the fast constraints,
+# which scripts/fast_sdc.py writes from the final revision's. FLOW_GRADE
+# switches the flow's fast-grade steps; the other revisions leave it empty.
+FAST_BUILD   ?= $(BUILD)/fast
+FAST_SRC     ?= $(FAST_BUILD)/src
+FAST_PATCHES := $(FINAL_PATCHES) $(FAST_RTL_PATCHES)
+FAST_MAKE = $(MAKE) --no-print-directory DESIGN=design_fast.json BUILD=$(FAST_BUILD) \
+            FROZEN_GRID=$(abspath $(FLOW))/2_grid.def SIGNOFF_CONFIG=signoff/mdet_fast.toml \
+            FUNC_SDC=constraints/mdet_fast_func.sdc SHIFT_SDC=constraints/mdet_fast_shift.sdc FLOW_GRADE=fast \
+            SPARE_RECORD=runs/spares_fast.txt
+
+.PHONY: fast-src fast-sdc fast-sdc-check fast-place fast-route fast-layout fast-identity-check
+fast-src:
+	$(call patched_sources,$(FAST_SRC),$(FAST_PATCHES))
+
+fast-sdc:
+	python3 scripts/fast_sdc.py
+
+fast-sdc-check:
+	python3 scripts/fast_sdc.py --check
+
+fast-place: fast-src floorplan
+	$(FAST_MAKE) place
+
+fast-route: fast-src floorplan
+	$(FAST_MAKE) route
+
+fast-layout: fast-src floorplan
+	$(FAST_MAKE) gds
 
 # Layout picture, drawn by OpenROAD from the DEF
 picture:

@@ -34,7 +34,7 @@ final: route
 # hand-off files always come from it. An unchanged copy is not rewritten,
 # since sign-off may be reading it.
 eco: final
-	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl flow/vt_recovery.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
+	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl flow/vt_recovery.tcl flow/rail_row.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
 	@for kind in def odb v; do \
 	    cmp -s $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind || cp $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind; \
 	done
@@ -99,13 +99,15 @@ fix1-handoff:
 	done
 	@$(FIX1_MAKE) handoff-one
 
-# All three, the base into build/handoff and the final revision and metal
-# fix 1 into their own build folders' handoff
+# All four, the base into build/handoff and the final revision, metal fix 1
+# and the fast grade into their own build folders' handoff
 handoff:
 	@$(MAKE) --no-print-directory handoff-one
 	@$(MAKE) --no-print-directory final-src
 	@$(FINAL_MAKE) handoff-one
 	@$(MAKE) --no-print-directory fix1-handoff
+	@$(MAKE) --no-print-directory fast-src
+	@$(FAST_MAKE) handoff-one
 
 # Each mode's constraints at each corner, with every port delay a number,
 # so that the integrator needs none of the sign-off command's procedures
@@ -231,10 +233,10 @@ signoff-one: $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: sign-off failed, see $(BUILD)/signoff.log"; exit 1; }
 
-# The base revision, the final revision and metal fix 1, one after the
-# other, then their hand-off views and the comparison of their layouts and
-# views with the base. Every part runs, and the target fails if any part
-# failed.
+# The base revision, the final revision, metal fix 1 and the fast grade, one
+# after the other, then their hand-off views and the comparison of their
+# layouts and views with the base. Every part runs, and the target fails if
+# any part failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-one || status=1; \
@@ -242,11 +244,14 @@ signoff:
 	$(FINAL_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory fix1-layout || status=1; \
 	$(FIX1_MAKE) signoff-one || status=1; \
+	$(MAKE) --no-print-directory fast-src floorplan || status=1; \
+	$(FAST_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-gds-compare || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: three revisions signed off"; else echo "signoff: a part failed"; fi; \
+	$(MAKE) --no-print-directory fast-identity-check || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: four revisions signed off"; else echo "signoff: a part failed"; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -99,6 +99,10 @@ read_spef -corner fast $flow_dir/10_eco.spef
 source flow/vt_recovery.tcl
 recover_threshold_voltage 60 40 2 20 8
 
+# The fast grade's keep-outs over the band's top rail come off (flow/rail_row.tcl).
+source flow/rail_row.tcl
+if {[fast_grade]} { rail_row_release }
+
 save_stage 10_eco
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,13 @@ set frozen $::env(FROZEN_GRID)
 # the final revision's logic moves the measured share away from it.
 set target_util 0.534
 
+# The fast grade plans its share from its own netlist the same way (design
+# specification, speed grade section): 4,982.5 um2 of synthesized cells at
+# 833 ps over the same 9,051.3 um2 of rows.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"} {
+    set target_util 0.550
+}
+
 # ------------------------------------------------------------------------------
 # Base components and supplies
 # ------------------------------------------------------------------------------

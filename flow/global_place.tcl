@@ -3,6 +3,8 @@
 # ==============================================================================
 
 source flow/load.tcl
+source flow/rail_row.tcl
+if {[fast_grade]} { rail_row_keepout }
 
 set block [ord::get_db_block]
 

@@ -12,7 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The clusters go in on the globally placed database, ahead of the legal
 # placement that clears their sites (flow/spares.tcl).
+source flow/rail_row.tcl
+if {[fast_grade]} { rail_row_clear }
 source flow/spares.tcl
+if {[fast_grade]} { rail_row_keepout }
 
 # ------------------------------------------------------------------------------
 # Electrical repair
