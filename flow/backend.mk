@@ -109,6 +109,16 @@ handoff:
 	@$(MAKE) --no-print-directory fast-src
 	@$(FAST_MAKE) handoff-one
 
+# The fast grade's views into its own build folder's handoff, and its own
+# checks
+.PHONY: fast-handoff fast-own-checks
+fast-handoff:
+	@$(MAKE) --no-print-directory fast-src
+	@$(FAST_MAKE) handoff-one
+
+fast-own-checks:
+	@$(FAST_MAKE) own-checks
+
 # Each mode's constraints at each corner, with every port delay a number,
 # so that the integrator needs none of the sign-off command's procedures
 HANDOFF_SDC_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(FLOW)/final.def SPEF=$(HANDOFF)/mdet.spef THREADS=$(THREADS) \

@@ -2,14 +2,15 @@
 # rail_row.tcl : the fast grade keeps cells off the middle band's top row
 # ==============================================================================
 #
-# The base grid's M5 straps in the middle band end at the band's top edge
-# without a via to the VDD rail of the band's top row, so that rail is fed
-# only along M1 and M2 (fast grade's first sign-off: 14.6 mV, 2.08% of
-# drop at a clock leaf buffer on it, against 6.2 mV on the final
-# revision). The grid is frozen, so the fast grade leaves the rows on that
-# rail empty: placement keep-outs over them from global placement on, taken off again
-# before the routed database is saved, so that the keep-outs stay the
-# base's. Only the fast grade (FLOW_GRADE = fast) runs these procedures.
+# The base grid's M5 straps in the middle band end at the band's top edge,
+# and only 7 via stacks join the VDD rail of the band's top row to M5, so
+# between them that rail is fed along M1 and M2 (the fast grade's first
+# sign-off: 14.6 mV, 2.08% of drop at a clock leaf buffer on it, against
+# 6.2 mV on the final revision). The grid is frozen, so the fast grade
+# leaves the rows on that rail empty: placement keep-outs over them from
+# global placement on, taken off again before the routed database is
+# saved, so that the keep-outs stay the base's. Only the fast grade
+# (FLOW_GRADE = fast) runs these procedures.
 
 proc fast_grade {} {
     return [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"}]
@@ -119,5 +120,9 @@ proc rail_row_release {} {
         }
     }
     if {$on_row > 0} { error "rail row: $on_row cells stand on the rail's rows" }
-    puts "rail row: $removed keep-outs taken off, the rail's rows hold no logic cell"
+    # The fill stages left the kept-out sites empty; filled now, each n-well
+    # reaches a tap again.
+    filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    puts "rail row: $removed keep-outs taken off and their rows filled, the rail's rows hold no logic cell"
 }

@@ -13,6 +13,20 @@ mdet,setup_slack_ns,0.037276
 mdet,synth_cells,29839
 mdet,timed_endpoints,32242
 mdet,wire_length_um,271690
+mdet_fast,bench_cycles_per_vector,48
+mdet_fast,cell_area_um2,6124.61
+mdet_fast,core_area_um2,19940.8
+mdet_fast,die_area_um2,20568.1
+mdet_fast,excepted_endpoints,12
+mdet_fast,exceptions,7
+mdet_fast,hold_slack_ns,0.009953
+mdet_fast,max_delays_ns,0.833
+mdet_fast,period_ns,0.833
+mdet_fast,power_mw,71.09
+mdet_fast,setup_slack_ns,0.029803
+mdet_fast,synth_cells,32646
+mdet_fast,timed_endpoints,34040
+mdet_fast,wire_length_um,293933
 mdet_final,bench_cycles_per_vector,48
 mdet_final,cell_area_um2,5980.29
 mdet_final,core_area_um2,19940.8
