@@ -366,3 +366,79 @@ and a successor in the same cycle, core and AXI4-Lite resets, discards
 during a wait, the timer and ``VERSION`` field built from spares (about 8
 flip-flops and 30 gates), the spare density at 2% of the cell area, and
 hold on the new paths.
+
+4 Speed grade
+=============
+
+The plan for the fast grade (design specification, section 13) has review
+findings G1 to G4, listed below with their cover and what of each fix was
+built.
+
+.. list-table:: Speed grade findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The eight computing loop stages have +28 to +57 ps at 941 ps, about
+       470 ps in all, while 833 ps takes 8 x 108 = 864 ps from them, so
+       moving work between stages cannot close the loop; a carry-save
+       accumulator resolved in the select stage would not fit.
+     - high
+     - Faster cells, not moved work: the fast grade is synthesized and
+       repaired at 833 ps with all three thresholds (SLVT 13.3% of cells,
+       limit 35%); no stage was changed and no carry-save accumulator was
+       built.
+     - The census of the routed final revision at 833 ps by loop stage
+       (run r30: every stage -51 to -80 ps); placed timing of the fast
+       grade by stage (its place stage's loop record) and routed timing by
+       class at sign-off's extraction (run r32: worst loop class +38.2 ps);
+       the loop assertion in the locked bench, which sign-off's bench runs
+       on the fast RTL and netlists.
+   * - G2
+     - Port budgets scaled with the period (372, 337 and 833 ps) pass
+       ``s_vec_tready`` inside the block while it misses by 25 ps against
+       the neighbour's 380 ps.
+     - high
+     - The locked limits keep 420, 380 and 940 ps; inside the block that
+       leaves about 321 ps in and 281 ps out (section 13.1).
+     - Sign-off's port budget and slack checks on the fast grade (runs r31
+       and r32).
+   * - G3
+     - The draft census subtracted 108 ps from every endpoint, left out the
+       momentum addend stage and proposed a select registered a cycle
+       earlier for ``m_det_tready``, which AXI4-Stream does not allow.
+     - medium
+     - The census times the routed final database with the fast
+       constraints, by class. The port structure asked for (``m_det_tready``
+       only picking between enables computed from registers, stream
+       outputs straight from a register) was not built: after synthesis
+       and repair at 833 ps those paths meet the absolute budgets
+       (``m_det_tready`` into the det_out entries +51.7 ps), so no path
+       called for an RTL change. This part stays open.
+     - Census run r30 (momentum addend -76.2 ps, det_out entries -57.2 ps,
+       ``s_vec_tready`` -28.4 ps); the bench's back-pressure cases, which
+       sign-off's bench runs on the fast RTL (the final revision's RTL)
+       and netlists.
+   * - G4
+     - A planned size of 64,000 cells gave a bar of 96,000, three times the
+       design, and the final revision's 53.4% of the rows within 1.5 points
+       would not hold the fast grade.
+     - medium
+     - Every limits file plans 42,700 cells (bar 64,050); the fast grade's
+       utilization is planned from its own netlist, 55.0% (section 13.3),
+       and congestion was judged at global route.
+     - Sign-off's size check on all four configurations; the floorplan
+       check of the fast grade at 55.0% within 1.5 points (own checks of
+       the fast grade).
+
+The review also checked, and found no fault in, the budget arithmetic, the
+AXI4-Lite and ``core_clk`` to ``axil_clk`` paths, the weight address into
+the macros, scan shift at 10 ns, reset lengths in cycles, the bench's period
+argument, patch selection by explicit lists, IR drop at 3.4 mW per SRAM
+(about 1.5% expected; the first fast layout gave 2.08% on one weak rail,
+section 13.3) and the SLVT headroom.

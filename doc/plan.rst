@@ -878,3 +878,132 @@ fix1-gds-compare`` compares the fix's GDS with the base GDS layer by layer:
 every layer below M1 must be identical, and the metal and via layers that
 changed are listed. ``make fix1-identity-check`` compares its views with
 the base views.
+
+13 Speed grade
+==============
+
+The fast grade is the final revision with ``core_clk`` at 833 ps
+(1.2 GHz) and ``axil_clk`` at 1,666 ps, at the same corners, on the same
+footprint: the same function, bench, latency (48 cycles a vector, so 25.0 M
+vectors/s), outline, pins, pin order, macros, keep-outs, taps and power
+grid. It is signed off under ``signoff/mdet_fast.toml`` with the locked
+limits of the fast grade. Release 1.2's three revisions are unchanged: every
+fast-grade step of the flow is switched by the fast grade's own build
+(``FLOW_GRADE = fast``).
+
+13.1 Budgets
+------------
+
+Every budget of the specification stays absolute: uncertainty (28 ps setup,
+8 ps hold), the hold margin of +5 ps, insertion (350 ps ``core_clk``,
+420 ps ``axil_clk``), skew (80 ps) and the port budgets (420 ps in and
+380 ps out on the streams and ``axil_phase``, 940 ps on AXI4-Lite), which
+are the neighbours' clock to output, logic and wire and do not shrink with
+this block's period. The whole 108 ps therefore comes out of the block's
+side. The stage budgets follow section 8.1 with the new period.
+
+==============================================  ===========  ===========
+Budget at SS, logic and wire                     941 ps       833 ps
+==============================================  ===========  ===========
+register to register, RVT flip-flops            715 ps       611 ps
+after an SRAM read (218 ps plus 10%)            595 ps       492 ps
+stream input to the first register              424 ps       321 ps
+last register to a stream output                384 ps       281 ps
+AXI4-Lite input to the first register           825 ps       619 ps
+SRAM power for IR drop                          3.0 mW       3.4 mW
+==============================================  ===========  ===========
+
+The register to register row is (833 - 28 - 15 - 115 - 33) / 1.05; the
+others replace the flip-flop's clock to output or the setup by the port
+budget as in section 8.2. The constraints of the fast grade,
+``constraints/mdet_fast_func.sdc`` and ``constraints/mdet_fast_shift.sdc``,
+are written by ``scripts/fast_sdc.py`` from the final revision's, one file
+per mode with the period given once; the scan ports in the functional mode
+keep half a period (416 ps), and the shift mode's bound from the reset pins
+is one core period (833 ps). ``make fast-sdc-check`` (in CI) fails when
+they differ from what the script writes.
+
+13.2 Census
+-----------
+
+Before any change, the routed final revision of release 1.2 (its layout of
+run r25, sign-off's own extraction) was timed with the fast constraints
+(``scripts/slack_census.tcl``, run r30, runs/r30_fast_census.rst). 1,205
+endpoints lie below zero at SS in the functional mode; none lies below
++5 ps of hold at FF in either mode, and the shift mode has no setup miss.
+
+=================  =========  ==========================================
+Class              Below 0    Worst at 833 ps, ps
+=================  =========  ==========================================
+products           372        -79.8
+complex products   48         -74.9
+accumulators       81         -69.5
+residual           19         -51.3
+z                  20         -61.0
+momentum addend    23         -76.2
+knot distances     18         -55.9
+broadcast          18         -73.4
+other update unit  5          -52.9
+det_out entries    465        -57.2 (from ``m_det_tready``)
+stream outputs     1          -28.4 (``s_vec_tready``)
+Gram availability  96         -42.3
+other Gram fill    3          -20.0
+vec_in             19         -61.5
+AXI4-Lite          14         -53.9
+sequencer          3          -53.5
+=================  =========  ==========================================
+
+Each of the eight computing loop stages misses by 51 to 80 ps, so, as the
+review found (finding G1), no move of work between stages can close them:
+faster cells must. The worst paths already ran mostly on LVT and SLVT
+cells at 941 ps (products: 17 LVT and 6 SLVT of 25 cells), sized for a
+941 ps period; the accumulator select stage keeps more than 400 ps.
+
+13.3 Means
+----------
+
+- Threshold and size. The fast grade's netlist is synthesized at 833 ps,
+  with all three thresholds offered as for the other revisions, and the
+  flow's repair at placement, after the tree and at global route works
+  against 833 ps. That alone closed every loop stage (run r31): the
+  products path that called for it went from -79.8 ps to +40.7 ps at
+  sign-off's extraction, on 13 SLVT, 6 LVT and 2 RVT cells. No region-wide
+  LVT assignment was made; the threshold recovery of release 1.1 runs at the
+  end of the ECO stage as for the other revisions. SLVT ends at 13.3% of
+  cells, LVT at 19.4% (final revision 7.9% and 20.0%), against the limit of
+  35%.
+- Port logic. The stream outputs and the ``m_det_tready`` paths meet the
+  absolute budgets with margin after synthesis and repair at 833 ps
+  (``m_det_tready`` into the det_out entries +51.7 ps, ``s_vec_tready``
+  within its 380 ps at sign-off), so the RTL was not changed: ``s_vec_tready``
+  and ``m_det_tvalid`` still leave through one gate after two registers
+  (ready or valid, and the core reset state), and ``m_det_tready`` still
+  reaches the entries' enables through logic. The structure that the
+  review asked for (finding G3) is not built; it stays open.
+- Structure inside the latency. No RTL change: the fast grade's RTL is the
+  final revision's, so the locked bench and the loop assertion apply
+  unchanged and equivalence is against the same RTL.
+- Placement. Macros, keep-outs and grid are the base's; no unit was moved.
+  The planned utilization is derived from the fast grade's own netlist as
+  in section 11.5: 4,982.5 um2 of synthesized cells over the 9,051.3 um2 of
+  rows, 55.0%, which the floorplan check holds within 1.5 points.
+- Rail of the band's top row. The first fast layout (run r31) failed
+  sign-off's IR check at 2.08% (14.6 mV at a clock leaf buffer at
+  39.96, 73.17 um). The middle band's M5 straps end at the band's top edge,
+  0.022 um above the top row's VDD rail, and only 7 via stacks join that
+  rail to M5 (at x = 23.2, 66.4, 109.6 and four points beyond 136 um),
+  against 32 on the next VDD rail down, so between x = 23 and 66 um it is
+  fed along M1 and M2 only; the final revision drew less current from it
+  (its worst drop 6.2 mV elsewhere). The grid is frozen, so the fast grade
+  keeps logic off the rows on that rail (218 um of rows in 11 to 13
+  keep-outs between the fixed taps and spares, ``flow/rail_row.tcl``) from
+  global placement to the ECO stage, which takes the keep-outs off again
+  and fails if a logic cell stands there; the keep-outs of the base stay
+  as they are. Drop then fell to 1.16% (run r32).
+- Spares. The 31 clusters of the final revision, inserted the same way.
+
+13.4 Results
+------------
+
+See the README's table of the fast grade against the final revision and
+runs/release.rst for the runs that give the figures.
