@@ -379,7 +379,7 @@ FAST_MAKE = $(MAKE) --no-print-directory DESIGN=design_fast.json BUILD=$(FAST_BU
             FUNC_SDC=constraints/mdet_fast_func.sdc SHIFT_SDC=constraints/mdet_fast_shift.sdc FLOW_GRADE=fast \
             SPARE_RECORD=runs/spares_fast.txt
 
-.PHONY: fast-src fast-sdc fast-sdc-check fast-place fast-route fast-layout fast-identity-check
+.PHONY: fast-src fast-sdc fast-sdc-check fast-sdc-check-fails fast-place fast-route fast-layout fast-identity-check
 fast-src:
 	$(call patched_sources,$(FAST_SRC),$(FAST_PATCHES))
 
@@ -388,6 +388,17 @@ fast-sdc:
 
 fast-sdc-check:
 	python3 scripts/fast_sdc.py --check
+
+# A copy of the constraints whose fast period was edited by hand must fail.
+fast-sdc-check-fails:
+	@rm -rf $(BUILD)/fast_sdc_fails && mkdir -p $(BUILD)/fast_sdc_fails && cp constraints/*.sdc $(BUILD)/fast_sdc_fails/
+	@sed -i 's/^set core_period 833$$/set core_period 834/' $(BUILD)/fast_sdc_fails/mdet_fast_func.sdc
+	@if python3 scripts/fast_sdc.py --dir $(BUILD)/fast_sdc_fails --check > $(BUILD)/fast_sdc_fails/check.log 2>&1; then \
+	    echo "fast-sdc-check-fails: the edited copy passed"; exit 1; \
+	fi
+	@grep -q '^FAIL $(BUILD)/fast_sdc_fails/mdet_fast_func.sdc differs' $(BUILD)/fast_sdc_fails/check.log || \
+	    { echo "fast-sdc-check-fails: failed, but not on the edited file"; exit 1; }
+	@echo "fast-sdc-check-fails: failed as expected"
 
 fast-place: fast-src floorplan
 	$(FAST_MAKE) place

@@ -38,6 +38,7 @@ step "metal fix 1 sources" make fix1-src
 step "sign-off function, metal fix 1" signoff run signoff/mdet_fix1.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci_function_fix1" -j 4
 step "fast grade constraints current" make fast-sdc-check
+step "fast grade constraints, edited copy" make fast-sdc-check-fails
 step "fast grade sources" make fast-src
 step "sign-off function, fast grade" signoff run signoff/mdet_fast.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci_function_fast" -j 4
