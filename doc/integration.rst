@@ -472,3 +472,57 @@ hold slack in the block, FF         +10.0         +9.8          +10.0
 The power over the sustained workload at TT is 61.42 mW (base), 62.13 mW
 (final) and 61.42 mW (metal fix 1). Static IR drop on the worse rail is
 1.28% (base and metal fix 1) and 0.95% (final).
+
+12 Fast grade
+=============
+
+The fast grade (design specification, section 13) is the final revision at
+1.2 GHz: ``core_clk`` at 833 ps and ``axil_clk`` (``core_clk`` divided by
+two by the axil gate, as before) at 1,666 ps, at the same corners. Its
+function, registers, latency (48 cycles a vector, 25.0 M vectors/s), ports,
+pins, pin order, outline, macros, keep-outs, taps, supply grid and supply
+pins are those of the final revision, so its views drop into the base
+floorplan unchanged and replace the final revision's file for file, from
+``build/fast/handoff/`` of ``make handoff``.
+
+What changes for the integrator:
+
+- Clock. ``core_clk`` is 833 ps with the same uncertainty (28 ps setup,
+  8 ps hold). The chip's spine must deliver it within the same insertion
+  (350 ps) and skew (80 ps) budgets; the block's own insertion and skew are
+  below, from ``make clock-report`` on the layout of run r33 (the rows of
+  the fast grade are that layout; ps).
+- Port timing. The port budgets are those of the specification, not scaled:
+  420 ps in and 380 ps out on the streams and ``axil_phase``, 940 ps on
+  AXI4-Lite, so the neighbours' clock to output, logic and chip wire stay
+  as they are. The fast grade's Liberty views give each port's arcs at each
+  corner; the hand-off SDC of each mode and corner gives the budgets as
+  numbers against the fast grade's tree, as in section 3.
+- Power. The workload power at TT rises with the clock, and the SRAMs are
+  taken at 3.4 mW each for IR drop (3 mW at 1.0625 GHz scaled to
+  1.2 GHz).
+- IR drop. Static drop stays within 2%. The fast grade leaves the logic off
+  the rows on the middle band's top VDD rail, which the grid feeds through
+  only 7 via stacks (design specification, section 13.3); the supply grid
+  itself is the base's.
+- Scan. 16 chains on the same ports; the shift period stays 10 ns. The
+  chain lengths come from the fast grade's hand-off netlist.
+
+==================================  =====================  =====================
+Figure                              Final 1.2, 941 ps      Fast grade, 833 ps
+==================================  =====================  =====================
+``core_clk`` latest, SS             243.4                  245.9
+``core_clk`` latest, TT             181.4                  187.6
+``core_clk`` latest, FF             151.4                  159.2
+``core_clk`` skew, SS               26.7                   33.5
+``axil_clk`` latest, SS             228.9                  227.9
+SRAM clock pins, SS                 220.9 to 243.4         225.7 to 245.9
+setup slack in the block, SS        +28.2                  +29.8
+hold slack in the block, FF         +9.8                   +10.0
+workload power at TT                62.13 mW               71.09 mW
+leakage at TT                       1.86 mW                1.88 mW
+static IR drop, worse rail          0.95%                  1.16%
+==================================  =====================  =====================
+
+The hold margin inside the block (+10.0 ps at FF) is the same as the final
+revision's; flat chip timing is not run here.

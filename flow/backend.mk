@@ -268,8 +268,10 @@ signoff:
 # Picture
 # ------------------------------------------------------------------------------
 
+LAYOUT_PNG ?= doc/layout.png
+
 layout-picture:
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW)/final.def PICTURE=doc/layout.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW)/final.def PICTURE=$(LAYOUT_PNG) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
 
 # Run that made the layout in $(FLOW), named on the unit picture

@@ -29,3 +29,6 @@ r26_record_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,metal fix 1 o
 r27_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff from a clean clone of a1dd670; base DEF byte-identical to r24; SIGNOFF PASS with record and lock (29 checks); own checks pass; release bars pass (29 checks)
 r28_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to r25; SIGNOFF PASS (30 checks; frozen included); floorplan check passes at 53.4%; release bars pass (30 checks)
 r29_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to r26; SIGNOFF PASS (30 checks; frozen with base layers); layer comparison same below M1; identity with the base views; make signoff exits 0
+r30_fast_census,signoff,-79.8,not taken,not below +5 ps,not taken,not taken,5980.3,38249,7.9,routed final revision of r25 timed with the fast grade's constraints (833 ps) at sign-off's extraction: 1205 endpoints below 0 at SS; every loop stage -51 to -80 ps; no hold endpoint below +5 ps at FF in either mode (runs/r30_fast_census.rst)
+r31_fast_first,eco,18.1,0.0,10.3,8 tracks on 8 gcell edges,0,not taken,39593,13.0,fast grade first layout: final RTL synthesized and repaired at 833 ps (32660 synthesized cells); placed +17.5 ps; whole sign-off with --record: every check but IR passed; IR 2.08% (14.6 mV at a clock leaf buffer on the band's top VDD rail); figures not kept (the next record run replaced them)
+r32_fast_rail_rows,signoff,29.8,0.0,10.0,7 tracks on 7 gcell edges,0,6124.6,39259,13.3,keep-outs on the rows of the band's top rail (flow/rail_row.tcl): IR 1.16%; power 71.09 mW at TT (leakage 1.88); whole sign-off with --record: LVS failed on two n-wells left without fill in the kept-out rows (fixed in the ECO stage after this run); figures written to runs/signoff.csv
