@@ -1,10 +1,40 @@
 # Mullion-MDET
 
-Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector for one 20 MHz carrier at 15 kHz spacing, built as one flat ASAP7 block at 1.0625 GHz (941 ps, SS 0.63 V 100 C). Each matched-filter vector runs six unfolded layers of z = x + mu (y - G x), x' = P(z) on an array of eight complex multiply-accumulate lanes and a serial update unit, with its Gram matrix from twelve SRAMs in two slot banks and its learned weights from two more. Two vectors of a bundle share each Gram load, which gives one vector per 48 cycles (22.1 M vectors/s). Three revisions are delivered: the base revision; metal fix 1 of the base revision, a change in metal and vias alone that bounds the wait of a vector for its partner; and the final revision, which adds a learned momentum term and the same bounded wait as an engineering change on the frozen base floorplan. The base and final revisions carry clusters of spare cells for later metal fixes. The ports, words, registers and arithmetic are specified in [doc/interface.rst](doc/interface.rst), and the plan, floorplan, clocking, budgets and the final revision in [doc/plan.rst](doc/plan.rst).
+Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector for one 20 MHz carrier at 15 kHz spacing, built as one flat ASAP7 block at 1.0625 GHz (941 ps, SS 0.63 V 100 C). Each matched-filter vector runs six unfolded layers of z = x + mu (y - G x), x' = P(z) on an array of eight complex multiply-accumulate lanes and a serial update unit, with its Gram matrix from twelve SRAMs in two slot banks and its learned weights from two more. Two vectors of a bundle share each Gram load, which gives one vector per 48 cycles (22.1 M vectors/s). Four revisions are delivered: the base revision; metal fix 1 of the base revision, a change in metal and vias alone that bounds the wait of a vector for its partner; the final revision, which adds a learned momentum term and the same bounded wait as an engineering change on the frozen base floorplan; and the fast grade, the final revision at 1.2 GHz (833 ps, 25.0 M vectors/s) on the same footprint. The base and final revisions and the fast grade carry clusters of spare cells for later metal fixes. The ports, words, registers and arithmetic are specified in [doc/interface.rst](doc/interface.rst), and the plan, floorplan, clocking, budgets, the final revision and the fast grade in [doc/plan.rst](doc/plan.rst).
 
 ![Routed layout of mdet, base revision of release 1.2 (run r24)](doc/layout.png)
 
-## Status: release 1.2
+![Routed layout of the fast grade (run r32's layout with the rail rows filled, r33)](doc/layout_fast.png)
+
+## Status: release 1.3
+
+STATUS13
+
+The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and FASTRUN), `make clock-report`, the threshold count and the spare check on the same layouts:
+
+| Figure | Final 1.2 (r25) | Fast grade (FASTRUN) |
+|---|---|---|
+| Period, core_clk / axil_clk | 941 / 1,882 ps | 833 / 1,666 ps |
+| Vectors per second (48 cycles a vector) | 22.1 M | 25.0 M |
+| Synthesized cells | 31,402 | 32,646 |
+| Placed cells | 38,249 | 39,259 |
+| Cell area | 5,980.3 um2 | 6,124.6 um2 |
+| Utilization of the rows (planned from the netlist) | 53.4% | 55.0% |
+| Workload power at TT | 62.129 mW | 71.090 mW |
+| Leakage at TT | 1.864 mW | 1.881 mW |
+| Setup, SS | +28.2 ps | +29.8 ps |
+| Hold, FF (func and shift) | +9.8 ps | +10.0 ps |
+| core_clk insertion, SS | 243.4 ps | 245.9 ps |
+| core_clk skew, SS | 26.7 ps | 33.5 ps |
+| axil_clk insertion, SS | 228.9 ps | 227.9 ps |
+| SLVT share of cells | 7.9% | 13.3% |
+| LVT share of cells | 20.0% | 19.4% |
+| Spare cells | 1,023 cells, 111.6 um2 (1.87%) | 1,023 cells, 111.6 um2 (1.82%), farthest cell 18.8 um |
+| Static IR drop, worse rail | 0.95% at 3.0 mW per SRAM | 1.16% at 3.4 mW per SRAM |
+
+How the fast grade closed (design specification, section 13; runs/r30_fast_census.rst): timed with the fast constraints, the routed final revision missed 833 ps on 1,205 endpoints, every loop stage by 51 to 80 ps, so no work was moved between stages; the final revision's RTL was synthesized and repaired at 833 ps with all three thresholds, which closed every class (SLVT 13.3%, limit 35%; run r31). The first fast layout failed IR at 2.08% on the middle band's top VDD rail, which the frozen grid feeds through only 7 via stacks; the fast grade keeps logic off the rows on that rail and fills them at the end (1.16%, run r32). No RTL was changed: the port structure of review finding G3 (TREADY picking between enables computed from registers, stream outputs straight from a register) was not built, since the paths met the absolute port budgets.
+
+### Release 1.2
 
 Release 1.2 adds 31 clusters of spare cells to the base and final revisions (design specification, section 11.6; runs/r22_spares.rst) and proves them with metal fix 1 of the base revision, laid on the spares of the routed base database (design specification, section 12; runs/fix1_eco.rst). The final revision takes the bounded wait in its RTL. Each revision gives SIGNOFF PASS on its own configuration with `--record`: the base revision under `signoff/mdet.toml` (run r24, 28 checks passed), the final revision under `signoff/mdet_final.toml` (run r25, 29 checks, its frozen check against the base included) and metal fix 1 under `signoff/mdet_fix1.toml` (run r26, 29 checks, its frozen check with base layers included). A `make signoff` from a clean checkout of commit `a1dd670` rebuilt the three revisions to routed layouts byte-identical to r24, r25 and r26, passed the three sign-offs with their record checks (29, 30 and 30 checks, lock included) and every own check, wrote the views of all three, found the final revision's and fix 1's layouts and views identical to the base's and fix 1's GDS identical below M1, and exited 0 (runs r27 to r29). Sign-off's release bars then passed on all three (29, 30 and 30 checks; runs/signoff_excerpt_1_2.txt), and `make release-compare` found the base and final revisions identical to release 1.1's in outline, pins, macros, grid, abstract, view interfaces and GDS outline (release 1.1 rebuilt from its commit in a worktree of its own). Nothing is pending (`signoff/pending` is empty). The release runs and the commits that they come from are given in runs/release.rst.
 
@@ -38,34 +68,34 @@ Metal fix 1 (run r26), from sign-off's figures, the patch record (runs/fix1_patc
 | Masks changed | 12: M2 to M7 and V1 to V6; every layer below M1, M1 and M8, M9 identical |
 | Hold mended | no spare buffer needed |
 
-The table below gives each target of the specification with the figures measured on each revision of release 1.2. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
+The table below gives each target of the specification with the figures measured on each revision of release 1.2 and on the fast grade of release 1.3. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
 
-| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Source |
-|---|---|---|---|---|---|
-| Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | sign-off bench, gatesim |
-| Throughput | at most 48 cycles a vector | 48 | 48 | 48 | bench run `workload` |
-| Update loop (requirement 2) | 8 cycles to the broadcast | assertion holds | assertion holds | assertion holds | loop assertion in the RTL |
-| Setup, core_clk 941 ps | slack >= 0 | +37.3 ps SS (TT +183.8, FF +249.4) | +28.2 ps SS (TT +174.9, FF +246.3) | +24.2 ps SS (TT +175.4, FF +244.8) | sign-off, func |
-| Hold, FF | slack >= 0, block margin +5 ps | +10.0 ps func and shift | +9.8 ps func and shift | +10.0 ps func and shift | sign-off |
-| core_clk insertion | at most 350 ps | 249.9 ps SS, 163.6 ps FF | 243.4 ps SS, 151.4 ps FF | 249.7 ps SS | *own* clock report |
-| axil_clk insertion | at most 420 ps | 244.3 ps SS | 228.9 ps SS | 244.0 ps SS | *own* clock report |
-| Skew | within 80 ps | 26.6 ps core_clk, 2.9 ps axil_clk, SS | 26.7 ps core_clk, 1.9 ps axil_clk, SS | 26.1 ps core_clk, 2.9 ps axil_clk, SS | *own* clock report |
-| SRAM clock pins | balanced with the flip-flops | 226.5 to 249.8 ps SS | 220.9 to 243.4 ps SS | 226.3 to 249.5 ps SS | *own* clock report |
-| Port budgets | 420 ps in, 380 ps out; 940 ps AXI4-Lite | met | met | met | sign-off slack, constrained |
-| SLVT share | at most 35% of cells | 8.3% of 35,967 | 7.9% of 38,249 | 8.3% of 35,967 | *own* threshold count |
-| Outline | 3:2 at 51% from the base netlist, frozen | 172.962 x 115.290 um core, die 20,568 um2 (at most 20,569) | the same, frozen check passes | the same, frozen check passes | sign-off goals, frozen |
-| Utilization of the rows | base 51%, final 53.4% (planned from its netlist; the requirements' estimate was near 55%), within 1.5 points | 50.6% | 53.4% | 50.6% (the base floorplan) | *own* floorplan check |
-| Spare cells | about 2% of the standard-cell area, every cell within 25 um of a cluster | 1.98%, 18.9 um | 1.87%, 19.0 um | 54 of 1,023 used | *own* spare check, patch record |
-| Metal-only change | cells unchanged, layers below M1 identical | | | 0 cells added, removed, moved or resized; below M1 identical | sign-off frozen, *own* layer comparison |
-| Pins and macros identical across revisions and releases | identical | identical to release 1.1 | identical to the base and to release 1.1 | identical to the base | *own* layout comparison |
-| Signal routing | M1 to M7 | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | sign-off routing |
-| Static IR drop | within 2% per rail, SRAM at 3 mW | 1.28% worst rail | 0.95% worst rail | 1.28% worst rail | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | sign-off drc, lvs |
-| Scan | 16 chains, shift through each | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | 1,536 bits through 16 chains of 462 to 463 | *own* scan shift simulation |
-| Four-state reset | no unknown control output | passes | passes | passes | *own* four-state check |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
-| Size | about 30,000 cells at W = 10, at most 64,050 (1.5 times the planned 42,700) | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | sign-off size |
+| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (FASTRUN) | Source |
+|---|---|---|---|---|---|---|
+| Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | 12 runs pass (the final revision's bench, at 833 ps) | sign-off bench, gatesim |
+| Throughput | at most 48 cycles a vector | 48 | 48 | 48 | 48 (25.0 M vectors/s at 833 ps) | bench run `workload` |
+| Update loop (requirement 2) | 8 cycles to the broadcast | assertion holds | assertion holds | assertion holds | assertion holds | loop assertion in the RTL |
+| Setup, core_clk 941 ps (fast grade 833 ps) | slack >= 0 | +37.3 ps SS (TT +183.8, FF +249.4) | +28.2 ps SS (TT +174.9, FF +246.3) | +24.2 ps SS (TT +175.4, FF +244.8) | at 833 ps: +29.8 ps SS (TT +136.0, FF +188.4) | sign-off, func |
+| Hold, FF | slack >= 0, block margin +5 ps | +10.0 ps func and shift | +9.8 ps func and shift | +10.0 ps func and shift | +10.0 ps func and shift | sign-off |
+| core_clk insertion | at most 350 ps | 249.9 ps SS, 163.6 ps FF | 243.4 ps SS, 151.4 ps FF | 249.7 ps SS | 245.9 ps SS, 159.2 ps FF | *own* clock report |
+| axil_clk insertion | at most 420 ps | 244.3 ps SS | 228.9 ps SS | 244.0 ps SS | 227.9 ps SS | *own* clock report |
+| Skew | within 80 ps | 26.6 ps core_clk, 2.9 ps axil_clk, SS | 26.7 ps core_clk, 1.9 ps axil_clk, SS | 26.1 ps core_clk, 2.9 ps axil_clk, SS | 33.5 ps core_clk, 3.2 ps axil_clk, SS | *own* clock report |
+| SRAM clock pins | balanced with the flip-flops | 226.5 to 249.8 ps SS | 220.9 to 243.4 ps SS | 226.3 to 249.5 ps SS | 225.7 to 245.9 ps SS | *own* clock report |
+| Port budgets | 420 ps in, 380 ps out; 940 ps AXI4-Lite | met | met | met | met, not scaled with the period | sign-off slack, constrained |
+| SLVT share | at most 35% of cells | 8.3% of 35,967 | 7.9% of 38,249 | 8.3% of 35,967 | 13.3% of 39,259 | *own* threshold count |
+| Outline | 3:2 at 51% from the base netlist, frozen | 172.962 x 115.290 um core, die 20,568 um2 (at most 20,569) | the same, frozen check passes | the same, frozen check passes | the same, frozen check passes | sign-off goals, frozen |
+| Utilization of the rows | base 51%, final 53.4% and fast grade 55.0% (each planned from its netlist; the requirements' estimate for the final revision was near 55%), within 1.5 points | 50.6% | 53.4% | 50.6% (the base floorplan) | 55.0% (planned from its netlist) | *own* floorplan check |
+| Spare cells | about 2% of the standard-cell area, every cell within 25 um of a cluster | 1.98%, 18.9 um | 1.87%, 19.0 um | 54 of 1,023 used | 1.82%, 18.8 um | *own* spare check, patch record |
+| Metal-only change | cells unchanged, layers below M1 identical | | | 0 cells added, removed, moved or resized; below M1 identical |  | sign-off frozen, *own* layer comparison |
+| Pins and macros identical across revisions and releases | identical | identical to release 1.1 | identical to the base and to release 1.1 | identical to the base | identical to the base | *own* layout comparison |
+| Signal routing | M1 to M7 | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | sign-off routing |
+| Static IR drop | within 2% per rail, SRAM at 3 mW (fast grade 3.4 mW) | 1.28% worst rail | 0.95% worst rail | 1.28% worst rail | 1.16% worst rail at 3.4 mW per SRAM | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | sign-off drc, lvs |
+| Scan | 16 chains, shift through each | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | *own* scan shift simulation |
+| Four-state reset | no unknown control output | passes | passes | passes | passes | *own* four-state check |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
+| Size | about 30,000 cells at W = 10, at most 64,050 (1.5 times the planned 42,700) | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | 32,646 synthesized | sign-off size |
 
 The requirements expected the final revision near 55% of the rows, from their estimate of about 8% more logic. The drop as specified adds 5.5% of synthesized cell area, so the specification plans the final revision at 53.4% of the rows, derived from its own netlist as the base's 51% is (design specification, section 7.1), and the floorplan check holds it there within 1.5 points. No logic is added to reach a size; the spare cells are the only cells that serve no function yet, as the requirements ask.
 
@@ -77,7 +107,11 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 
 ## Open items
 
-- **Final revision setup.** The final revision's setup fell from +32.7 to +28.2 ps with the spares and the bounded wait, and its hold buffers rose (2,193 to 2,500 in the flow, runs/r22_spares.rst); no cause was established.
+- **Fast grade port structure (review finding G3).** `m_det_tready` still reaches the det_out entries' enables through logic, and `s_vec_tready` and `m_det_tvalid` leave through one gate after two registers. The fast grade meets the absolute port budgets without the change (`m_det_tready` into the entries +51.7 ps at sign-off's extraction), so no path called for it; the structure that the review asked for is not built.
+- **Fast grade thresholds.** No region-wide LVT assignment was planned for the lane and update cones: synthesis and repair at 833 ps chose each cell's threshold (SLVT 13.3%, LVT 19.4%), and the release 1.1 threshold recovery ran after them. Leakage at TT rose only from 1.864 to 1.881 mW.
+- **Weak rail in the base grid.** The middle band's top VDD rail is joined to the M5 straps by only 7 via stacks. The fast grade keeps logic off its rows; the base and final revisions (1.28% and 0.95% worst drop) still place cells there, and the grid, frozen since release 1.0, was not changed.
+- **Fast grade global route** ends with 7 overflowing tracks on 7 gcell edges (final revision 2, base 15); detailed routing then reports 0 violations.
+- **Final revision hold buffers.** Release 1.2's final revision has 2,500 flow hold buffers against 1,978 in release 1.1 (runs/r30_fast_census.rst): 135 more on scan inputs, from the 62 spare flip-flops in the chains, and the rest on functional D pins fed from the stream input ports (Gram fill +125, det_out +104, vector buffer +60, Gram store +45) and from logic. Why the port-fed classes grew is not established. The final revision's setup fell from +32.7 to +28.2 ps in release 1.2, likewise without an established cause.
 - **Spares near the vector input.** The four clusters within 25 um of the vector input logic hold exactly the eight flip-flops that metal fix 1 needed; its patch reached clusters up to 48.6 um away. A larger fix there would need spares 30 to 60 um away.
 - **Metal fix 1's method.** The differing logic is found by random simulation (65,536 patterns) and proved only by sign-off's equivalence check of the fixed layout. The mapping scales the routed base's times by 6, a ratio read off this layout's first routed trials. The patch's hold mending by spare buffers ran only outside the committed flow (five buffers with the floor at 12 ps), and the message for "no free buffer for hold" has no failing test. Spares used by the fix are not held to the spare record by the spare check on fix 1; sign-off's frozen check holds every cell's master and place instead.
 - **Bench of the bounded wait.** A discard during a wait, a core reset during a wait and bank 1 are not in the cases. Four hand-made changes of the wait logic pass the bench and are taken as unable to change an output by reasoning only (runs/bounded_wait_bench.rst). In the four-state simulator the loop assertion fails at all lanes while lone pairs run before any pair since power-up has used the B slot, on the base RTL too; Verilator does not show it.
@@ -94,9 +128,11 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision and metal fix 1; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of the release commit in 10 minutes (20 checks). `make signoff` rebuilds the three revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the three sign-off configurations and every own check, writes the hand-off views and compares the final revision and fix 1 with the base; it exits non-zero on any failure.
+This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision, metal fix 1 and the fast grade; the fast grade's constraints against what their generator writes, and an edited copy that must fail; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. CITEXT `make signoff` rebuilds the four revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the four sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1 and the fast grade with the base; it exits non-zero on any failure.
 
 ## Revisions
+
+The fast grade is the final revision's sources (`make fast-src`, the same patches and no RTL patch of its own) built at 833 ps in `build/fast` by `make fast-layout`, on the base revision's grid database like the final revision, with the constraints `constraints/mdet_fast_func.sdc` and `constraints/mdet_fast_shift.sdc`, which `scripts/fast_sdc.py` writes from the final revision's (`make fast-sdc`; `make fast-sdc-check` compares). Its own steps in the shared flow scripts run only with `FLOW_GRADE = fast`, which only its build sets, so the other three revisions build as before. `make fast-own-checks` runs its own checks and `make fast-identity-check` compares its layout and views with the base.
 
 The final revision is built from the base sources with the patches in `eco/` (momentum RTL and testbench, bounded-wait RTL and its testbench cases), applied by `make final-src` to a copy under `build/final/src`. `make final-layout` synthesizes that copy and lays it on the base revision's grid database, taking outline, pins, macros, keep-outs, taps and grid from it, and then runs the base stages in `build/final`. The base sources, testbench and scripts stay as they were, so `make` still rebuilds the base database.
 
@@ -104,7 +140,7 @@ Metal fix 1 of the base revision (the bounded wait and fix number 1 in `VERSION`
 
 ## Hand-off
 
-`make handoff` writes each revision's views, the base revision's to `build/handoff/`, the final revision's to `build/final/handoff/` and metal fix 1's to `build/fix1/handoff/`: GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). In the release 1.2 build (runs r27 to r29) the SDC of each of the three revisions matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps. The integration notes say how the final views replace the base views (section 8).
+`make handoff` writes each revision's views, the base revision's to `build/handoff/`, the final revision's to `build/final/handoff/`, metal fix 1's to `build/fix1/handoff/` and the fast grade's to `build/fast/handoff/` (`make fast-handoff` for it alone): GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). In the release 1.2 build (runs r27 to r29) the SDC of each of the three revisions matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps. The integration notes say how the final views replace the base views (section 8) and what the fast grade changes for the integrator (section 12).
 
 Metal fix 1 changes only metal and vias of the base revision's routed layout. `make fix1-handoff`, which `make handoff` also runs, writes its views to `build/fix1/handoff/` in the same way, from the layout in `build/fix1/flow/`. `make fix1-gds-compare` compares its GDS with the base GDS layer by layer and fails if any layer below M1 differs, and its report lists the metal and via layers that changed. `make fix1-identity-check` compares its views with the base views (integration notes, section 10).
 
@@ -120,7 +156,7 @@ The sign-off command `signoff` must be installed; only its SIGNOFF PASS signs th
 | `models/` | behavioural model of the SRAM macro for every simulation |
 | `model/` | bit-accurate reference model, its self-check and the case generator |
 | `tb/`, `tests/` | top-level testbench, its cases, the scan and four-state checks |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift`, and the fast grade's, written from them |
 | `flow/` | layout stages from floorplan to GDS and ECO, and the final revision's entry stage |
 | `eco/` | patches that make the final revision and metal fix 1 from the base sources |
 | `tools/` | synthesis script and everything that names the tools |
