@@ -1,7 +1,31 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.3, 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.3 sign-off
+======================
+
+1. Record runs
+==============
+
+The fast grade's layout was built in the project's checkout at 8 threads
+(``make fast-layout``) and signed off with ``--record`` (run r32: every
+check but LVS passed; the two n-wells that LVS found without a tap lay in
+the rows kept free of logic, which the ECO stage now fills). The record
+renewed the fast grade's rows of runs/signoff.csv. The filled layout (run
+r33) then passed ``--only lvs,ir,slack,power,placement,record`` with the
+same figures (setup +29.8 ps, hold +10.0 ps, 71.09 mW, IR 1.16%) and its
+own checks (``make fast-own-checks``: clock report at three corners, SLVT
+share, scan shift, four-state reset, floorplan check at 55.0%, spare check
+and its failing case, hand-off SDC failing input), and ``make
+fast-identity-check`` found its layout and views identical to the base's.
+The layouts of the base revision, the final revision and metal fix 1 were
+not laid out again for the record: their flow inputs change only where the
+fast grade switches them.
+
+CLEAN13
 
 ======================
 Release 1.2 sign-off
