@@ -8,11 +8,13 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 ## Status: release 1.3
 
-STATUS13
+Release 1.3 adds the fast grade, the final revision at 1.2 GHz (833 ps, `axil_clk` 1,666 ps) on the same footprint, signed off under `signoff/mdet_fast.toml` against the locked limits of the fast grade (design specification, section 13; integration notes, section 12). Its RTL, bench, function and latency are the final revision's; its outline, pins, pin order, macros, keep-outs, taps, grid, abstract and view interfaces are identical to the base's (`make fast-identity-check`). Release 1.2's three revisions are unchanged.
 
-The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and FASTRUN), `make clock-report`, the threshold count and the spare check on the same layouts:
+A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), CLEANRESULT Sign-off's release bars (`--release`) then passed on RELEASERESULT (runs/release.rst; runs/signoff_excerpt_1_3.txt). Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
 
-| Figure | Final 1.2 (r25) | Fast grade (FASTRUN) |
+The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and r33), `make clock-report`, the threshold count and the spare check on the same layouts:
+
+| Figure | Final 1.2 (r25) | Fast grade (r33) |
 |---|---|---|
 | Period, core_clk / axil_clk | 941 / 1,882 ps | 833 / 1,666 ps |
 | Vectors per second (48 cycles a vector) | 22.1 M | 25.0 M |
@@ -70,7 +72,7 @@ Metal fix 1 (run r26), from sign-off's figures, the patch record (runs/fix1_patc
 
 The table below gives each target of the specification with the figures measured on each revision of release 1.2 and on the fast grade of release 1.3. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
 
-| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (FASTRUN) | Source |
+| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (r33) | Source |
 |---|---|---|---|---|---|---|
 | Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | 12 runs pass (the final revision's bench, at 833 ps) | sign-off bench, gatesim |
 | Throughput | at most 48 cycles a vector | 48 | 48 | 48 | 48 (25.0 M vectors/s at 833 ps) | bench run `workload` |
