@@ -25,7 +25,76 @@ The layouts of the base revision, the final revision and metal fix 1 were
 not laid out again for the record: their flow inputs change only where the
 fast grade switches them.
 
-CLEAN13
+2. Clean rebuild
+================
+
+``make signoff THREADS=8 CPUS=0-7`` ran in a fresh clone of commit
+``5f02905``, placed beside the locked files, with an empty build folder
+(runs r34 base, r35 final, r36 metal fix 1, r37 fast grade). It
+synthesized and laid out the base and final revisions and the fast grade
+to GDS, made metal fix 1 on the base's routed database, ran the four
+sign-off configurations with their record checks, every own check of each
+revision, the hand-off of all four, the layout comparison of the final
+revision, fix 1 and the fast grade with the base, and the layer comparison
+of fix 1's GDS. The routed DEFs of the base, final and fix 1 were
+byte-identical to release 1.2's (its clean build of runs r27 to r29), and
+the fast grade's to run r33's. The results are listed below.
+
+=====================================  =============  =============  =============  =============
+Item                                   Base (r34)     Final (r35)    Fix 1 (r36)    Fast (r37)
+=====================================  =============  =============  =============  =============
+sign-off                               PASS, 29       PASS, 30       PASS, 30       PASS, 30
+lock, record                           pass, pass     pass, pass     pass, pass     pass, pass
+frozen                                 none           pass           pass (base     pass
+                                                                     layers)
+setup SS, hold FF (ps)                 +37.3, +10.0   +28.2, +9.8    +24.2, +10.0   +29.8, +10.0
+clock report SS, TT, FF                pass           pass           pass           pass
+SLVT share                             8.3%           7.9%           8.3%           13.3%
+scan shift, 16 chains                  pass           pass           pass           pass
+four-state reset check                 pass           pass           pass           pass
+floorplan check                        50.6%          53.4%          50.6%          55.0%
+spare check and its failing case       pass, fails    pass, fails    not run        pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6 pass    6 of 6 pass    6 of 6 pass    6 of 6 pass
+layout comparison with the base        none           IDENTICAL      IDENTICAL      IDENTICAL
+=====================================  =============  =============  =============  =============
+
+CLEANTAIL
+
+3. Release runs
+===============
+
+The release bars were then applied to the four configurations in the same
+clone, on the same layouts, with the locked files beside it, each with a
+folder of its own, at 4 threads pinned to cores that the clean rebuild did
+not use; the base, final and fix 1 runs overlapped the rebuild's later
+revisions, and the fast grade's overlapped the final revision's release
+run. All four passed (every check line in runs/signoff_excerpt_1_3.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdet_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdet_fix1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdet_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+4. Against release 1.2
+======================
+
+``make release-compare RELEASE_BUILD=...`` in the clean clone, against the
+build of release 1.2's clean rebuild (commit ``a1dd670``, runs r27 to r29,
+kept in its cache folder), found the base and final revisions IDENTICAL
+(die, core of 1,387 rows, 860 pins, 14 macros, 14 keep-outs, 42,184 supply
+shapes, abstract of 860 pins and 15 obstruction layers, 3 timing views of
+858 pins, GDS outline), and their routed DEFs and metal fix 1's are
+byte-identical to that build's.
+
+5. The release commit
+=====================
+
+Release 1.3 is the commit that records these runs. The clean rebuild ran
+at ``5f02905``; later commits change the CI's list (the failing case of the
+fast constraints check), the picture target's output variable, documents
+and run records, none of which is an input of a layout stage.
 
 ======================
 Release 1.2 sign-off

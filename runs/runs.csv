@@ -33,3 +33,7 @@ r30_fast_census,signoff,-79.8,not taken,not below +5 ps,not taken,not taken,5980
 r31_fast_first,eco,18.1,0.0,10.3,8 tracks on 8 gcell edges,0,not taken,39593,13.0,fast grade first layout: final RTL synthesized and repaired at 833 ps (32660 synthesized cells); placed +17.5 ps; whole sign-off with --record: every check but IR passed; IR 2.08% (14.6 mV at a clock leaf buffer on the band's top VDD rail); figures not kept (the next record run replaced them)
 r32_fast_rail_rows,signoff,29.8,0.0,10.0,7 tracks on 7 gcell edges,0,6124.6,39259,13.3,keep-outs on the rows of the band's top rail (flow/rail_row.tcl): IR 1.16%; power 71.09 mW at TT (leakage 1.88); whole sign-off with --record: LVS failed on two n-wells left without fill in the kept-out rows (fixed in the ECO stage after this run); figures written to runs/signoff.csv
 r33_fast_filled,signoff,29.8,0.0,10.0,7 tracks on 7 gcell edges,0,6124.6,39259,13.3,kept-out rows filled in the ECO stage; sign-off --only lvs/ir/slack/power/placement/record: pass (LVS wells pass; figures equal to r32); own checks pass (insertion 245.9 ps SS; skew 33.5 ps; SLVT 13.3%; utilization 55.0%; spares 1.82% and 18.8 um; scan shift 16 chains of 489-490); layout and views identical to the base (fast-identity-check)
+r34_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff from a clean clone of 5f02905; base DEF byte-identical to release 1.2 (r27); SIGNOFF PASS with record and lock (29 checks); own checks pass; release bars pass (29 checks)
+r35_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to release 1.2 (r28); SIGNOFF PASS (30 checks; frozen included); release bars pass (30 checks)
+r36_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to release 1.2 (r29); SIGNOFF PASS (30 checks); release bars pass (30 checks)
+r37_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to r33; SIGNOFF PASS (30 checks; frozen and record included); own checks pass; layout and views identical to the base; release bars pass (30 checks)

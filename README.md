@@ -10,7 +10,7 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 Release 1.3 adds the fast grade, the final revision at 1.2 GHz (833 ps, `axil_clk` 1,666 ps) on the same footprint, signed off under `signoff/mdet_fast.toml` against the locked limits of the fast grade (design specification, section 13; integration notes, section 12). Its RTL, bench, function and latency are the final revision's; its outline, pins, pin order, macros, keep-outs, taps, grid, abstract and view interfaces are identical to the base's (`make fast-identity-check`). Release 1.2's three revisions are unchanged.
 
-A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), CLEANRESULT Sign-off's release bars (`--release`) then passed on RELEASERESULT (runs/release.rst; runs/signoff_excerpt_1_3.txt). Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
+A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), CLEANRESULT Sign-off's release bars (`--release`) then passed on all four (29, 30, 30 and 30 checks; runs/release.rst; runs/signoff_excerpt_1_3.txt), and `make release-compare` against release 1.2's clean build found the base and final revisions identical. Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
 
 The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and r33), `make clock-report`, the threshold count and the spare check on the same layouts:
 
@@ -130,7 +130,7 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision, metal fix 1 and the fast grade; the fast grade's constraints against what their generator writes, and an edited copy that must fail; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. CITEXT `make signoff` rebuilds the four revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the four sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1 and the fast grade with the base; it exits non-zero on any failure.
+This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision, metal fix 1 and the fast grade; the fast grade's constraints against what their generator writes, and an edited copy that must fail; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of commit `8df99cf` in 16 minutes (24 checks), with the release runs sharing the machine; later commits change only documents and run records. `make signoff` rebuilds the four revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the four sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1 and the fast grade with the base; it exits non-zero on any failure.
 
 ## Revisions
 
