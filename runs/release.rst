@@ -58,7 +58,12 @@ hand-off SDC, 2 modes x 3 corners      6 of 6 pass    6 of 6 pass    6 of 6 pass
 layout comparison with the base        none           IDENTICAL      IDENTICAL      IDENTICAL
 =====================================  =============  =============  =============  =============
 
-CLEANTAIL
+The hand-off SDC matched sign-off's port slacks within 0.006 ps on all
+four. Fix 1's GDS was the same as the base's below M1 with M2 to M7 and V1
+to V6 changed. The target exited 0 ("signoff: four revisions signed off")
+after 151 minutes on 8 pinned threads (sign-off itself uses the cores it
+finds); the release runs of section 3 and a CI run shared the machine for
+most of that time.
 
 3. Release runs
 ===============

@@ -10,7 +10,7 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 Release 1.3 adds the fast grade, the final revision at 1.2 GHz (833 ps, `axil_clk` 1,666 ps) on the same footprint, signed off under `signoff/mdet_fast.toml` against the locked limits of the fast grade (design specification, section 13; integration notes, section 12). Its RTL, bench, function and latency are the final revision's; its outline, pins, pin order, macros, keep-outs, taps, grid, abstract and view interfaces are identical to the base's (`make fast-identity-check`). Release 1.2's three revisions are unchanged.
 
-A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), CLEANRESULT Sign-off's release bars (`--release`) then passed on all four (29, 30, 30 and 30 checks; runs/release.rst; runs/signoff_excerpt_1_3.txt), and `make release-compare` against release 1.2's clean build found the base and final revisions identical. Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
+A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), and every own check passed; it wrote the views of all four, found the final revision, metal fix 1 and the fast grade identical to the base in outline, pins, macros, grid, abstract and view interfaces and fix 1's GDS identical below M1, and exited 0 after 151 minutes, with the release runs below sharing the machine for most of it. Sign-off's release bars (`--release`) then passed on all four (29, 30, 30 and 30 checks; runs/release.rst; runs/signoff_excerpt_1_3.txt), and `make release-compare` against release 1.2's clean build found the base and final revisions identical. Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
 
 The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and r33), `make clock-report`, the threshold count and the spare check on the same layouts:
 
@@ -114,6 +114,7 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 - **Weak rail in the base grid.** The middle band's top VDD rail is joined to the M5 straps by only 7 via stacks. The fast grade keeps logic off its rows; the base and final revisions (1.28% and 0.95% worst drop) still place cells there, and the grid, frozen since release 1.0, was not changed.
 - **Fast grade global route** ends with 7 overflowing tracks on 7 gcell edges (final revision 2, base 15); detailed routing then reports 0 violations.
 - **Final revision hold buffers.** Release 1.2's final revision has 2,500 flow hold buffers against 1,978 in release 1.1 (runs/r30_fast_census.rst): 135 more on scan inputs, from the 62 spare flip-flops in the chains, and the rest on functional D pins fed from the stream input ports (Gram fill +125, det_out +104, vector buffer +60, Gram store +45) and from logic. Why the port-fed classes grew is not established. The final revision's setup fell from +32.7 to +28.2 ps in release 1.2, likewise without an established cause.
+- **Release 1.3 runs overlapped.** To land in time, the release runs of the base, final and fix 1 ran while the clean rebuild built and signed off the later revisions, and CI ran beside them (on separate pinned cores); the clean rebuild therefore took 151 minutes instead of about 100.
 - **Spares near the vector input.** The four clusters within 25 um of the vector input logic hold exactly the eight flip-flops that metal fix 1 needed; its patch reached clusters up to 48.6 um away. A larger fix there would need spares 30 to 60 um away.
 - **Metal fix 1's method.** The differing logic is found by random simulation (65,536 patterns) and proved only by sign-off's equivalence check of the fixed layout. The mapping scales the routed base's times by 6, a ratio read off this layout's first routed trials. The patch's hold mending by spare buffers ran only outside the committed flow (five buffers with the floor at 12 ps), and the message for "no free buffer for hold" has no failing test. Spares used by the fix are not held to the spare record by the spare check on fix 1; sign-off's frozen check holds every cell's master and place instead.
 - **Bench of the bounded wait.** A discard during a wait, a core reset during a wait and bank 1 are not in the cases. Four hand-made changes of the wait logic pass the bench and are taken as unable to change an output by reasoning only (runs/bounded_wait_bench.rst). In the four-state simulator the loop assertion fails at all lanes while lone pairs run before any pair since power-up has used the B slot, on the base RTL too; Verilator does not show it.
