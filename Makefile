@@ -50,10 +50,17 @@ synth:
 	@$(SYNTH_LOG_CHECK) > /dev/null || { echo "synth: constraints not applied, see $(SYNTH)/mdet.log"; exit 1; }
 
 # With FROZEN_GRID naming a base grid DEF, the netlist is laid on that
-# outline, pin, macro and grid instead (final revision).
-ifeq ($(FROZEN_GRID),)
+# outline, pin, macro and grid instead (final revision). With PIN_SOURCE
+# naming the base database, the outline and pins are queried from it and the
+# macros and grid are laid anew (wide-memory derivative).
+ifneq ($(PIN_SOURCE),)
 floorplan: synth
-	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash flow/floorplan.tcl $(LAYOUT_COMMON),$(call layout_recipe,floorplan,$(SYNTH)/mdet.v))
+	$(call stage,0_pins,$(FLOW)/base_pins.txt,$(PIN_SOURCE) flow/pin_query.tcl flow/load.tcl flow/libraries.tcl,PIN_RECORD=$(FLOW)/base_pins.txt $(call layout_recipe,pin_query,$(PIN_SOURCE)))
+	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash $(FLOW)/base_pins.txt.hash flow/wide_floorplan.tcl flow/macro_place.tcl $(LAYOUT_COMMON),PIN_RECORD=$(FLOW)/base_pins.txt $(call layout_recipe,wide_floorplan,$(SYNTH)/mdet.v))
+	$(call stage,2_grid,$(FLOW)/2_grid.odb,$(FLOW)/1_floorplan.odb.hash flow/grid.tcl $(LAYOUT_COMMON),$(call layout_recipe,grid,$(FLOW)/1_floorplan.odb))
+else ifeq ($(FROZEN_GRID),)
+floorplan: synth
+	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash flow/floorplan.tcl flow/macro_place.tcl $(LAYOUT_COMMON),$(call layout_recipe,floorplan,$(SYNTH)/mdet.v))
 	$(call stage,2_grid,$(FLOW)/2_grid.odb,$(FLOW)/1_floorplan.odb.hash flow/grid.tcl $(LAYOUT_COMMON),$(call layout_recipe,grid,$(FLOW)/1_floorplan.odb))
 else
 floorplan: synth
@@ -369,7 +376,7 @@ final-layout: final-src floorplan
 # The fast grade is the final revision at 833 ps: the final revision's
 # sources and patches, then the fast grade's own RTL patches, laid on the
 # base grid database in its own build folder with the fast constraints,
-# which scripts/fast_sdc.py writes from the final revision's. FLOW_GRADE
+# which scripts/derived_sdc.py writes from the final revision's. FLOW_GRADE
 # switches the flow's fast-grade steps; the other revisions leave it empty.
 FAST_BUILD   ?= $(BUILD)/fast
 FAST_SRC     ?= $(FAST_BUILD)/src
@@ -384,16 +391,16 @@ fast-src:
 	$(call patched_sources,$(FAST_SRC),$(FAST_PATCHES))
 
 fast-sdc:
-	python3 scripts/fast_sdc.py
+	python3 scripts/derived_sdc.py --grade fast
 
 fast-sdc-check:
-	python3 scripts/fast_sdc.py --check
+	python3 scripts/derived_sdc.py --grade fast --check
 
 # A copy of the constraints whose fast period was edited by hand must fail.
 fast-sdc-check-fails:
 	@rm -rf $(BUILD)/fast_sdc_fails && mkdir -p $(BUILD)/fast_sdc_fails && cp constraints/*.sdc $(BUILD)/fast_sdc_fails/
 	@sed -i 's/^set core_period 833$$/set core_period 834/' $(BUILD)/fast_sdc_fails/mdet_fast_func.sdc
-	@if python3 scripts/fast_sdc.py --dir $(BUILD)/fast_sdc_fails --check > $(BUILD)/fast_sdc_fails/check.log 2>&1; then \
+	@if python3 scripts/derived_sdc.py --grade fast --dir $(BUILD)/fast_sdc_fails --check > $(BUILD)/fast_sdc_fails/check.log 2>&1; then \
 	    echo "fast-sdc-check-fails: the edited copy passed"; exit 1; \
 	fi
 	@grep -q '^FAIL $(BUILD)/fast_sdc_fails/mdet_fast_func.sdc differs' $(BUILD)/fast_sdc_fails/check.log || \
@@ -408,6 +415,41 @@ fast-route: fast-src floorplan
 
 fast-layout: fast-src floorplan
 	$(FAST_MAKE) gds
+
+# ------------------------------------------------------------------------------
+# Wide-memory derivative
+# ------------------------------------------------------------------------------
+
+# The derivative is the final revision's sources and patches, then its own
+# Gram store patch, laid in its own build folder on the base outline and
+# pins, which are queried from the base's routed database, with its own
+# macro row and grid. FLOW_GRADE switches the flow's derivative steps.
+WIDE_BUILD   ?= $(BUILD)/wide
+WIDE_SRC     ?= $(WIDE_BUILD)/src
+WIDE_PATCHES := $(FINAL_PATCHES) eco/50_wide_rtl.patch
+WIDE_MAKE = $(MAKE) --no-print-directory DESIGN=design_wide.json BUILD=$(WIDE_BUILD) \
+            PIN_SOURCE=$(abspath $(FLOW))/final.odb SIGNOFF_CONFIG=signoff/mdet_wide.toml \
+            FUNC_SDC=constraints/mdet_wide_func.sdc SHIFT_SDC=constraints/mdet_wide_shift.sdc FLOW_GRADE=wide \
+            SPARE_RECORD=runs/spares_wide.txt
+
+.PHONY: wide-src wide-sdc wide-sdc-check wide-place wide-route wide-layout
+wide-src:
+	$(call patched_sources,$(WIDE_SRC),$(WIDE_PATCHES))
+
+wide-sdc:
+	python3 scripts/derived_sdc.py --grade wide
+
+wide-sdc-check:
+	python3 scripts/derived_sdc.py --grade wide --check
+
+wide-place: wide-src eco
+	$(WIDE_MAKE) place
+
+wide-route: wide-src eco
+	$(WIDE_MAKE) route
+
+wide-layout: wide-src eco
+	$(WIDE_MAKE) gds
 
 # Layout picture, drawn by OpenROAD from the DEF
 picture:

@@ -14,26 +14,30 @@ set_thread_count $::env(THREADS)
 # loaded in one session.
 define_corners slow fast
 
-# The SRAM has one view. The fast corner reads a run-time copy under another
-# library name, since a second read of the same library is refused.
+# Each SRAM has one view. The fast corner reads a run-time copy under
+# another library name, since a second read of the same library is refused.
+source flow/libraries.tcl
 set lib_dir $platform_dir/lib/NLDM
-set sram_lib $lib_dir/fakeram_256x64.lib
-set source [open $sram_lib r]
-set text [read $source]
-close $source
-regsub {library\s*\(\s*fakeram_256x64\s*\)} $text {library (fakeram_256x64_fast)} text
-set sram_fast_lib $flow_dir/fakeram_256x64_fast.lib
-set copy [open $sram_fast_lib w]
-puts -nonewline $copy $text
-close $copy
+set sram_libs {}
+set sram_fast_libs {}
+foreach master $sram_masters {
+    set source [open $lib_dir/$master.lib r]
+    set text [read $source]
+    close $source
+    regsub "library\\s*\\(\\s*$master\\s*\\)" $text "library (${master}_fast)" text
+    set copy [open $flow_dir/${master}_fast.lib w]
+    puts -nonewline $copy $text
+    close $copy
+    lappend sram_libs $lib_dir/$master.lib
+    lappend sram_fast_libs $flow_dir/${master}_fast.lib
+}
 
 # The fast RVT library of simple gates lacks some XOR and XNOR arcs of the
 # slow one, which the timer passes by at the fast corner (STA-1122, at the
 # first timing update). That one warning is held back for the whole session.
 suppress_message STA 1122
-source flow/libraries.tcl
-read_corner_libraries SS slow $sram_lib
-read_corner_libraries FF fast $sram_fast_lib
+read_corner_libraries SS slow $sram_libs
+read_corner_libraries FF fast $sram_fast_libs
 
 # ------------------------------------------------------------------------------
 # Stage input

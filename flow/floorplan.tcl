@@ -89,26 +89,7 @@ puts [format "floorplan: core %.3f x %.3f um, band %.2f um" $core_width $core_he
 # SRAM placement
 # ------------------------------------------------------------------------------
 
-# Macro origins are moved by up to one track so that their M4 pins sit on the
-# M4 tracks (offset 0.012, pitch 0.048).
-proc on_track {inst step} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set pin_box [[$inst findITerm rd_out\[0\]] getBBox]
-    set center [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-    set offset [expr {fmod($center - 0.012, 0.048)}]
-    if {$offset < 0} { set offset [expr {$offset + 0.048}] }
-    if {$offset > 0.0001} {
-        set shift [expr {$step > 0 ? 0.048 - $offset : -$offset}]
-        lassign [$inst getLocation] x y
-        $inst setPlacementStatus PLACED
-        $inst setLocation $x [expr {$y + round($shift * $dbu)}]
-    }
-}
-
-proc snap {value grid} {
-    expr {ceil($value / $grid - 1e-9) * $grid}
-}
+source flow/macro_place.tcl
 
 # The three parts of a group form one Gram column, part p holding bits 64p to
 # 64p+63. Part 0 feeds lanes 0 to 2, so it is placed at the east end next to
@@ -138,18 +119,7 @@ foreach inst $macros {
         on_track $inst $step
         incr gram_found
     } elseif {[regexp {u_weight_store\W.*g_macro\D*(\d+)} $name -> index]} {
-        set x [expr {floor(($core_x1 - $macro_width) / $site_width) * $site_width}]
-        if {$index == 0} {
-            set y $core_y0
-            set orient R0
-            set step 1
-        } else {
-            set y [expr {$core_y1 - $macro_height}]
-            set orient MX
-            set step -1
-        }
-        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-        on_track $inst $step
+        place_weight $inst $index
         incr weight_found
     } else {
         error "floorplan: macro $name is neither a Gram nor a weight SRAM"
@@ -160,34 +130,8 @@ if {$gram_found != 12 || $weight_found != 2} {
     error "floorplan: found $gram_found Gram and $weight_found weight SRAMs, expected 12 and 2"
 }
 
-# Macro legality
-set core [$block getCoreArea]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        error "floorplan: [$inst getName] lies outside the core"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set near [$other getBBox]
-        if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] &&
-            [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-            error "floorplan: [$inst getName] overlaps [$other getName]"
-        }
-    }
-}
-
-# Keep-outs
-# A placement blockage of the halo's width around each SRAM keeps global
-# placement out of the pin access and tap cut rows.
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach inst $macros {
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $halo_dbu, [$core xMin])}] [expr {max([$box yMin] - $halo_dbu, [$core yMin])}] \
-        [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
-}
+check_macros $macros
+keep_out $macros $halo
 
 # ------------------------------------------------------------------------------
 # Pins

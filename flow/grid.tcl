@@ -89,10 +89,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # ------------------------------------------------------------------------------
 
+# The derivative's SRAM grid reaches only half the keep-out past each
+# macro, so that the core straps run over the outermost rails of every band
+# and join them (design specification, derivative section).
+set grid_halo $halo
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+    set grid_halo [expr {$halo / 2}]
+}
+
 # The SRAM supply pins are horizontal M4 bars, so vertical M5 straps cross
 # them and reach the core M6 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-    -halo [list $halo $halo $halo $halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.00
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

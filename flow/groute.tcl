@@ -14,6 +14,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
 
+# In the derivative, the streams' west and east pins beside the macro row
+# and the macros' write data and far-end pins reach the logic over the
+# macros on M5 to M7, so less of those layers is held back (design
+# specification, derivative section).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+    set_global_routing_layer_adjustment M5-M7 0.20
+}
+
 global_route \
     -congestion_iterations  100 \
     -congestion_report_file $flow_dir/7_congestion.rpt \

@@ -12,17 +12,12 @@ set_thread_count $::env(THREADS)
 # Routed layout at one corner
 # ------------------------------------------------------------------------------
 
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
-    read_lef $lef_dir/$lef
-}
+source flow/libraries.tcl
+read_physical_views
 
 suppress_message STA 1122
 source flow/open_gates.tcl
 open_clock_gates $::env(OPEN_GATES_DIR)
-source flow/libraries.tcl
 read_corner_libraries $corner
 read_def $::env(LAYOUT)
 

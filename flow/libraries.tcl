@@ -1,10 +1,29 @@
 # ==============================================================================
-# libraries.tcl : timing views of one process corner
+# libraries.tcl : physical and timing views of the kit and the SRAMs
 # ==============================================================================
 
-# Three thresholds of the kit's cells, then the SRAM. An analysis corner is
+# The wide-memory derivative adds the 256 x 128 macro to the narrow one
+set sram_masters {fakeram_256x64}
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+    lappend sram_masters fakeram_256x128
+}
+
+# Technology, the three thresholds' cells and the SRAMs
+proc read_physical_views {} {
+    set lef_dir $::env(PLATFORM_DIR)/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+                 asap7sc7p5t_28_SL_1x_220121a.lef} {
+        read_lef $lef_dir/$lef
+    }
+    foreach master $::sram_masters {
+        read_lef $lef_dir/$master.lef
+    }
+}
+
+# Three thresholds of the kit's cells, then the SRAMs. An analysis corner is
 # named where a session holds more than one.
-proc read_corner_libraries {process {corner ""} {sram ""}} {
+proc read_corner_libraries {process {corner ""} {srams ""}} {
     set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
     set option {}
     if {$corner ne ""} { set option [list -corner $corner] }
@@ -15,6 +34,10 @@ proc read_corner_libraries {process {corner ""} {sram ""}} {
             read_liberty {*}$option $lib_dir/asap7sc7p5t_[format $group $vt $process]
         }
     }
-    if {$sram eq ""} { set sram $lib_dir/fakeram_256x64.lib }
-    read_liberty {*}$option $sram
+    if {$srams eq ""} {
+        foreach master $::sram_masters { lappend srams $lib_dir/$master.lib }
+    }
+    foreach sram $srams {
+        read_liberty {*}$option $sram
+    }
 }

@@ -7,17 +7,6 @@ set flow_dir     $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------
-# Physical views
-# ------------------------------------------------------------------------------
-
-set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef  \
-    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef  \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform_dir/lef/fakeram_256x64.lef]
-
-# ------------------------------------------------------------------------------
 # Slow corner timing views
 # ------------------------------------------------------------------------------
 
@@ -33,8 +22,7 @@ read_corner_libraries SS
 if {[info exists ::env(STAGE_INPUT)] && [file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {
-    read_lef $tech_lef
-    foreach lef $cell_lefs { read_lef $lef }
+    read_physical_views
     read_verilog $::env(STAGE_INPUT)
     link_design mdet
 }

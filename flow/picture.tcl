@@ -2,12 +2,8 @@
 # picture.tcl : placement picture of a layout stage
 # ==============================================================================
 
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
-    read_lef $lef_dir/$lef
-}
+source flow/libraries.tcl
+read_physical_views
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only; the supply mesh would cover them

@@ -20,10 +20,12 @@ EDGES = [
     (r"^s_axil_|^scan_|^core_clk$|^core_rst_n$|^axil_rst_n$|^axil_phase$", "north", {"M5", "M7"}),
 ]
 GRAM = re.compile(r"g_bank\D*(\d+)\D+g_group\D*(\d+)\D+g_part\D*(\d+)")
+WIDE_GRAM = re.compile(r"g_bank\D*(\d+)\D+g_part\D*(\d+)")
 WEIGHT = re.compile(r"u_weight_store\W.*g_macro\D*(\d+)")
 GRID_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 CHAINS = 16
 UTIL_TOLERANCE = 0.015
+GATE_REACH = 12.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 SIGNAL_TOP = 7
@@ -156,6 +158,9 @@ def macro_box(design, name, sizes):
 def check_macros(design, settings, sizes):
     core_x0, core_y0, core_x1, core_y1 = settings["core"]
     macros = [name for name, value in design["components"].items() if value[0].startswith("fakeram")]
+    if settings.get("macro_plan") == "wide":
+        check_wide_macros(design, settings, sizes, macros)
+        return
     if len(macros) != 14:
         fail("found %d SRAMs, expected 14" % len(macros))
     rows = {0: "south", 1: "north"}
@@ -191,6 +196,77 @@ def check_macros(design, settings, sizes):
     for name in macros:
         if WEIGHT.search(name) and macro_box(design, name, sizes)[0] < east_of_gram:
             fail("weight SRAM %s is not east of the Gram rows" % name)
+
+
+# Wide-memory derivative: the six Gram macros in one south row of mirrored
+# pairs, part 0 at the east end, bank 0 west of its channel; the weight
+# macros as in the base.
+def check_wide_macros(design, settings, sizes, macros):
+    core_x0, core_y0, core_x1, core_y1 = settings["core"]
+    if len(macros) != 8:
+        fail("found %d SRAMs, expected 8" % len(macros))
+    pairs = {}
+    east_of_gram = 0.0
+    for name in macros:
+        master, x, y, orient = design["components"][name]
+        if x is None:
+            fail("%s is not placed" % name)
+            continue
+        box = macro_box(design, name, sizes)
+        gram = WIDE_GRAM.search(name)
+        weight = WEIGHT.search(name)
+        if gram and master == "fakeram_256x128":
+            bank, part = int(gram.group(1)), int(gram.group(2))
+            east_of_gram = max(east_of_gram, box[2])
+            pairs.setdefault(part, {})[bank] = box
+            if abs(box[1] - core_y0) > 0.05:
+                fail("%s is not in the south row" % name)
+            want_orient = {0: "S", 1: "FS"}[bank]
+        elif weight and master == "fakeram_256x64":
+            index = int(weight.group(1))
+            want_orient = {0: "N", 1: "FS"}[index]
+            edge = box[1] - core_y0 if index == 0 else core_y1 - box[3]
+            if abs(box[2] - core_x1) > 0.1 or abs(edge) > 0.05:
+                fail("weight SRAM %s is not in its east corner" % name)
+        else:
+            fail("SRAM %s (%s) is neither a wide Gram nor a weight SRAM" % (name, master))
+            continue
+        if orient != want_orient:
+            fail("%s has orientation %s, expected %s" % (name, orient, want_orient))
+    channel = settings["channel_um"]
+    for part in range(3):
+        pair = pairs.get(part, {})
+        if sorted(pair) != [0, 1]:
+            fail("part %d has no pair of Gram macros" % part)
+            continue
+        gap = pair[1][0] - pair[0][2]
+        if abs(gap - channel) > 0.06:
+            fail("part %d channel is %.3f um, expected %.3f" % (part, gap, channel))
+        if part > 0 and part - 1 in pairs and 0 in pairs[part - 1] and pair[0][0] > pairs[part - 1][0][0]:
+            fail("part %d stands east of part %d" % (part, part - 1))
+    for name in macros:
+        if WEIGHT.search(name) and macro_box(design, name, sizes)[0] < east_of_gram:
+            fail("weight SRAM %s is not east of the Gram row" % name)
+
+    # Each Gram macro's clock gate beside its clock pin at the south end of
+    # the channel; the pin is 0.42 um from the macro's far edge.
+    for name in macros:
+        if not WIDE_GRAM.search(name) or design["components"][name][1] is None:
+            continue
+        box = macro_box(design, name, sizes)
+        orient = design["components"][name][3]
+        pin_x = box[2] if orient == "S" else box[0]
+        pin_y = box[1] + 0.42
+        gate = name.replace("u_macro", "u_clock_gate.g_strong.u_cell")
+        if gate not in design["components"] or design["components"][gate][1] is None:
+            fail("no placed clock gate %s" % gate)
+            continue
+        master, x, y, _ = design["components"][gate]
+        width, height = sizes.get(master, (0.0, 0.0))
+        distance = abs(x + width / 2 - pin_x) + abs(y + height / 2 - pin_y)
+        note("%s clock gate %.1f um from the clock pin" % (name.split(".u_sram")[0], distance))
+        if distance > GATE_REACH:
+            fail("clock gate of %s is %.1f um from its clock pin, more than %.1f" % (name, distance, GATE_REACH))
 
 
 def check_keepouts(design, settings, sizes):

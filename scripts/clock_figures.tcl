@@ -11,14 +11,9 @@ set hold_paths   [expr {[info exists ::env(HOLD_PATHS)] ? $::env(HOLD_PATHS) : "
 # Views and layout
 # ------------------------------------------------------------------------------
 
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
-    read_lef $lef_dir/$lef
-}
-
 source flow/libraries.tcl
+read_physical_views
+
 read_corner_libraries $corner
 
 read_def $::env(LAYOUT)
@@ -100,7 +95,7 @@ set groups [list \
 
 set srams {}
 foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell ref_name] eq "fakeram_256x64"} {
+    if {[string match fakeram_* [get_property $cell ref_name]]} {
         lappend srams [get_full_name [get_pins -of_objects $cell -filter "name == clk"]]
     }
 }
@@ -153,8 +148,9 @@ foreach {label pins} $groups {
         incr failed
     }
 }
-if {[llength $srams] != 14} {
-    puts "FAIL [llength $srams] SRAM clock pins found, 14 expected"
+set expected_srams [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide" ? 8 : 14}]
+if {[llength $srams] != $expected_srams} {
+    puts "FAIL [llength $srams] SRAM clock pins found, $expected_srams expected"
     incr failed
 }
 if {[summary "SRAM clock" core_clk $srams] != [llength $srams]} {

@@ -15,14 +15,9 @@ set max_skew 80
 # Views and layout
 # ------------------------------------------------------------------------------
 
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
-    read_lef $lef_dir/$lef
-}
-
 source flow/libraries.tcl
+read_physical_views
+
 read_corner_libraries $corner
 
 read_def $layout
@@ -73,7 +68,7 @@ foreach {clock limit} $limits {
         }
         if {$arrival < $low}  { set low $arrival ;  set early [get_full_name $pin] }
         if {$arrival > $high} { set high $arrival ; set late  [get_full_name $pin] }
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+        if {[string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             incr srams
             set sram_low  [expr {min($sram_low, $arrival)}]
             set sram_high [expr {max($sram_high, $arrival)}]

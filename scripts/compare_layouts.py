@@ -41,14 +41,31 @@ ORIENTS = {
 
 differences = []
 
+# Parts of the layout that a revision may change by design, such as the
+# macros and grid of the wide-memory derivative: their differences are
+# counted and reported, not failed.
+changes = {}
+changing = [None]
+
 
 class ParseError(Exception):
     pass
 
 
 def fail(what):
+    if changing[0] is not None:
+        changes.setdefault(changing[0], []).append(what)
+        if len(changes[changing[0]]) <= 3:
+            print("CHANGED " + what)
+        return
     differences.append(what)
     print("FAIL " + what)
+
+
+def compare_part(part, allowed, function, *args):
+    changing[0] = part if part in allowed else None
+    function(*args)
+    changing[0] = None
 
 
 def note(what):
@@ -196,7 +213,7 @@ def read_item(layout, section, statement, master):
 def read_component(layout, words, master):
     if words[0] != "-" or len(words) < 3:
         raise ParseError("no name and master")
-    if words[2] != master:
+    if words[2] not in master:
         return
     name = words[1].replace("\\", "")
     record = {"status": "UNPLACED", "x": None, "y": None, "orient": None, "halo": None, "routehalo": None}
@@ -632,6 +649,12 @@ def compare_rows(base, final):
     if base_core != final_core:
         fail("core: base %s to %s, final %s to %s" % (base.point(*base_core[:2]), base.point(*base_core[2:]),
                                                        final.point(*final_core[:2]), final.point(*final_core[2:])))
+    for track in sorted(set(base.tracks) | set(final.tracks)):
+        if base.tracks[track] != final.tracks[track]:
+            fail("tracks %s: %d in base, %d in final" % (track, base.tracks[track], final.tracks[track]))
+
+
+def compare_row_cuts(base, final):
     for name in sorted(set(base.rows) | set(final.rows)):
         if name not in final.rows:
             fail("row %s only in base: %s" % (name, describe_row(base, base.rows[name])))
@@ -640,9 +663,6 @@ def compare_rows(base, final):
         elif base.rows[name] != final.rows[name]:
             fail("row %s: base %s, final %s" % (name, describe_row(base, base.rows[name]),
                                                 describe_row(final, final.rows[name])))
-    for track in sorted(set(base.tracks) | set(final.tracks)):
-        if base.tracks[track] != final.tracks[track]:
-            fail("tracks %s: %d in base, %d in final" % (track, base.tracks[track], final.tracks[track]))
 
 
 def pin_boxes(pin):
@@ -997,7 +1017,9 @@ parser.add_argument("--final-lef", required=True)
 parser.add_argument("--final-lib", required=True, nargs="+")
 parser.add_argument("--final-gds", required=True)
 parser.add_argument("--cell", default=CELL)
-parser.add_argument("--macro-master", default=MACRO_MASTER)
+parser.add_argument("--macro-master", nargs="+", default=[MACRO_MASTER])
+parser.add_argument("--changed", nargs="*", default=[], choices=["rows", "macros", "keep-outs", "grid"],
+                    help="parts reported as changed by design instead of failed")
 parser.add_argument("--gds-python", default=os.environ.get("PYTHON_EXE", ""))
 arguments = parser.parse_args()
 
@@ -1069,7 +1091,7 @@ for layout in layouts:
         if section not in layout.sections:
             fail("%s: no %s section" % (layout.path, section))
     if not layout.macros:
-        fail("%s: no instance of %s" % (layout.path, arguments.macro_master))
+        fail("%s: no instance of %s" % (layout.path, " or ".join(arguments.macro_master)))
 for abstract in abstracts:
     for error in abstract.errors:
         fail("%s: %s" % (abstract.path, error))
@@ -1088,10 +1110,11 @@ for view in views:
 if not differences:
     compare_header(base, final)
     compare_rows(base, final)
+    compare_part("rows", arguments.changed, compare_row_cuts, base, final)
     compare_pins(base, final)
-    compare_macros(base, final)
-    compare_blockages(base, final)
-    compare_special(base, final)
+    compare_part("macros", arguments.changed, compare_macros, base, final)
+    compare_part("keep-outs", arguments.changed, compare_blockages, base, final)
+    compare_part("grid", arguments.changed, compare_special, base, final)
     compare_abstracts(*abstracts, arguments.cell)
     for base_view, final_view in view_pairs:
         compare_timing_views(base_view, final_view, arguments.cell)
@@ -1100,9 +1123,17 @@ if not differences:
         compare_gds(label, path, tops, layout, arguments.cell)
     caveat("GDS compared by top cell and outline only")
 
+for part in arguments.changed:
+    print("CHANGED %s: %d differences, as allowed" % (part, len(changes.get(part, []))))
 if differences:
     print("DIFFERENT: %d differences" % len(differences))
     sys.exit(1)
+if arguments.changed:
+    print("IDENTICAL die, core, tracks, %d pins, abstract of %d pins and %d obstruction layers, "
+          "%d timing views of %d pins, GDS outline; changed by design: %s"
+          % (len(base.pins), len(abstracts[0].pins), len(abstracts[0].obstructions), len(view_pairs),
+             len(views[0].pins), ", ".join(arguments.changed)))
+    sys.exit(0)
 print("IDENTICAL die, core of %d rows, %d pins, %d macros, %d keep-outs, %d supply shapes, "
       "abstract of %d pins and %d obstruction layers, %d timing views of %d pins, GDS outline"
       % (len(base.rows), len(base.pins), len(base.macros), sum(base.blockages.values()),

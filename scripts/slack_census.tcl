@@ -14,13 +14,8 @@ set corner       $::env(CORNER)
 set check        $::env(CHECK)
 set below        $::env(BELOW)
 
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
-    read_lef $lef_dir/$lef
-}
 source flow/libraries.tcl
+read_physical_views
 read_corner_libraries $corner
 read_def $::env(LAYOUT)
 set ::clock_tree_built 1

@@ -56,7 +56,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 TREE_CELL = re.compile(r"^ICG")
 TREE_NAME = re.compile(r"^clkbuf_")
 TREE_BUFFER = re.compile(r"^(BUF|INV|HB)")
-SRAM = "fakeram_256x64"
+SRAMS = ("fakeram_256x64", "fakeram_256x128")
 OUTLINE, MACRO, INK = 100, 101, 102
 
 # Pins whose nets are trees that serve every unit
@@ -163,7 +163,7 @@ def draw(layout_in, sizes, unit, run):
     counts = Counter()
     macros = []
     for name, (master, x, y, orientation) in layout_in.cells.items():
-        if name not in unit and master != SRAM:
+        if name not in unit and master not in SRAMS:
             continue
         if x is None or master not in sizes:
             sys.exit("unit picture: %s (%s) has no place or size" % (name, master))
@@ -171,22 +171,25 @@ def draw(layout_in, sizes, unit, run):
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(x * scale, y * scale, x * scale + width, y * scale + height)
-        if master == SRAM:
+        if master in SRAMS:
             macros.append((name, box))
         else:
             top.shapes(layers[unit[name]]).insert(box)
             counts[unit[name]] += 1
-    if len(macros) != 14:
-        sys.exit("unit picture: %d SRAM macros found, 14 expected" % len(macros))
+    if len(macros) not in (8, 14):
+        sys.exit("unit picture: %d SRAM macros found, 14 or 8 expected" % len(macros))
     top.shapes(outline).insert(db.DBox(0, 0, die_width, die_height))
 
     # Macros outlined and named by bank, group and part, or by weight index
     for name, box in macros:
         top.shapes(macro_layer).insert(box)
         store = re.search(r"g_bank\\?\[(\d)\\?\]\.g_group\\?\[(\d)\\?\]\.g_part\\?\[(\d)\\?\]", name)
+        wide = re.search(r"g_bank\\?\[(\d)\\?\]\.g_part\\?\[(\d)\\?\]", name)
         weight = re.search(r"u_weight_store\.g_macro\\?\[(\d)\\?\]", name)
         if store:
             lines = ["gram", "b%s g%s p%s" % store.groups()]
+        elif wide:
+            lines = ["gram", "b%s p%s" % wide.groups()]
         elif weight:
             lines = ["weight", weight.group(1)]
         else:
@@ -264,7 +267,7 @@ parser.add_argument("--width", type=int, default=1000, help="pixels")
 arguments = parser.parse_args()
 
 lefs = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs.append(os.path.join(arguments.lef_dir, "fakeram_256x64.lef"))
+lefs += [os.path.join(arguments.lef_dir, master + ".lef") for master in SRAMS]
 sizes, directions = def_netlist.read_lef(lefs)
 layout_in = def_netlist.read_def(arguments.def_file)
 if not layout_in.cells or not layout_in.nets:
