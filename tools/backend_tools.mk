@@ -11,7 +11,7 @@ POPPY ?= poppy
 SCAN_NETLIST ?= $(FLOW)/final.v
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 
-SCAN_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/scan_sim.sh $(SCAN_NETLIST) $(SCAN_SIM_DIR) $(FLOW)/scan_chains.txt
+SCAN_SIM_RECIPE = SRAM_MASTERS="$(strip $(SRAM_MASTERS))" PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/scan_sim.sh $(SCAN_NETLIST) $(SCAN_SIM_DIR) $(FLOW)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -19,7 +19,7 @@ SCAN_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools
 
 XCHECK_DIR ?= $(BUILD)/xcheck
 
-XCHECK_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/xcheck.sh $(FLOW)/final.v $(XCHECK_DIR)
+XCHECK_RECIPE = DESIGN=$(DESIGN) SRAM_MASTERS="$(strip $(SRAM_MASTERS))" PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/xcheck.sh $(FLOW)/final.v $(XCHECK_DIR)
 
 # ------------------------------------------------------------------------------
 # Checks on inputs that must fail

@@ -7,7 +7,9 @@ set -e
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-work=$(realpath build)/eqcheck
+build=${BUILD:-build}
+sram_masters=${SRAM_MASTERS:-fakeram_256x64}
+work=$(realpath "$build")/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -26,7 +28,11 @@ for vt in RVT LVT SLVT; do
         libraries="$libraries $lib_dir/asap7sc7p5t_$group"
     done
 done
-libraries="$libraries $lib_dir/fakeram_256x64.lib"
+blackboxes=""
+for master in $sram_masters; do
+    libraries="$libraries $lib_dir/$master.lib"
+    blackboxes="$blackboxes --blackbox $master"
+done
 lib_list=$(printf "'%s', " $libraries | sed 's/, $//')
 lib_flags=$(printf -- "--lib %s " $libraries)
 
@@ -36,13 +42,13 @@ lib_flags=$(printf -- "--lib %s " $libraries)
 
 # The scan outputs are tied low in the RTL and stitched in layout, so they
 # leave both designs.
-$GATESYN ref --top mdet $lib_flags --blackbox fakeram_256x64 --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat build/synth/rtl_files.txt)
+$GATESYN ref --top mdet $lib_flags $blackboxes --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat "$build/synth/rtl_files.txt")
 
 # Netlist copy without the scan output ports
-NETLIST_IN=build/flow/4_global_place.odb NETLIST_COPY="$work/in/net.v" PLATFORM_DIR=$platform \
+NETLIST_IN="$build/flow/4_global_place.odb" NETLIST_COPY="$work/in/net.v" PLATFORM_DIR=$platform \
     $LAYPNR -exit tools/eqcheck_netlist.tcl > "$work/netlist.log" 2>&1
-cp -r build/synth/stages "$work/in/stages"
+cp -r "$build/synth/stages" "$work/in/stages"
 
 # ------------------------------------------------------------------------------
 # Job

@@ -9,8 +9,13 @@ if {[file extension $::env(NETLIST_IN)] eq ".odb"} {
     set lef_dir $::env(PLATFORM_DIR)/lef
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+                 asap7sc7p5t_28_SL_1x_220121a.lef} {
         read_lef $lef_dir/$lef
+    }
+    set sram_masters fakeram_256x64
+    if {[info exists ::env(SRAM_MASTERS)]} { set sram_masters $::env(SRAM_MASTERS) }
+    foreach master $sram_masters {
+        read_lef $lef_dir/$master.lef
     }
     read_verilog $::env(NETLIST_IN)
     link_design mdet

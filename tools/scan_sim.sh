@@ -11,6 +11,7 @@ chains=$3
 
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 models=$platform/verilog/stdcell
+sram_models=$(for master in ${SRAM_MASTERS:-fakeram_256x64}; do printf "models/%s.sv " $master; done)
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
@@ -43,7 +44,7 @@ fi
 # ------------------------------------------------------------------------------
 
 ${POPPY:-poppy} sim -nospecify --top scan_shift_tb --seed 1 \
-    tests/scan/scan_shift_tb.sv "$netlist" models/fakeram_256x64.sv "$work/cells.v" \
+    tests/scan/scan_shift_tb.sv "$netlist" $sram_models "$work/cells.v" \
     $lengths +seed=7 > "$work/sim.log" 2>&1
 status=$?
 

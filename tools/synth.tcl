@@ -13,7 +13,7 @@ set_thread_count $env(THREADS)
 # ------------------------------------------------------------------------------
 
 # RVT comes first because the first library sets the units (ps, fF); the
-# fakeram view is in ns and pF, so it is read last.
+# fakeram views are in ns and pF, so they are read last.
 set lib_dir $env(PLATFORM_DIR)/lib/NLDM
 set libraries {}
 foreach vt {RVT LVT SLVT} {
@@ -24,7 +24,11 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend libraries $lib_dir/fakeram_256x64.lib
+set sram_masters fakeram_256x64
+if {[info exists env(SRAM_MASTERS)]} { set sram_masters $env(SRAM_MASTERS) }
+foreach master $sram_masters {
+    lappend libraries $lib_dir/$master.lib
+}
 read_liberty $libraries
 
 # Barred cells

@@ -16,13 +16,16 @@ SIGNOFF_DIR  ?= /opt/signoff
 CPUS         ?= 0-$(shell expr $(THREADS) - 1)
 PINNED        = taskset -c $(CPUS)
 
+# SRAM macros of the revision; the wide-memory derivative adds the wide one
+SRAM_MASTERS  = fakeram_256x64 $(if $(filter wide,$(FLOW_GRADE)),fakeram_256x128)
+
 LAYOUT_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC) FLOW_GRADE=$(FLOW_GRADE)
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_RECIPE = SYNTH_DIR=$(SYNTH) SYNTH_FILE_LIST=$(SYNTH)/rtl_files.txt SYNTH_SDC=$(FUNC_SDC) \
+SYNTH_RECIPE = SRAM_MASTERS="$(strip $(SRAM_MASTERS))" SYNTH_DIR=$(SYNTH) SYNTH_FILE_LIST=$(SYNTH)/rtl_files.txt SYNTH_SDC=$(FUNC_SDC) \
                THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
                $(PINNED) $(GATESYN) tools/synth.tcl
 
@@ -52,7 +55,7 @@ SETUP_CHECK = awk ' \
 # Equivalence
 # ------------------------------------------------------------------------------
 
-EQUIVALENCE_RECIPE = THREADS=$(THREADS) GATESYN="$(PINNED) $(GATESYN)" EQCHECK="$(PINNED) $(EQCHECK)" LAYPNR="$(PINNED) $(LAYPNR)" \
+EQUIVALENCE_RECIPE = BUILD=$(BUILD) SRAM_MASTERS="$(strip $(SRAM_MASTERS))" THREADS=$(THREADS) GATESYN="$(PINNED) $(GATESYN)" EQCHECK="$(PINNED) $(EQCHECK)" LAYPNR="$(PINNED) $(LAYPNR)" \
                  PLATFORM_DIR=$(PLATFORM_DIR) sh tools/eqcheck_job.sh
 
 # ------------------------------------------------------------------------------

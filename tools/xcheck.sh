@@ -10,6 +10,7 @@ work=$2
 
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 models=$platform/verilog/stdcell
+sram_models=$(for master in ${SRAM_MASTERS:-fakeram_256x64}; do printf "models/%s.sv " $master; done)
 mkdir -p "$work"
 failed=0
 
@@ -46,9 +47,9 @@ done
 # ------------------------------------------------------------------------------
 
 # The wrappers of the RTL instantiate kit cells, which the models give.
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"${DESIGN:-design.json}"'"))["files"]))')
 ${POPPY:-poppy} sim -nospecify --top mdet_xcheck_tb --seed 1 \
-    tests/xcheck/mdet_xcheck_tb.sv $rtl models/fakeram_256x64.sv "$work/cells.v" > "$work/rtl.log" 2>&1
+    tests/xcheck/mdet_xcheck_tb.sv $rtl $sram_models "$work/cells.v" > "$work/rtl.log" 2>&1
 judge rtl $? "$work/rtl.log"
 
 # ------------------------------------------------------------------------------
@@ -56,7 +57,7 @@ judge rtl $? "$work/rtl.log"
 # ------------------------------------------------------------------------------
 
 ${POPPY:-poppy} sim -nospecify --top mdet_xcheck_tb --seed 1 \
-    tests/xcheck/mdet_xcheck_tb.sv "$netlist" models/fakeram_256x64.sv "$work/cells.v" > "$work/netlist.log" 2>&1
+    tests/xcheck/mdet_xcheck_tb.sv "$netlist" $sram_models "$work/cells.v" > "$work/netlist.log" 2>&1
 judge netlist $? "$work/netlist.log"
 
 exit $failed
