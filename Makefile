@@ -451,6 +451,57 @@ wide-route: wide-src eco
 wide-layout: wide-src eco
 	$(WIDE_MAKE) gds
 
+# The wide macro's model against its self-test, and the kit's stub and
+# spoiled copies of the model, which must each fail for their own reason
+.PHONY: wide-model-check
+wide-model-check:
+	sh tools/model_check.sh --spoiled models/fakeram_256x128.sv $(BUILD)/model_check
+
+# The derivative's views into its own build folder's handoff, and its own
+# checks
+.PHONY: wide-handoff wide-own-checks wide-identity-check wide-identity-check-fails
+wide-handoff:
+	@$(MAKE) --no-print-directory wide-src
+	@$(WIDE_MAKE) handoff-one
+
+wide-own-checks:
+	@$(WIDE_MAKE) own-checks
+
+# The derivative's layout and views against the base: outline, pins, pin
+# order, abstract and view interfaces must be identical, while rows, macros,
+# keep-outs and grid are reported as changed by design.
+WIDE_HANDOFF  ?= $(WIDE_BUILD)/handoff
+WIDE_CHANGED   = --changed rows macros keep-outs grid --macro-master fakeram_256x64 fakeram_256x128
+
+wide-identity-check:
+	$(COMPARE_LAYOUTS) $(WIDE_CHANGED) \
+	    --base-def $(BASE_DEF) --base-lef $(BASE_LEF) --base-lib $(BASE_LIB) --base-gds $(BASE_GDS) \
+	    --final-def $(WIDE_BUILD)/flow/final.def --final-lef $(WIDE_HANDOFF)/mdet.lef \
+	    --final-lib $(foreach corner,SS TT FF,$(WIDE_HANDOFF)/mdet_$(corner).lib) --final-gds $(WIDE_BUILD)/flow/final.gds
+
+# With the derivative's allowances, a moved macro passes as a change, and a
+# moved pin must still fail, on the pin and its abstract shape alone.
+wide-identity-check-fails:
+	@mkdir -p $(BUILD)
+	@$(COMPARE_LAYOUTS) $(WIDE_CHANGED) $(IDENTITY_REFERENCE) \
+	    --final-def $(IDENTITY_CASES)/moved_macro.def --final-lef $(IDENTITY_CASES)/reference.lef \
+	    --final-lib $(IDENTITY_CASES)/reference.lib --final-gds $(IDENTITY_CASES)/reference.gds \
+	    > $(BUILD)/wide_identity_moved_macro.log 2>&1 || \
+	    { echo "wide-identity-check-fails: the moved macro failed, see $(BUILD)/wide_identity_moved_macro.log"; exit 1; }
+	@grep -q '^CHANGED macros: 1 differences, as allowed' $(BUILD)/wide_identity_moved_macro.log || \
+	    { echo "wide-identity-check-fails: the moved macro was not reported as a change"; exit 1; }
+	@if $(COMPARE_LAYOUTS) $(WIDE_CHANGED) $(IDENTITY_REFERENCE) \
+	        --final-def $(IDENTITY_CASES)/moved_pin.def --final-lef $(IDENTITY_CASES)/moved_pin.lef \
+	        --final-lib $(IDENTITY_CASES)/reference.lib --final-gds $(IDENTITY_CASES)/reference.gds \
+	        > $(BUILD)/wide_identity_moved_pin.log 2>&1; then \
+	    echo "wide-identity-check-fails: the moved pin passed"; exit 1; \
+	fi
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/wide_identity_moved_pin.log
+	@grep -v '^#' $(IDENTITY_CASES)/moved_pin.expected > $(BUILD)/wide_identity_moved_pin.expected
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/wide_identity_moved_pin.log | diff $(BUILD)/wide_identity_moved_pin.expected - > /dev/null || \
+	    { echo "wide-identity-check-fails: failed, but not exactly as $(IDENTITY_CASES)/moved_pin.expected"; exit 1; }
+	@echo "wide-identity-check-fails: failed as expected"
+
 # Layout picture, drawn by OpenROAD from the DEF
 picture:
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(basename $(PLACED_DEF)).png \

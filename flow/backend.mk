@@ -8,8 +8,9 @@ BACKEND_COMMON = flow/corners.tcl flow/libraries.tcl $(FUNC_SDC)
 SIGNOFF_CONFIG ?= signoff/mdet.toml
 CLOCK_SPEF     ?= $(FLOW)/10_eco.spef
 
-GDS_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FLOW)/final.gds \
-             $(PINNED) klayout -zz -r flow/gds.py
+# A run that leaves no GDS fails, whatever KLayout's exit code.
+GDS_RECIPE = { rm -f $(FLOW)/final.gds; PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW)/final.def GDS_OUT=$(FLOW)/final.gds \
+             $(PINNED) klayout -zz -r flow/gds.py && test -s $(FLOW)/final.gds; }
 
 .PHONY: cts route final gds eco handoff handoff-one fix1-handoff handoff-sdc handoff-sdc-check handoff-sdc-check-fails \
         signoff signoff-one own-checks own-checks-fail clock-report slvt-share scan-sim xcheck \
@@ -67,8 +68,11 @@ handoff-one: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@for corner in SS TT FF; do \
 	    echo "views $$corner: running"; \
-	    VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(call layout_recipe,views,$(FLOW)/final.odb) \
-	        > $(HANDOFF)/views_$$corner.log 2>&1 || { echo "views $$corner: failed, see $(HANDOFF)/views_$$corner.log"; exit 1; }; \
+	    { VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(call layout_recipe,views,$(FLOW)/final.odb) \
+	        > $(HANDOFF)/views_$$corner.log 2>&1; echo $$? > $(HANDOFF)/views_$$corner.status; } & \
+	done; wait; \
+	for corner in SS TT FF; do \
+	    test "$$(cat $(HANDOFF)/views_$$corner.status)" = 0 || { echo "views $$corner: failed, see $(HANDOFF)/views_$$corner.log"; exit 1; }; \
 	    test -s $(HANDOFF)/mdet_$$corner.lib || { echo "views $$corner: no timing view"; exit 1; }; \
 	done
 	@test -s $(HANDOFF)/mdet.lef || { echo "handoff: no abstract"; exit 1; }
@@ -99,8 +103,8 @@ fix1-handoff:
 	done
 	@$(FIX1_MAKE) handoff-one
 
-# All four, the base into build/handoff and the final revision, metal fix 1
-# and the fast grade into their own build folders' handoff
+# All five, the base into build/handoff and the final revision, metal fix 1,
+# the fast grade and the derivative into their own build folders' handoff
 handoff:
 	@$(MAKE) --no-print-directory handoff-one
 	@$(MAKE) --no-print-directory final-src
@@ -108,6 +112,8 @@ handoff:
 	@$(MAKE) --no-print-directory fix1-handoff
 	@$(MAKE) --no-print-directory fast-src
 	@$(FAST_MAKE) handoff-one
+	@$(MAKE) --no-print-directory wide-src
+	@$(WIDE_MAKE) handoff-one
 
 # The fast grade's views into its own build folder's handoff, and its own
 # checks
@@ -120,9 +126,10 @@ fast-own-checks:
 	@$(FAST_MAKE) own-checks
 
 # Each mode's constraints at each corner, with every port delay a number,
-# so that the integrator needs none of the sign-off command's procedures
+# so that the integrator needs none of the sign-off command's procedures.
+# The six sessions run side by side, each with its own copy of the kit's
+# libraries with open clock gates.
 HANDOFF_SDC_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(FLOW)/final.def SPEF=$(HANDOFF)/mdet.spef THREADS=$(THREADS) \
-                     OPEN_GATES_DIR=$(HANDOFF_CHECK)/liberty \
                      $(PINNED) openroad -no_splash -exit flow/handoff_sdc.tcl
 
 handoff-sdc:
@@ -131,8 +138,15 @@ handoff-sdc:
 	    mode=$${view%%:*}; sdc=$${view#*:}; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        echo "sdc $$mode $$corner: running"; \
-	        CORNER=$$corner SDC=$$sdc HANDOFF_SDC=$(HANDOFF)/mdet_$${mode}_$$corner.sdc $(HANDOFF_SDC_RECIPE) \
-	            > $(HANDOFF)/sdc_$${mode}_$$corner.log 2>&1 || { echo "sdc $$mode $$corner: failed, see $(HANDOFF)/sdc_$${mode}_$$corner.log"; exit 1; }; \
+	        { CORNER=$$corner SDC=$$sdc HANDOFF_SDC=$(HANDOFF)/mdet_$${mode}_$$corner.sdc \
+	            OPEN_GATES_DIR=$(HANDOFF_CHECK)/liberty_$${mode}_$$corner $(HANDOFF_SDC_RECIPE) \
+	            > $(HANDOFF)/sdc_$${mode}_$$corner.log 2>&1; echo $$? > $(HANDOFF)/sdc_$${mode}_$$corner.status; } & \
+	    done; \
+	done; wait; \
+	for view in $(HANDOFF_MODES); do \
+	    mode=$${view%%:*}; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        test "$$(cat $(HANDOFF)/sdc_$${mode}_$$corner.status)" = 0 || { echo "sdc $$mode $$corner: failed, see $(HANDOFF)/sdc_$${mode}_$$corner.log"; exit 1; }; \
 	    done; \
 	done
 
@@ -145,11 +159,19 @@ handoff_sdc_check = PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) python3 scripts/check
                     --layout $(FLOW)/final.def --signoff $(SIGNOFF_OUT) --work $(7)
 
 handoff-sdc-check:
-	@status=0; for view in $(HANDOFF_MODES); do \
+	@mkdir -p $(HANDOFF_CHECK)
+	@for view in $(HANDOFF_MODES); do \
 	    mode=$${view%%:*}; sdc=$${view#*:}; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        $(call handoff_sdc_check,$$mode,$$corner,$(HANDOFF)/mdet_$${mode}_$$corner.sdc,$$sdc,$(HANDOFF)/mdet.v,$(HANDOFF)/mdet.spef,$(HANDOFF_CHECK)/$${mode}_$$corner) \
-	            || status=1; \
+	        { $(call handoff_sdc_check,$$mode,$$corner,$(HANDOFF)/mdet_$${mode}_$$corner.sdc,$$sdc,$(HANDOFF)/mdet.v,$(HANDOFF)/mdet.spef,$(HANDOFF_CHECK)/$${mode}_$$corner) \
+	            > $(HANDOFF_CHECK)/$${mode}_$$corner.log 2>&1; echo $$? > $(HANDOFF_CHECK)/$${mode}_$$corner.status; } & \
+	    done; \
+	done; wait; \
+	status=0; for view in $(HANDOFF_MODES); do \
+	    mode=$${view%%:*}; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        cat $(HANDOFF_CHECK)/$${mode}_$$corner.log; \
+	        test "$$(cat $(HANDOFF_CHECK)/$${mode}_$$corner.status)" = 0 || status=1; \
 	    done; \
 	done; exit $$status
 
@@ -237,14 +259,17 @@ own-checks-fail:
 
 # One revision: sign-off and the own checks both run, and the target fails
 # if either fails.
+# SIGNOFF_FLAGS passes options such as --release to every revision's run.
+SIGNOFF_FLAGS ?=
+
 signoff-one: $(HANDOFF_LAYOUT)
-	@signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status; \
 	    tail -40 $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: sign-off failed, see $(BUILD)/signoff.log"; exit 1; }
 
-# The base revision, the final revision, metal fix 1 and the fast grade, one
-# after the other, then their hand-off views and the comparison of their
+# The base revision, the final revision, metal fix 1, the fast grade and the
+# wide-memory derivative, one after the other, then their hand-off views and the comparison of their
 # layouts and views with the base. Every part runs, and the target fails if
 # any part failed.
 signoff:
@@ -256,12 +281,15 @@ signoff:
 	$(FIX1_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory fast-src floorplan || status=1; \
 	$(FAST_MAKE) signoff-one || status=1; \
+	$(MAKE) --no-print-directory wide-src eco || status=1; \
+	$(WIDE_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-gds-compare || status=1; \
 	$(MAKE) --no-print-directory fast-identity-check || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: four revisions signed off"; else echo "signoff: a part failed"; fi; \
+	$(MAKE) --no-print-directory wide-identity-check || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: five revisions signed off"; else echo "signoff: a part failed"; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

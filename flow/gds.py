@@ -12,8 +12,16 @@ def_file = os.environ["GDS_DEF"]
 gds_file = os.environ["GDS_OUT"]
 top_name = "mdet"
 
-# The SRAM is a black box of the kit, with a LEF view only.
-black_boxes = {"fakeram_256x64"}
+# The SRAMs are black boxes of the kit, with a LEF view only.
+black_boxes = {"fakeram_256x64", "fakeram_256x128"}
+
+
+# KLayout's own exit code ignores sys.exit, so a failure ends the process.
+def stop(message):
+    print(message, file=sys.stderr)
+    sys.stderr.flush()
+    os._exit(1)
+
 
 # ------------------------------------------------------------------------------
 # DEF with the platform's layer map
@@ -33,16 +41,15 @@ options.lefdef_config.lef_files = [
         "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef",
     )
-]
+] + [os.path.join(lef_dir, name + ".lef") for name in sorted(black_boxes)]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("gds: no cell %s in %s" % (top_name, def_file))
+    stop("gds: no cell %s in %s" % (top_name, def_file))
 
 # ------------------------------------------------------------------------------
 # Cell layouts
@@ -74,7 +81,7 @@ for cell in list(layout.each_cell()):
     replaced += 1
 
 if missing:
-    sys.exit("gds: no drawn layout for %s" % ", ".join(sorted(missing)))
+    stop("gds: no drawn layout for %s" % ", ".join(sorted(missing)))
 
 # ------------------------------------------------------------------------------
 # Output
@@ -87,6 +94,6 @@ output.create_cell(top_name).copy_tree(top)
 orphans = [cell.name for cell in output.each_cell()
            if cell.name != top_name and cell.parent_cells() == 0]
 if orphans:
-    sys.exit("gds: orphan cells %s" % ", ".join(orphans))
+    stop("gds: orphan cells %s" % ", ".join(orphans))
 output.write(gds_file)
 print("gds: %d cell layouts merged, %d black boxes, written %s" % (replaced, len(black_boxes), gds_file))

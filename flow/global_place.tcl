@@ -26,6 +26,22 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name scan_en_port_buffer -net_name scan_en_port
 
+# In the derivative, timing repair took the buffers off four ports (reset,
+# m_det_tready and two AXI4-Lite address bits), which sign-off requires.
+# The nets between the ports and their buffers are held, so the buffers can
+# be sized but not removed. The clock and scan ports are left free.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+    set held 0
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[regexp {^(core_clk|scan_clk|scan_in|scan_out)} [$term getName]]} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "global place: $held port nets held"
+}
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

@@ -42,6 +42,12 @@ step "fast grade constraints, edited copy" make fast-sdc-check-fails
 step "fast grade sources" make fast-src
 step "sign-off function, fast grade" signoff run signoff/mdet_fast.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci_function_fast" -j 4
+step "wide-memory derivative constraints current" make wide-sdc-check
+step "wide macro model and its spoiled copies" make wide-model-check
+step "wide-memory derivative sources" make wide-src
+step "sign-off function, wide-memory derivative" signoff run signoff/mdet_wide.toml --only lock,design,bench,coverage,mutants \
+    --out "$BUILD/ci_function_wide" -j 4
+step "layout comparison with the derivative's allowances" make wide-identity-check-fails
 
 # ------------------------------------------------------------------------------
 # Flow through global placement

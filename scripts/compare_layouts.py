@@ -194,7 +194,7 @@ def read_top(layout, keyword, statement):
 def read_item(layout, section, statement, master):
     if section == "COMPONENTS":
         layout.components += 1
-        if master in statement:
+        if any(name in statement for name in master):
             read_component(layout, tokens_of(statement), master)
     elif section == "PINS":
         read_pin(layout, tokens_of(statement))
