@@ -30,16 +30,21 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
 # m_det_tready and two AXI4-Lite address bits), which sign-off requires.
 # The nets between the ports and their buffers are held, so the buffers can
 # be sized but not removed. The clock and scan ports are left free.
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+proc hold_port_nets {pattern} {
     set held 0
     foreach term [[ord::get_db_block] getBTerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[regexp {^(core_clk|scan_clk|scan_in|scan_out)} [$term getName]]} continue
+        if {![regexp $pattern [$term getName]]} continue
         $net setDoNotTouch 1
         incr held
     }
     puts "global place: $held port nets held"
+}
+
+set wide [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"}]
+if {$wide} {
+    hold_port_nets {^(?!core_clk$|scan_clk$|scan_in|scan_out)}
 }
 
 # ------------------------------------------------------------------------------
@@ -100,6 +105,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 puts "global_place: $total scan cells in $chain_count chains"
+
+# A chain that starts beside its scan_in pin gets no buffer there from
+# repair, so in the derivative each scan input gets its buffer here, and
+# its port net is held as the others.
+if {$wide} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        insert_buffer -net [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName] \
+            -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_port_buffer_$chain -net_name scan_in_port_$chain
+    }
+    hold_port_nets {^scan_in}
+}
 
 # Stitching adds loads, so the placement is refined once more from here and
 # then made legal, which lets the keep-outs be checked on this database.

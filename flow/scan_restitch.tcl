@@ -113,10 +113,11 @@ proc restitch_scan_chains {block chain_count record_file order_file hop_um hop_b
     # Chain ends
     # --------------------------------------------------------------------------
 
-    # Each chain starts on the net behind its scan_in port buffer. Its
-    # scan_out port gets a net and a port buffer of its own, since the old
-    # port net may also carry the functional loads of the old last
-    # flip-flop, which stay with their driver.
+    # Each chain starts on the net behind its scan_in port buffer, which
+    # repair may have sized to a hold buffer. Its scan_out port gets a net
+    # and a port buffer of its own, since the old port net may also carry
+    # the functional loads of the old last flip-flop, which stay with their
+    # driver.
     set starts {}
     set ends {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -129,7 +130,7 @@ proc restitch_scan_chains {block chain_count record_file order_file hop_um hop_b
         }
         if {[llength $loads] == 1} {
             set inst [[lindex $loads 0] getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 set start [[$inst findITerm Y] getNet]
             }
         }
