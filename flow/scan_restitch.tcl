@@ -113,11 +113,16 @@ proc restitch_scan_chains {block chain_count record_file order_file hop_um hop_b
     # Chain ends
     # --------------------------------------------------------------------------
 
-    # Each chain starts on the net behind its scan_in port buffer, which
-    # repair may have sized to a hold buffer. Its scan_out port gets a net
-    # and a port buffer of its own, since the old port net may also carry
-    # the functional loads of the old last flip-flop, which stay with their
-    # driver.
+    # Each chain starts on the net behind its scan_in port buffer. Its
+    # scan_out port gets a net and a port buffer of its own, since the old
+    # port net may also carry the functional loads of the old last
+    # flip-flop, which stay with their driver. In the derivative the
+    # buffer may have been sized to a hold buffer; the released revisions
+    # keep their own rule, which left their layouts as they are.
+    set port_buffer_masters {^BUF}
+    if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+        set port_buffer_masters {^(BUF|HB)}
+    }
     set starts {}
     set ends {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -130,7 +135,7 @@ proc restitch_scan_chains {block chain_count record_file order_file hop_um hop_b
         }
         if {[llength $loads] == 1} {
             set inst [[lindex $loads 0] getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp $port_buffer_masters [[$inst getMaster] getName]]} {
                 set start [[$inst findITerm Y] getNet]
             }
         }
