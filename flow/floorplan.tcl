@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/load.tcl
+source flow/macro_place.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -11,19 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Cell and macro area
 # ------------------------------------------------------------------------------
 
-set std_area   0.0
-set macro_area 0.0
-set macros     {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        lappend macros $inst
-    } else {
-        set std_area [expr {$std_area + $area}]
-    }
-}
+lassign [block_areas] std_area macro_area macros
 
 set ram_master   [[ord::get_db] findMaster fakeram_256x64]
 set macro_width  [expr {double([$ram_master getWidth])  / $dbu}]
@@ -88,8 +77,6 @@ puts [format "floorplan: core %.3f x %.3f um, band %.2f um" $core_width $core_he
 # ------------------------------------------------------------------------------
 # SRAM placement
 # ------------------------------------------------------------------------------
-
-source flow/macro_place.tcl
 
 # The three parts of a group form one Gram column, part p holding bits 64p to
 # 64p+63. Part 0 feeds lanes 0 to 2, so it is placed at the east end next to

@@ -2,6 +2,26 @@
 # macro_place.tcl : SRAM placement helpers
 # ==============================================================================
 
+# Standard cell area, macro area in um2 and the macro instances
+proc block_areas {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set std_area   0.0
+    set macro_area 0.0
+    set macros     {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            lappend macros $inst
+        } else {
+            set std_area [expr {$std_area + $area}]
+        }
+    }
+    return [list $std_area $macro_area $macros]
+}
+
 # Macro origins are moved by up to one track so that their M4 pins sit on the
 # M4 tracks (offset 0.012, pitch 0.048).
 proc on_track {inst step} {

@@ -70,19 +70,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 # Macros
 # ------------------------------------------------------------------------------
 
-set std_area   0.0
-set macro_area 0.0
-set macros     {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        lappend macros $inst
-    } else {
-        set std_area [expr {$std_area + $area}]
-    }
-}
+lassign [block_areas] std_area macro_area macros
 
 set wide_master [[ord::get_db] findMaster fakeram_256x128]
 set wide_width  [expr {double([$wide_master getWidth])  / $dbu}]
