@@ -442,3 +442,86 @@ the macros, scan shift at 10 ns, reset lengths in cycles, the bench's period
 argument, patch selection by explicit lists, IR drop at 3.4 mW per SRAM
 (about 1.5% expected; the first fast layout gave 2.08% on one weak rail,
 section 13.3) and the SLVT headroom.
+
+5 Wide-memory derivative
+========================
+
+The plan for the derivative (design specification, section 14) has review
+findings H1 to H5, listed below with their cover and what of each fix was
+built.
+
+.. list-table:: Derivative findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The draft gave about 9,900 um2 of rows and 49% utilization, counting
+       the band, channels and east gap with no keep-outs.
+     - high
+     - Rows counted with the base's keep-out rule (905.4 um2 of keep-outs,
+       9,168.2 um2 of rows) and utilization planned from the derivative's
+       own netlist: 4,880.5 um2 of synthesized cells, 53.0% (section 14.5).
+     - The floorplan check of the derivative (53.2% measured against 53.0%
+       within 1.5 points, own checks); congestion at global route (section
+       14.7, run r43).
+   * - H2
+     - The integration notes promised the chip 1.025% and 0.989% of the 2%
+       from an early layout while the released base reaches 1.28%, and a
+       derivative could take up to 2% and leave the chip's grid over.
+     - high
+     - The derivative's locked limits hold static IR drop within 1.3% per
+       rail; its grid joins every rail to the M5 straps (section 14.6); the
+       integration notes give each revision's drop per rail and what is
+       left for the chip, from the release runs.
+     - Sign-off's IR check on the derivative; the integration notes' IR
+       table (``scripts/ir_rails.py`` on each revision's sign-off report);
+       ``scripts/rail_vias.py`` on the derivative's grid (every crossing
+       joined) and on the base's (fails on the band's top VDD rail, 7 of 32
+       stacks).
+   * - H3
+     - The draft took the odd column from the macro's output a cycle after
+       the read, relying on a held output that the kit's model does not
+       give on a clock edge with the enable low, and the project's holding
+       model would hide it.
+     - medium
+     - The odd column is taken from the held output only because the
+       wrapper's clock gate gives the macro no edge in that cycle
+       (section 14.3); assertion ``odd_column_held`` checks the idle bank
+       and the pairing; the project's wide model drives unknown outputs
+       after an edge with the enable low and writes the whole word.
+     - The locked bench on the derivative's RTL and netlists with that
+       model (sign-off's bench, coverage and gate-level runs); sign-off's
+       equivalence against the derivative's RTL; ``make wide-model-check``,
+       where the kit's model and a model that holds its output fail.
+   * - H4
+     - Each channel mouth passes about 406 nets against the base's 214,
+       about 91% of its vertical tracks.
+     - medium
+     - The write data and far-end pins leave over the macros on M5 to M7,
+       of which global routing holds back 20% instead of 25% in the
+       derivative (section 14.7).
+     - Global route of run r43: no overflow at any mouth, one track over on
+       one M6 gcell edge over the far end of the west pair, which stays
+       listed; detailed routing with no violation.
+   * - H5
+     - A Gram macro's clock gate left in the band would drive about 85 um
+       of wire, adding 37 to 68 ps and a slew of 117 to 215 ps at the
+       macro.
+     - medium
+     - Each Gram macro's clock gate stands beside its clock pin at the
+       channel's south end (2.7 to 3.6 um away, section 14.8).
+     - The floorplan check of the derivative (each gate within 12 um of its
+       pin); sign-off's clock slew check; the own clock report's SRAM clock
+       pin spread.
+
+The review also checked, and found no fault in, fill, load and the
+interleaved pair cycle by cycle, a fill that ends early, an invalid bundle,
+a core reset in mid-fill, a fill and a load in one cycle, bank release,
+weight access and scan, the pins past the macro row, the after-read wire,
+IR density per macro and hold buffer area in the channels. The derivative
+departs from requirement 1's twelve 256 x 64 Gram SRAMs by design.

@@ -234,18 +234,35 @@ of the same width and pitch, and are not pins.
 7.4 IR drop
 -----------
 
-Sign-off's static analysis of the run r11 layout, with ideal supplies at the
-M9 pins, each SRAM at 3 mW and the 0.70 V supply of the analysis, gives the
-worst drop of each rail below. The levels' drops add, so the chip's grid
-and package above the block may drop only what is left of the 2% of
-section 6.
+The drops of the block and of the chip's grid and package add, so the chip
+may drop only what is left of the 2% of section 6 above each block. The
+table below gives each revision's worst static drop per rail from sign-off's
+analysis of its released layout, with ideal supplies at the M9 pins, the
+0.70 V supply of the analysis and each narrow SRAM at 3 mW (3.4 mW in the
+fast grade, 6 mW for each wide macro of the derivative). It is written by
+``scripts/ir_rails.py`` from the sign-off reports of runs r34 to r37
+(release 1.3) and r44 (the derivative). An earlier version of these notes
+gave 1.025% (VDD) and 0.989% (VSS) as left for the chip, from the early
+layout of run r11; the released base revision leaves 0.72% on VDD, since
+the middle band's top VDD rail has only 7 via stacks to the M5 straps
+(design specification, section 14.6). A chip grid planned for the block
+must leave its worst rail within what is left here for the revision that
+it holds, and a chip that may take any of the revisions must plan for the
+smallest figure of each rail.
 
-======  ==================  ===========  ==================
-Rail    Drop in the block   Share of 2%  Left for the chip
-======  ==================  ===========  ==================
-VDD     0.975% (6.82 mV)    49%          1.025% (7.18 mV)
-VSS     1.011% (7.07 mV)    51%          0.989% (6.93 mV)
-======  ==================  ===========  ==================
+==========  ====  ==================  ===========  ==================
+Revision    Rail  Drop in the block   Share of 2%  Left for the chip
+==========  ====  ==================  ===========  ==================
+base        VDD   1.28% (8.98 mV)     64%          0.72% (5.04 mV)
+base        VSS   0.95% (6.66 mV)     48%          1.05% (7.35 mV)
+final       VDD   0.88% (6.19 mV)     44%          1.12% (7.84 mV)
+final       VSS   0.95% (6.65 mV)     48%          1.05% (7.35 mV)
+fix 1       VDD   1.28% (8.98 mV)     64%          0.72% (5.04 mV)
+fix 1       VSS   0.95% (6.66 mV)     48%          1.05% (7.35 mV)
+fast        VDD   1.14% (7.95 mV)     57%          0.86% (6.02 mV)
+fast        VSS   1.16% (8.15 mV)     58%          0.84% (5.88 mV)
+WIDE_ROWS
+==========  ====  ==================  ===========  ==================
 
 8 Final revision
 ================
@@ -526,3 +543,45 @@ static IR drop, worse rail          0.95%                  1.16%
 
 The hold margin inside the block (+10.0 ps at FF) is the same as the final
 revision's; flat chip timing is not run here.
+
+13 Wide-memory derivative
+=========================
+
+The derivative (design specification, section 14) is the final revision
+with its Gram store on six 256 x 128 macros in place of twelve 256 x 64
+ones. Its function, registers, latency (48 cycles a vector), clocks
+(941 ps and 1,882 ps), port budgets, ports, pins, pin order and outline are
+those of the final revision, so its views drop into the base floorplan's
+slot and replace the final revision's file for file, from
+``build/wide/handoff/`` of ``make handoff``. ``make wide-identity-check``
+compares its DEF, abstract, three timing views and GDS with the base's and
+finds the die, core, tracks, pins, abstract pins and obstruction layers,
+view interfaces and GDS outline identical, while rows, macros, keep-outs
+and supply wiring are reported as changed by design.
+
+What changes for the integrator:
+
+- Macros. Eight SRAM instances instead of fourteen: six
+  ``fakeram_256x128`` in one row along the south edge
+  (``u_gram_store.g_bank[b].g_part[p].u_sram.u_macro``) and the two
+  ``fakeram_256x64`` weight macros in their base places. The block stays
+  a hard macro with its own abstract; no macro pin reaches the block's
+  edge.
+- Memory test. The memory test list has eight instances: six 256 x 128
+  Gram macros (part p of bank b, every 128-bit word written at once, 212
+  of 256 words in use) and the two 256 x 64 weight macros. The block adds
+  no memory test logic, as before.
+- Supply grid. The block's M9 supply pins are the base's, at the same
+  places; the grid below them is redrawn for the new macro row and joins
+  every rail to the M5 straps, so the chip's grid lands on the same pins.
+- IR drop. Section 7.4 gives the derivative's drop per rail. The
+  derivative takes no more of the 2% than the released base revision
+  (1.3% per rail at most, by its locked limits), so a chip grid planned
+  for the base's figures holds it.
+- Power. Workload power and leakage at TT are given below against the
+  final revision's. The kit's timing views give the wide and narrow macros
+  the same energy per access, so the SRAMs' share of the derivative's
+  workload power is an estimate, and the comparison holds for the logic
+  only.
+- Timing and clock. The chip must be timed again with the derivative's
+  views; its clock figures are below.

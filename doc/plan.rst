@@ -917,7 +917,7 @@ The register to register row is (833 - 28 - 15 - 115 - 33) / 1.05; the
 others replace the flip-flop's clock to output or the setup by the port
 budget as in section 8.2. The constraints of the fast grade,
 ``constraints/mdet_fast_func.sdc`` and ``constraints/mdet_fast_shift.sdc``,
-are written by ``scripts/fast_sdc.py`` from the final revision's, one file
+are written by ``scripts/derived_sdc.py`` from the final revision's, one file
 per mode with the period given once; the scan ports in the functional mode
 keep half a period (416 ps), and the shift mode's bound from the reset pins
 is one core period (833 ps). ``make fast-sdc-check`` (in CI) fails when
@@ -1007,3 +1007,206 @@ cells at 941 ps (products: 17 LVT and 6 SLVT of 25 cells), sized for a
 
 See the README's table of the fast grade against the final revision and
 runs/release.rst for the runs that give the figures.
+
+14 Wide-memory derivative
+=========================
+
+The derivative (revision ``wide``) is the final revision with its Gram
+store on six ``fakeram_256x128`` macros, three in each bank, in place of
+twelve ``fakeram_256x64``. The weight store keeps its two 256 x 64 macros.
+The block then has eight SRAM instances instead of fourteen: eight SRAM
+clock pins under the insertion budget, half the Gram macros to test, and
+three Gram pin channels instead of six. Function, bench, latency (48 cycles
+a vector), clocks (941 ps and 1,882 ps), every budget of the specification,
+full scan in 16 chains, clock gating and spare clusters are the final
+revision's. The outline, ports, pin shapes and places and the pin order are
+the base's, so the integrator drops the derivative's views into the same
+slot. Requirement 1 of the customer's requirements names a Gram store of
+twelve 256 x 64 SRAMs and 14 macros in all. The derivative departs from
+that by design, as a product variant; the base, final, metal fix 1 and fast
+revisions keep it and rebuild unchanged.
+
+The derivative is built from the final revision's sources and patches with
+one more patch, ``eco/50_wide_rtl.patch`` (``make wide-src``), in
+``build/wide`` with ``FLOW_GRADE = wide``, which only its build sets. It is
+signed off under ``signoff/mdet_wide.toml`` with the locked limits of the
+derivative, which hold static IR drop within 1.3% per rail.
+
+14.1 Memory map
+---------------
+
+The wide macro is 16.72 x 84 um, with its 128 read outputs, 128 write data
+inputs, address, enables and clock on M4 along one long edge. It has no
+write mask, so a write sets all 128 bits. Part p (0 to 2) of bank b is one
+wide macro, ``u_gram_store.g_bank[b].g_part[p].u_sram``. Column j of bundle
+k is stored at address 4k + (j >> 1), as in the base, in half g = j mod 2 of
+the word: bits [64g+63:64g] of part p hold bits [64p+63:64p] of the 192-bit
+column. 212 of the 256 words are used.
+
+14.2 Fill
+---------
+
+The port still takes one column a beat, at most one beat every two cycles,
+under the fill rules of the interface specification. The write register of
+the fill logic is unchanged. An even column is not written: a 192-bit
+register in the Gram store (``even_data``, behind its own clock gate) holds
+it. The odd column then writes both halves of the word in each of the
+bank's three macros, four writes per bundle. A bundle becomes available
+when its column 7 is written, as before. A fill that stops after an even
+column leaves that pair unwritten, and its bundle is not available, so no
+load reads it. A beat with an invalid bundle writes nothing and leaves the
+held column as it was. Fills go only to a bank that is not readable, so a
+fill write and a load never meet in one bank (assertion
+``fill_meets_load``).
+
+14.3 Load
+---------
+
+The sequencer loads columns 0 to 7 of a bundle in eight consecutive cycles,
+as before, and each column reaches the lanes' row registers in the same
+cycle as in the final revision, so latency, the loop assertion and the
+locked bench hold unchanged. Each macro is read once for each pair: the
+even column's read enables the bank's three macros and gives both columns,
+and the odd column's cycle enables none of them. The load bus takes the low
+half of each part in the cycle after the read and the high half one cycle
+later.
+
+The macro's output holds only while the macro sees no clock edge: the kit's
+behavioural model drives unknown outputs on a rising edge with the enable
+low. The SRAM wrapper gates the macro's clock with its enable (as the
+narrow wrapper does), so in the odd column's cycle the bank's macros get no
+edge and their outputs hold. Two ways were weighed:
+
+=====================================  ==========================  ==========================
+Way                                    Power and area              After-read timing
+=====================================  ==========================  ==========================
+odd column from the held output        no register; each macro      macro clock to the load
+(taken)                                clocked once a pair          bus, one cycle, as the base
+odd column from a 192-bit register     192 more flip-flops and a   macro clock to the register,
+                                       gate, clocked every pair    then register to the bus
+=====================================  ==========================  ==========================
+
+The held output needs no register and clocks each macro once a pair, and
+its read path is the base's single-cycle path from the macro clock to the
+load bus (595 ps budget), which the tools time as a single cycle although
+the odd column has two; no exception is declared. The register would add
+192 flip-flops and their clock power for no timing gain, so the held output
+is taken. Assertion ``odd_column_held`` in the Gram store checks in every
+odd column's cycle that the bank's macros are not enabled and that the
+even read of the same bank and address came in the cycle before. The
+project's model of the wide macro (``models/fakeram_256x128.sv``) writes
+the whole word and drives unknown outputs after an edge with the enable
+low, like the kit's, so a design that leaned on a held output without the
+gate fails the bench in four states. ``make wide-model-check`` runs its
+self-test and shows the kit's model (which ORs a write into the old word)
+and four spoiled copies failing it.
+
+14.4 Floorplan
+--------------
+
+The six Gram macros stand in one row along the south edge, which has no
+pins, in three mirrored pairs whose pin edges face a 9.72 um channel (the
+base's channel width). Pair p holds part p of both banks, bank 0 west of
+the channel, and stands beside the lanes that part p feeds: part 0 (lanes 0
+to 2) at the east end next to the update unit, part 2 (lanes 5 to 7) at
+the west end. Both macros of a pair are flipped so that their read outputs
+face the band above and their clock, enables and address lie at the south
+end of the channel. The weight macros keep their base places in the east
+corners beside the update unit, so the east pins between them reach the
+band as in the base. The macro places are given below, in um, from run r43.
+
+========================  ====================  ===========
+Macro                     Lower left            Orientation
+========================  ====================  ===========
+Gram bank 0, part 2       (1.080, 1.080)        S
+Gram bank 1, part 2       (27.540, 1.080)       FS
+Gram bank 0, part 1       (44.388, 1.080)       S
+Gram bank 1, part 1       (70.794, 1.080)       FS
+Gram bank 0, part 0       (87.642, 1.080)       S
+Gram bank 1, part 0       (114.102, 1.080)      FS
+weight 0                  (157.302, 1.104)      N
+weight 1                  (157.302, 74.328)     FS
+========================  ====================  ===========
+
+The band of logic above the row is 29.1 um tall, under the north pins, with
+a 26.5 um wide field east of the row for the update unit and the result
+buffer. The base's outline, rows, tracks and pins are taken from the base's
+routed database by query (``flow/pin_query.tcl``), the macros are placed
+and the keep-outs drawn by ``flow/wide_floorplan.tcl``, and the grid is
+drawn anew by ``flow/grid.tcl``. The unit picture of the first placement
+(run r38) showed each part's lanes over and beside its pair and the Gram
+store's clock gates and address logic at the channels' south ends.
+
+14.5 Rows and utilization
+-------------------------
+
+The macro area is the base's: six wide and two narrow macros make
+9,831.4 um2, as fourteen narrow ones do. With the base's keep-out rule
+(1.08 um on the band side, both channel sides and the row's east end, and
+the weight macros' west and band sides) the single row has 905.4 um2 of
+keep-outs against the base's 1,046 um2, and the rows of the frozen core
+hold 9,168.2 um2 (base 9,051.3 um2). The derivative's synthesized netlist
+has 4,880.5 um2 of cells, so it is planned at 53.0% of the rows
+(``flow/wide_floorplan.tcl``), which the floorplan check holds within
+1.5 points (53.2% measured on the rows of the layout). The 192-bit column
+register that the plan allowed for was not needed (section 14.3), so the
+share is below the 53.5% first estimated.
+
+14.6 Power grid
+---------------
+
+The grid keeps the base's layers, widths and pitches (section 7.4): M1 and
+M2 rails, M5 straps at 5.4 um, M6 at 5.4 um, M7 at 10.8 um, M8 and M9 at
+21.6 um, and M5 straps at 2.16 um over every macro. The SRAM grid now
+reaches 0.54 um (half the keep-out) past each macro instead of 1.08 um, so
+the core's M5 straps run over the outermost rail of every band and join
+it. In the base the middle band's M5 straps stop 0.022 um above the band's
+top VDD rail (y = 73.17 um), which is joined to M5 by only 7 via stacks
+against 32 on every other rail of that band. ``scripts/rail_vias.py``
+counts, for each M2 rail, the M5 straps of its net that cross it and the
+via stacks that join them, and fails on a crossing without a stack. On the
+derivative's grid (run r39) every crossing has its stack, and on the base's
+grid it fails on exactly that rail. Stacks per rail by region are given
+below.
+
+==========================================  =======  ===============  ==============
+Region (x span, um)                         Rails    Stacks a rail    Base
+==========================================  =======  ===============  ==============
+band above the row (1.08 to 156.22)         112      29               n/a
+channels (three, 7.56 wide)                 948      1                1
+east field (131.92 to 156.22)               208      4                4
+between the weight macros (to 174.04)       108      7                7 to 32 (a)
+==========================================  =======  ===============  ==============
+
+(a) In the base this is the middle band, 32 stacks a rail, and its top VDD
+rail has 7.
+
+Each wide macro is taken at 6 mW for IR drop, twice the specification's
+3 mW for the narrow macro, since it has twice the bits, and each weight
+macro at 3 mW. The derivative's static drop is held within 1.3% per rail,
+no more than the released revisions' worst rail (1.28%, base), so that a
+drop-in variant takes no more of the 2% than the revisions it replaces; the
+integration notes give each revision's drop per rail and what is left for
+the chip.
+
+14.7 Routing
+------------
+
+Each Gram channel mouth at the band passes about twice the nets of a base
+channel. The write data and the far-end pins leave over the macros on M5
+to M7, the layers that cross a macro without pin access, so global routing
+holds back 20% of those layers' tracks in the derivative instead of 25%
+(``flow/groute.tcl``). M6 is the only horizontal layer over a macro, and
+the west and east pins beside the row cross the macros on it. Global
+routing of run r43 ended with one track over on one gcell edge of M6 over
+the far end of bank 1, part 2 (27.4 to 29.6 um, 4.6 to 6.8 um), none at a
+channel mouth, and detailed routing ended with no violation.
+
+14.8 Clock
+----------
+
+Each Gram macro's clock gate stands beside its clock pin at the south end
+of its channel (2.7 to 3.6 um away in run r43, which the floorplan check
+holds within 12 um), not in the band, since 85 um of clock wire after the
+gate would add 37 to 68 ps and a clock slew of 117 to 215 ps at the macro.
+The eight SRAM clock pins hang on the register tree as in the base.

@@ -135,7 +135,7 @@ This is what `.ci/run` calls on every landing: the model's self-check; sign-off'
 
 ## Revisions
 
-The fast grade is the final revision's sources (`make fast-src`, the same patches and no RTL patch of its own) built at 833 ps in `build/fast` by `make fast-layout`, on the base revision's grid database like the final revision, with the constraints `constraints/mdet_fast_func.sdc` and `constraints/mdet_fast_shift.sdc`, which `scripts/fast_sdc.py` writes from the final revision's (`make fast-sdc`; `make fast-sdc-check` compares). Its own steps in the shared flow scripts run only with `FLOW_GRADE = fast`, which only its build sets, so the other three revisions build as before. `make fast-own-checks` runs its own checks and `make fast-identity-check` compares its layout and views with the base.
+The fast grade is the final revision's sources (`make fast-src`, the same patches and no RTL patch of its own) built at 833 ps in `build/fast` by `make fast-layout`, on the base revision's grid database like the final revision, with the constraints `constraints/mdet_fast_func.sdc` and `constraints/mdet_fast_shift.sdc`, which `scripts/derived_sdc.py` writes from the final revision's (`make fast-sdc`; `make fast-sdc-check` compares). Its own steps in the shared flow scripts run only with `FLOW_GRADE = fast`, which only its build sets, so the other three revisions build as before. `make fast-own-checks` runs its own checks and `make fast-identity-check` compares its layout and views with the base.
 
 The final revision is built from the base sources with the patches in `eco/` (momentum RTL and testbench, bounded-wait RTL and its testbench cases), applied by `make final-src` to a copy under `build/final/src`. `make final-layout` synthesizes that copy and lays it on the base revision's grid database, taking outline, pins, macros, keep-outs, taps and grid from it, and then runs the base stages in `build/final`. The base sources, testbench and scripts stay as they were, so `make` still rebuilds the base database.
 
