@@ -24,30 +24,60 @@ step() {
     fi
 }
 
+# Side-by-side steps: each writes its log, and finish_steps counts them in
+# the order they were started.
+started=()
+
+start_step() {
+    local name="$1"
+    shift
+    local log="$BUILD/ci_logs/${#started[@]}.log"
+    mkdir -p "$BUILD/ci_logs"
+    started+=("$name")
+    ( "$@" > "$log" 2>&1; echo $? > "$log.status" ) &
+}
+
+finish_steps() {
+    wait
+    local index
+    for index in "${!started[@]}"; do
+        local name="${started[$index]}"
+        local log="$BUILD/ci_logs/$index.log"
+        echo "=== $name"
+        cat "$log"
+        if [ "$(cat "$log.status" 2>/dev/null)" = 0 ]; then
+            passed=$((passed + 1))
+            echo "--- $name: pass"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "--- $name: FAIL"
+        fi
+    done
+    started=()
+}
+
 # ------------------------------------------------------------------------------
 # Function
 # ------------------------------------------------------------------------------
 
 step "model self-check" python3 model/check_model.py
-step "sign-off function, base revision" signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants \
-    --out "$BUILD/ci_function" -j 4
 step "final revision sources" make final-src
-step "sign-off function, final revision" signoff run signoff/mdet_final.toml --only lock,design,bench,coverage,mutants \
-    --out "$BUILD/ci_function_final" -j 4
 step "metal fix 1 sources" make fix1-src
-step "sign-off function, metal fix 1" signoff run signoff/mdet_fix1.toml --only lock,design,bench,coverage,mutants \
-    --out "$BUILD/ci_function_fix1" -j 4
 step "fast grade constraints current" make fast-sdc-check
 step "fast grade constraints, edited copy" make fast-sdc-check-fails
 step "fast grade sources" make fast-src
-step "sign-off function, fast grade" signoff run signoff/mdet_fast.toml --only lock,design,bench,coverage,mutants \
-    --out "$BUILD/ci_function_fast" -j 4
 step "wide-memory derivative constraints current" make wide-sdc-check
 step "wide macro model and its spoiled copies" make wide-model-check
 step "wide-memory derivative sources" make wide-src
-step "sign-off function, wide-memory derivative" signoff run signoff/mdet_wide.toml --only lock,design,bench,coverage,mutants \
-    --out "$BUILD/ci_function_wide" -j 4
 step "layout comparison with the derivative's allowances" make wide-identity-check-fails
+
+# The five revisions' function checks run side by side, three jobs each,
+# and beside the first flow steps below.
+for config in mdet:base mdet_final:final mdet_fix1:fix1 mdet_fast:fast mdet_wide:wide; do
+    start_step "sign-off function, ${config#*:}" signoff run "signoff/${config%%:*}.toml" \
+        --only lock,design,bench,coverage,mutants --out "$BUILD/ci_function_${config#*:}" -j 3
+done
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
@@ -61,6 +91,11 @@ step "floorplan check on a bad floorplan" make floorplan-check-fails
 step "identity check on altered layouts and views" make identity-check-fails
 step "scan clock multiplexer" make clock-mux-check
 step "scan clock multiplexer, clock parked high" make clock-mux-check-fails
+
+# The steps below make the metal fix 1 sources again, which its function
+# check reads, so the side-by-side checks end here.
+finish_steps
+
 step "bench of metal fix 1 on the base RTL" make bounded-wait-fails
 step "layer comparison on a small generated GDS" make gds-compare-small
 
