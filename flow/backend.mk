@@ -305,9 +305,11 @@ layout-picture:
 # Run that made the layout in $(FLOW), named on the unit picture
 LAYOUT_RUN ?= r11
 
+UNIT_PNG   ?= doc/placement.png
+
 unit-picture:
 	$(PINNED) python3 scripts/unit_picture.py --def $(FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef \
-	    --run $(LAYOUT_RUN) --out doc/placement.png
+	    --run $(LAYOUT_RUN) --out $(UNIT_PNG)
 
 # ------------------------------------------------------------------------------
 # Clock figures and hold census

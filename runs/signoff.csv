@@ -55,3 +55,17 @@ mdet_fix1,setup_slack_ns,0.024176
 mdet_fix1,synth_cells,29407
 mdet_fix1,timed_endpoints,32256
 mdet_fix1,wire_length_um,272683
+mdet_wide,bench_cycles_per_vector,48
+mdet_wide,cell_area_um2,6010.56
+mdet_wide,core_area_um2,19940.8
+mdet_wide,die_area_um2,20568.1
+mdet_wide,excepted_endpoints,12
+mdet_wide,exceptions,7
+mdet_wide,hold_slack_ns,0.009846
+mdet_wide,max_delays_ns,0.941
+mdet_wide,period_ns,0.941
+mdet_wide,power_mw,60.9994
+mdet_wide,setup_slack_ns,0.037314
+mdet_wide,synth_cells,31755
+mdet_wide,timed_endpoints,34670
+mdet_wide,wire_length_um,262272
