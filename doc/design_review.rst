@@ -514,7 +514,7 @@ built.
        macro.
      - medium
      - Each Gram macro's clock gate stands beside its clock pin at the
-       channel's south end (2.7 to 3.6 um away, section 14.8).
+       channel's south end (2.8 to 3.9 um away, section 14.8).
      - The floorplan check of the derivative (each gate within 12 um of its
        pin); sign-off's clock slew check; the own clock report's SRAM clock
        pin spread.

@@ -1206,7 +1206,7 @@ channel mouth, and detailed routing ended with no violation.
 ----------
 
 Each Gram macro's clock gate stands beside its clock pin at the south end
-of its channel (2.7 to 3.6 um away in run r43, which the floorplan check
+of its channel (2.8 to 3.9 um away in run r43, which the floorplan check
 holds within 12 um), not in the band, since 85 um of clock wire after the
 gate would add 37 to 68 ps and a clock slew of 117 to 215 ps at the macro.
 The eight SRAM clock pins hang on the register tree as in the base.
