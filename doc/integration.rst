@@ -261,7 +261,8 @@ fix 1       VDD   1.28% (8.98 mV)     64%          0.72% (5.04 mV)
 fix 1       VSS   0.95% (6.66 mV)     48%          1.05% (7.35 mV)
 fast        VDD   1.14% (7.95 mV)     57%          0.86% (6.02 mV)
 fast        VSS   1.16% (8.15 mV)     58%          0.84% (5.88 mV)
-WIDE_ROWS
+wide        VDD   0.98% (6.85 mV)     49%          1.02% (7.14 mV)
+wide        VSS   0.95% (6.67 mV)     48%          1.05% (7.35 mV)
 ==========  ====  ==================  ===========  ==================
 
 8 Final revision
@@ -585,3 +586,34 @@ What changes for the integrator:
   only.
 - Timing and clock. The chip must be timed again with the derivative's
   views; its clock figures are below.
+
+The derivative's figures are given below against the final revision's,
+from sign-off and ``make clock-report`` on the released layouts (final
+revision run r35, derivative run r44 on the layout of run r43; ps unless
+given).
+
+==================================  =====================  =====================
+Figure                              Final revision         Derivative
+==================================  =====================  =====================
+SRAM instances and clock pins       14                     8
+``core_clk`` latest, SS             243.4                  238.3
+``core_clk`` latest, TT             181.4                  182.5
+``core_clk`` latest, FF             151.4                  153.3
+``core_clk`` skew, SS               26.7                   20.9
+``axil_clk`` latest, SS             228.9                  237.8
+SRAM clock pins, SS                 220.9 to 243.4         226.6 to 238.3
+setup slack in the block, SS        +28.2                  +37.3
+hold slack in the block, FF         +9.8                   +9.8
+workload power at TT                62.13 mW               61.00 mW
+SRAM share of it (estimate)         47.50 mW               46.24 mW
+leakage at TT                       1.86 mW                1.08 mW
+static IR drop, VDD and VSS         0.88%, 0.95%           0.98%, 0.95%
+==================================  =====================  =====================
+
+The kit's views give the wide and narrow macros the same energy per access
+and the same leakage (128.9 uW each at TT), so the lower SRAM power and
+leakage of the derivative come from six fewer instances in those views,
+not from a measured difference; the logic's power is comparable. The
+derivative's hold margin inside the block (+9.8 ps at FF in the shift
+mode, +11.0 ps in the functional mode) is the final revision's; flat chip
+timing is not run here.

@@ -20,6 +20,11 @@ is on ``axil_clk``, which is ``core_clk`` divided by two inside the block.
 The numbers that a testbench needs are given once, in the section where they
 belong.
 
+This specification applies unchanged to every revision, the wide-memory
+derivative included: the derivative stores the Gram matrix on other macros
+(design specification, section 14), and no behaviour seen at the ports,
+fill rules, bank states and discards included, changes.
+
 2 Ports
 =======
 

@@ -1031,6 +1031,8 @@ one more patch, ``eco/50_wide_rtl.patch`` (``make wide-src``), in
 ``build/wide`` with ``FLOW_GRADE = wide``, which only its build sets. It is
 signed off under ``signoff/mdet_wide.toml`` with the locked limits of the
 derivative, which hold static IR drop within 1.3% per rail.
+No behaviour seen at the ports changes, so the interface specification
+applies to the derivative as it stands.
 
 14.1 Memory map
 ---------------

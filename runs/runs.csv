@@ -37,3 +37,10 @@ r34_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff f
 r35_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to release 1.2 (r28); SIGNOFF PASS (30 checks; frozen included); release bars pass (30 checks)
 r36_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to release 1.2 (r29); SIGNOFF PASS (30 checks); release bars pass (30 checks)
 r37_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to r33; SIGNOFF PASS (30 checks; frozen and record included); own checks pass; layout and views identical to the base; release bars pass (30 checks)
+r38_wide_first,eco,16.4,0.0,8.9,3 gcell edges (first route report),0,not taken,not taken,not taken,derivative's first floorplan (one south row of six wide macros) and layout; placement +30.2 ps SS; grid: east band's top VDD rail joined at 4 of 7 strap crossings; GDS stage wrote no GDS
+r39_wide_grid,eco,28.5,0.0,9.1,6 tracks on 6 gcell edges (M6),0,not taken,not taken,not taken,SRAM grid halo 0.54 um: every rail joined to M5 (scripts/rail_vias.py 0 crossings without a stack)
+r40_wide_groute,eco,22.2,0.0,9.1,0 (on r39's tree),0,not taken,not taken,not taken,M5 to M7 held back 20% in global routing; whole sign-off: port buffers missing on 4 ports; no GDS for DRC and LVS
+r41_wide_ports,eco,35.1,0.0,7.2,1 track on 1 gcell edge (M6),0,not taken,not taken,not taken,port nets held from global placement; GDS stage fails without a GDS
+r42_wide_signoff,signoff,not taken,not taken,not taken,1 track on 1 gcell edge (M6),0,not taken,not taken,not taken,whole sign-off of r41 (stopped after DRC and gate-level runs): electrical fails on scan_in[6] without a buffer; IR 1.04% VDD and 0.95% VSS; every other group run passed
+r43_wide_scan_in,eco,32.0,0.0,11.1,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,a buffer on every scan input; the layout released (byte-identical at 7 and 8 threads)
+r44_wide_record,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,SIGNOFF PASS with record (29 checks); IR 0.98% VDD and 0.95% VSS; own checks pass (insertion 238.3 ps SS; skew 20.9 ps; SRAM pins 226.6 to 238.3 ps; utilization 53.2%; spares 1.74% and 19.0 um; scan 16 chains of 501 to 502); views written and hand-off SDC checks pass; layout comparison with the base: identical but for rows macros keep-outs and grid

@@ -1,16 +1,47 @@
 # Mullion-MDET
 
-Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector for one 20 MHz carrier at 15 kHz spacing, built as one flat ASAP7 block at 1.0625 GHz (941 ps, SS 0.63 V 100 C). Each matched-filter vector runs six unfolded layers of z = x + mu (y - G x), x' = P(z) on an array of eight complex multiply-accumulate lanes and a serial update unit, with its Gram matrix from twelve SRAMs in two slot banks and its learned weights from two more. Two vectors of a bundle share each Gram load, which gives one vector per 48 cycles (22.1 M vectors/s). Four revisions are delivered: the base revision; metal fix 1 of the base revision, a change in metal and vias alone that bounds the wait of a vector for its partner; the final revision, which adds a learned momentum term and the same bounded wait as an engineering change on the frozen base floorplan; and the fast grade, the final revision at 1.2 GHz (833 ps, 25.0 M vectors/s) on the same footprint. The base and final revisions and the fast grade carry clusters of spare cells for later metal fixes. The ports, words, registers and arithmetic are specified in [doc/interface.rst](doc/interface.rst), and the plan, floorplan, clocking, budgets, the final revision and the fast grade in [doc/plan.rst](doc/plan.rst).
+Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector for one 20 MHz carrier at 15 kHz spacing, built as one flat ASAP7 block at 1.0625 GHz (941 ps, SS 0.63 V 100 C). Each matched-filter vector runs six unfolded layers of z = x + mu (y - G x), x' = P(z) on an array of eight complex multiply-accumulate lanes and a serial update unit, with its Gram matrix from twelve SRAMs in two slot banks and its learned weights from two more. Two vectors of a bundle share each Gram load, which gives one vector per 48 cycles (22.1 M vectors/s). Five revisions are delivered: the base revision; metal fix 1 of the base revision, a change in metal and vias alone that bounds the wait of a vector for its partner; the final revision, which adds a learned momentum term and the same bounded wait as an engineering change on the frozen base floorplan; the fast grade, the final revision at 1.2 GHz (833 ps, 25.0 M vectors/s) on the same footprint; and the wide-memory derivative, the final revision with its Gram store on six 256 x 128 SRAMs instead of twelve 256 x 64, pin-compatible with the others. The base and final revisions, the fast grade and the derivative carry clusters of spare cells for later metal fixes. The ports, words, registers and arithmetic are specified in [doc/interface.rst](doc/interface.rst), and the plan, floorplan, clocking, budgets, the final revision, the fast grade and the derivative in [doc/plan.rst](doc/plan.rst).
 
 ![Routed layout of mdet, base revision of release 1.2 (run r24)](doc/layout.png)
 
 ![Routed layout of the fast grade (run r32's layout with the rail rows filled, r33)](doc/layout_fast.png)
 
-## Status: release 1.3
+![Routed layout of the wide-memory derivative, six Gram macros in the south row (run r43)](doc/layout_wide.png)
 
-Release 1.3 adds the fast grade, the final revision at 1.2 GHz (833 ps, `axil_clk` 1,666 ps) on the same footprint, signed off under `signoff/mdet_fast.toml` against the locked limits of the fast grade (design specification, section 13; integration notes, section 12). Its RTL, bench, function and latency are the final revision's; its outline, pins, pin order, macros, keep-outs, taps, grid, abstract and view interfaces are identical to the base's (`make fast-identity-check`). Release 1.2's three revisions are unchanged.
+## Status: release 1.4
 
-A `make signoff` from a clean clone of commit `5f02905` beside the locked files, with an empty build folder at 8 pinned threads (runs r34 to r37), rebuilt the four revisions: the base, final and fix 1 layouts byte-identical to release 1.2's and the fast grade's to run r33. It gave SIGNOFF PASS with the record and lock checks on all four (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30), and every own check passed; it wrote the views of all four, found the final revision, metal fix 1 and the fast grade identical to the base in outline, pins, macros, grid, abstract and view interfaces and fix 1's GDS identical below M1, and exited 0 after 151 minutes, with the release runs below sharing the machine for most of it. Sign-off's release bars (`--release`) then passed on all four (29, 30, 30 and 30 checks; runs/release.rst; runs/signoff_excerpt_1_3.txt), and `make release-compare` against release 1.2's clean build found the base and final revisions identical. Later commits change only the CI's list, a picture target's variable, documents and run records. Nothing is pending (`signoff/pending` is empty).
+Release 1.4 adds the wide-memory derivative (revision `wide`): the final revision with its Gram store on six `fakeram_256x128` macros, three in each bank, in place of twelve `fakeram_256x64`, and the weight store on its two `fakeram_256x64` (design specification, section 14; integration notes, section 13). It departs from requirement 1's Gram store of twelve 256 x 64 SRAMs by design, as a product variant; the four revisions of release 1.3 keep it and are unchanged. Its function, bench (locked, unchanged), latency, clocks and budgets are the final revision's; its outline, ports, pin shapes and places, pin order, abstract pins and view interfaces are the base's (`make wide-identity-check`), while its macros, rows, keep-outs and grid are its own. It is signed off under `signoff/mdet_wide.toml` against its locked limits, which hold static IR drop within 1.3% per rail with 6 mW per wide macro.
+
+RELEASE_RUN_PARAGRAPH
+
+The final revision (release 1.2's layout, r25, rebuilt in r35) against the derivative (r43, signed off with record in r44), from sign-off's figures, `make clock-report`, the threshold count, the floorplan check and the spare check on the same layouts:
+
+| Figure | Final (r35) | Derivative (r44) |
+|---|---|---|
+| SRAM macros and SRAM clock pins | 14 fakeram_256x64, 14 pins | 6 fakeram_256x128 and 2 fakeram_256x64, 8 pins |
+| Synthesized cells | 31,402 | 31,755 |
+| Placed cells | 38,249 | 38,293 |
+| Cell area | 5,980.3 um2 | 6,010.6 um2 |
+| Rows and utilization (planned from the netlist) | 9,051.3 um2, 53.4% | 9,168.2 um2, 53.0% (53.2% measured) |
+| Global route, last overflow | 2 tracks | 1 track on one M6 gcell edge over the west pair's far end, none at a channel mouth |
+| Workload power at TT (SRAMs an estimate) | 62.129 mW (SRAMs 47.50) | 60.999 mW (SRAMs 46.24) |
+| Leakage at TT | 1.864 mW | 1.084 mW |
+| Setup, SS | +28.2 ps | +37.3 ps |
+| Hold, FF (func and shift) | +9.8 ps | +11.0 ps func, +9.8 ps shift |
+| core_clk insertion, SS | 243.4 ps | 238.3 ps |
+| core_clk skew, SS | 26.7 ps | 20.9 ps |
+| SRAM clock pins, SS | 220.9 to 243.4 ps (22.5 ps spread) | 226.6 to 238.3 ps (11.7 ps spread) |
+| SLVT and LVT shares of cells | 7.9%, 20.0% | 7.8%, 17.5% |
+| Static IR drop, VDD and VSS | 0.88%, 0.95% (3 mW per SRAM) | 0.98%, 0.95% (6 mW per wide macro, 3 mW per narrow) |
+| Spare cells | 1,023 cells, 111.6 um2 (1.87%), 31 clusters | 957 cells, 104.4 um2 (1.74%), 29 clusters, farthest cell 19.0 um |
+
+The kit's timing views give both macros the same energy per access and the same leakage (128.9 uW), so the derivative's lower SRAM power and leakage come from six fewer instances in those views, not from a measured difference. The derivative takes the odd column of each pair from the held output of the even column's read, which the macro's own clock gate keeps by giving the macro no edge in that cycle, so it needs no column register (design specification, section 14.3; assertion `odd_column_held`). Its grid joins every rail to the M5 straps (`scripts/rail_vias.py`; the base grid's middle band has a VDD rail with 7 of 32 stacks), and each Gram macro's clock gate stands within 4 um of its clock pin.
+
+How the derivative closed (runs/r38_wide_derivative.rst): the first grid left the top VDD rail of the east band joined at 4 of 7 straps, so the SRAM grid now reaches half the keep-out past each macro (r39); M6, the only horizontal layer over a macro, overflowed by 6 tracks over the west pair's far end, so global routing holds back 20% of M5 to M7 instead of 25% in the derivative (r40); timing repair took the buffers off four ports and one chain started at its pin unbuffered, so the port nets are held from global placement and each scan input gets a buffer (r41, r43). The GDS stage had passed without writing a GDS (KLayout's exit code ignores the script's exit); it now fails without one.
+
+### Release 1.3
+
+Release 1.3 added the fast grade, the final revision at 1.2 GHz (833 ps, `axil_clk` 1,666 ps) on the same footprint, signed off under `signoff/mdet_fast.toml` against the locked limits of the fast grade (design specification, section 13; integration notes, section 12). A `make signoff` from a clean clone of commit `5f02905` (runs r34 to r37) rebuilt the four revisions and gave SIGNOFF PASS on all four; it took 151 minutes with the release runs sharing the machine, and a later rebuild of the landed head with nothing else running took 153 minutes, so the overlap did not lengthen it. Sign-off's release bars then passed on all four (runs/signoff_excerpt_1_3.txt).
 
 The final revision of release 1.2 against the fast grade, from sign-off's figures (r25 and r33), `make clock-report`, the threshold count and the spare check on the same layouts:
 
@@ -70,34 +101,34 @@ Metal fix 1 (run r26), from sign-off's figures, the patch record (runs/fix1_patc
 | Masks changed | 12: M2 to M7 and V1 to V6; every layer below M1, M1 and M8, M9 identical |
 | Hold mended | no spare buffer needed |
 
-The table below gives each target of the specification with the figures measured on each revision of release 1.2 and on the fast grade of release 1.3. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
+The table below gives each target of the specification with the figures measured on each revision of release 1.2, on the fast grade of release 1.3 and on the derivative of release 1.4. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
 
-| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (r33) | Source |
-|---|---|---|---|---|---|---|
-| Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | 12 runs pass (the final revision's bench, at 833 ps) | sign-off bench, gatesim |
-| Throughput | at most 48 cycles a vector | 48 | 48 | 48 | 48 (25.0 M vectors/s at 833 ps) | bench run `workload` |
-| Update loop (requirement 2) | 8 cycles to the broadcast | assertion holds | assertion holds | assertion holds | assertion holds | loop assertion in the RTL |
-| Setup, core_clk 941 ps (fast grade 833 ps) | slack >= 0 | +37.3 ps SS (TT +183.8, FF +249.4) | +28.2 ps SS (TT +174.9, FF +246.3) | +24.2 ps SS (TT +175.4, FF +244.8) | at 833 ps: +29.8 ps SS (TT +136.0, FF +188.4) | sign-off, func |
-| Hold, FF | slack >= 0, block margin +5 ps | +10.0 ps func and shift | +9.8 ps func and shift | +10.0 ps func and shift | +10.0 ps func and shift | sign-off |
-| core_clk insertion | at most 350 ps | 249.9 ps SS, 163.6 ps FF | 243.4 ps SS, 151.4 ps FF | 249.7 ps SS | 245.9 ps SS, 159.2 ps FF | *own* clock report |
-| axil_clk insertion | at most 420 ps | 244.3 ps SS | 228.9 ps SS | 244.0 ps SS | 227.9 ps SS | *own* clock report |
-| Skew | within 80 ps | 26.6 ps core_clk, 2.9 ps axil_clk, SS | 26.7 ps core_clk, 1.9 ps axil_clk, SS | 26.1 ps core_clk, 2.9 ps axil_clk, SS | 33.5 ps core_clk, 3.2 ps axil_clk, SS | *own* clock report |
-| SRAM clock pins | balanced with the flip-flops | 226.5 to 249.8 ps SS | 220.9 to 243.4 ps SS | 226.3 to 249.5 ps SS | 225.7 to 245.9 ps SS | *own* clock report |
-| Port budgets | 420 ps in, 380 ps out; 940 ps AXI4-Lite | met | met | met | met, not scaled with the period | sign-off slack, constrained |
-| SLVT share | at most 35% of cells | 8.3% of 35,967 | 7.9% of 38,249 | 8.3% of 35,967 | 13.3% of 39,259 | *own* threshold count |
-| Outline | 3:2 at 51% from the base netlist, frozen | 172.962 x 115.290 um core, die 20,568 um2 (at most 20,569) | the same, frozen check passes | the same, frozen check passes | the same, frozen check passes | sign-off goals, frozen |
-| Utilization of the rows | base 51%, final 53.4% and fast grade 55.0% (each planned from its netlist; the requirements' estimate for the final revision was near 55%), within 1.5 points | 50.6% | 53.4% | 50.6% (the base floorplan) | 55.0% (planned from its netlist) | *own* floorplan check |
-| Spare cells | about 2% of the standard-cell area, every cell within 25 um of a cluster | 1.98%, 18.9 um | 1.87%, 19.0 um | 54 of 1,023 used | 1.82%, 18.8 um | *own* spare check, patch record |
-| Metal-only change | cells unchanged, layers below M1 identical | | | 0 cells added, removed, moved or resized; below M1 identical |  | sign-off frozen, *own* layer comparison |
-| Pins and macros identical across revisions and releases | identical | identical to release 1.1 | identical to the base and to release 1.1 | identical to the base | identical to the base | *own* layout comparison |
-| Signal routing | M1 to M7 | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | sign-off routing |
-| Static IR drop | within 2% per rail, SRAM at 3 mW (fast grade 3.4 mW) | 1.28% worst rail | 0.95% worst rail | 1.28% worst rail | 1.16% worst rail at 3.4 mW per SRAM | sign-off ir |
-| DRC, LVS | clean | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | sign-off drc, lvs |
-| Scan | 16 chains, shift through each | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | *own* scan shift simulation |
-| Four-state reset | no unknown control output | passes | passes | passes | passes | *own* four-state check |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
-| Size | about 30,000 cells at W = 10, at most 64,050 (1.5 times the planned 42,700) | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | 32,646 synthesized | sign-off size |
+| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (r33) | Derivative (r44) | Source |
+|---|---|---|---|---|---|---|---|
+| Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | 12 runs pass (the final revision's bench, at 833 ps) | 12 runs pass (the final revision's bench, unchanged), RTL and netlists | sign-off bench, gatesim |
+| Throughput | at most 48 cycles a vector | 48 | 48 | 48 | 48 (25.0 M vectors/s at 833 ps) | 48 | bench run `workload` |
+| Update loop (requirement 2) | 8 cycles to the broadcast | assertion holds | assertion holds | assertion holds | assertion holds | assertion holds | loop assertion in the RTL |
+| Setup, core_clk 941 ps (fast grade 833 ps) | slack >= 0 | +37.3 ps SS (TT +183.8, FF +249.4) | +28.2 ps SS (TT +174.9, FF +246.3) | +24.2 ps SS (TT +175.4, FF +244.8) | at 833 ps: +29.8 ps SS (TT +136.0, FF +188.4) | +37.3 ps SS (TT +175.8, FF +243.0) | sign-off, func |
+| Hold, FF | slack >= 0, block margin +5 ps | +10.0 ps func and shift | +9.8 ps func and shift | +10.0 ps func and shift | +10.0 ps func and shift | +11.0 ps func, +9.8 ps shift | sign-off |
+| core_clk insertion | at most 350 ps | 249.9 ps SS, 163.6 ps FF | 243.4 ps SS, 151.4 ps FF | 249.7 ps SS | 245.9 ps SS, 159.2 ps FF | 238.3 ps SS, 153.3 ps FF | *own* clock report |
+| axil_clk insertion | at most 420 ps | 244.3 ps SS | 228.9 ps SS | 244.0 ps SS | 227.9 ps SS | 237.8 ps SS | *own* clock report |
+| Skew | within 80 ps | 26.6 ps core_clk, 2.9 ps axil_clk, SS | 26.7 ps core_clk, 1.9 ps axil_clk, SS | 26.1 ps core_clk, 2.9 ps axil_clk, SS | 33.5 ps core_clk, 3.2 ps axil_clk, SS | 20.9 ps core_clk, 2.6 ps axil_clk, SS | *own* clock report |
+| SRAM clock pins | balanced with the flip-flops | 226.5 to 249.8 ps SS | 220.9 to 243.4 ps SS | 226.3 to 249.5 ps SS | 225.7 to 245.9 ps SS | 226.6 to 238.3 ps SS, 8 pins | *own* clock report |
+| Port budgets | 420 ps in, 380 ps out; 940 ps AXI4-Lite | met | met | met | met, not scaled with the period | met | sign-off slack, constrained |
+| SLVT share | at most 35% of cells | 8.3% of 35,967 | 7.9% of 38,249 | 8.3% of 35,967 | 13.3% of 39,259 | 7.8% of 38,293 | *own* threshold count |
+| Outline | 3:2 at 51% from the base netlist, frozen | 172.962 x 115.290 um core, die 20,568 um2 (at most 20,569) | the same, frozen check passes | the same, frozen check passes | the same, frozen check passes | the same, frozen check passes | sign-off goals, frozen |
+| Utilization of the rows | base 51%, final 53.4% and fast grade 55.0% (each planned from its netlist; the requirements' estimate for the final revision was near 55%), within 1.5 points | 50.6% | 53.4% | 50.6% (the base floorplan) | 55.0% (planned from its netlist) | 53.2% (planned 53.0% from its netlist and rows) | *own* floorplan check |
+| Spare cells | about 2% of the standard-cell area, every cell within 25 um of a cluster | 1.98%, 18.9 um | 1.87%, 19.0 um | 54 of 1,023 used | 1.82%, 18.8 um | 1.74%, 19.0 um | *own* spare check, patch record |
+| Metal-only change | cells unchanged, layers below M1 identical | | | 0 cells added, removed, moved or resized; below M1 identical |  | | sign-off frozen, *own* layer comparison |
+| Pins and macros identical across revisions and releases | identical | identical to release 1.1 | identical to the base and to release 1.1 | identical to the base | identical to the base | pins, pin order, abstract pins and view interfaces identical to the base; macros, rows, keep-outs and grid changed by design | *own* layout comparison |
+| Signal routing | M1 to M7 | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | M2 to M7, 0 router markers | sign-off routing |
+| Static IR drop | within 2% per rail, SRAM at 3 mW (fast grade 3.4 mW); derivative within 1.3% per rail, wide macro at 6 mW | 1.28% worst rail | 0.95% worst rail | 1.28% worst rail | 1.16% worst rail at 3.4 mW per SRAM | 0.98% worst rail, within its 1.3%, 6 mW per wide macro | sign-off ir |
+| DRC, LVS | clean | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | 0 violations; LVS passed | sign-off drc, lvs |
+| Scan | 16 chains, shift through each | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | 1,536 bits through 16 chains of 462 to 463 | 1,536 bits through 16 chains of 489 to 490 | 1,536 bits through 16 chains of 501 to 502 | *own* scan shift simulation |
+| Four-state reset | no unknown control output | passes | passes | passes | passes | passes | *own* four-state check |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
+| Size | about 30,000 cells at W = 10, at most 64,050 (1.5 times the planned 42,700) | 29,839 synthesized | 31,402 synthesized | 29,407 synthesized (fix RTL) | 32,646 synthesized | 31,755 synthesized | sign-off size |
 
 The requirements expected the final revision near 55% of the rows, from their estimate of about 8% more logic. The drop as specified adds 5.5% of synthesized cell area, so the specification plans the final revision at 53.4% of the rows, derived from its own netlist as the base's 51% is (design specification, section 7.1), and the floorplan check holds it there within 1.5 points. No logic is added to reach a size; the spare cells are the only cells that serve no function yet, as the requirements ask.
 
@@ -111,19 +142,23 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 
 - **Fast grade port structure (review finding G3).** `m_det_tready` still reaches the det_out entries' enables through logic, and `s_vec_tready` and `m_det_tvalid` leave through one gate after two registers. The fast grade meets the absolute port budgets without the change (`m_det_tready` into the entries +51.7 ps at sign-off's extraction), so no path called for it; the structure that the review asked for is not built.
 - **Fast grade thresholds.** No region-wide LVT assignment was planned for the lane and update cones: synthesis and repair at 833 ps chose each cell's threshold (SLVT 13.3%, LVT 19.4%), and the release 1.1 threshold recovery ran after them. Leakage at TT rose only from 1.864 to 1.881 mW.
-- **Weak rail in the base grid.** The middle band's top VDD rail is joined to the M5 straps by only 7 via stacks. The fast grade keeps logic off its rows; the base and final revisions (1.28% and 0.95% worst drop) still place cells there, and the grid, frozen since release 1.0, was not changed.
-- **Fast grade global route** ends with 7 overflowing tracks on 7 gcell edges (final revision 2, base 15); detailed routing then reports 0 violations.
+- **Weak rail in the base grid.** The middle band's top VDD rail is joined to the M5 straps by only 7 of 32 via stacks (`scripts/rail_vias.py` fails on the base grid for that rail). The fast grade keeps logic off its rows; the base and final revisions (1.28% and 0.88% on VDD) still place cells there, and the grid, frozen since release 1.0, was not changed. The derivative's redrawn grid joins every rail.
+- **Global route overflow.** The fast grade's global route ends with 7 overflowing tracks on 7 gcell edges (final revision 2, base 15), and the derivative's with 1 track on one M6 gcell edge over the far end of the west macro pair (27.4 to 29.6 um, 4.6 to 6.8 um), none at a channel mouth; detailed routing then reports 0 violations in each. The derivative's global route was not brought to zero before detailed routing.
 - **Final revision hold buffers.** Release 1.2's final revision has 2,500 flow hold buffers against 1,978 in release 1.1 (runs/r30_fast_census.rst): 135 more on scan inputs, from the 62 spare flip-flops in the chains, and the rest on functional D pins fed from the stream input ports (Gram fill +125, det_out +104, vector buffer +60, Gram store +45) and from logic. Why the port-fed classes grew is not established. The final revision's setup fell from +32.7 to +28.2 ps in release 1.2, likewise without an established cause.
-- **Release 1.3 runs overlapped.** To land in time, the release runs of the base, final and fix 1 ran while the clean rebuild built and signed off the later revisions, and CI ran beside them (on separate pinned cores); the clean rebuild therefore took 151 minutes instead of about 100.
+- **Derivative's port buffers.** Timing repair had taken the buffers off four ports and one scan chain started at its pin; the derivative holds its port nets from global placement and buffers each scan input. The released revisions keep their flow unchanged: their scan inputs start their chains as before, and a restitch rule that also takes a scan input buffer sized to a hold buffer is applied to the derivative only, because it changed the base layout.
+- **Start-up of the Gram store assertions.** `odd_column_held` waits three cycles out of reset, since Verilator's random start state gives arbitrary history in the first cycles; `fill_meets_load` has no such wait and has not failed at start-up in any run.
+- **Wide macro model in two states.** Verilator turns the model's unknown output into a random value, so a design leaning on a held output is caught by the four-state runs (the model self-test and the four-state checks), not by sign-off's two-state bench.
+- **Derivative utilization.** The plan estimated about 53.5% with a 192-bit column register; the derivative takes the odd column from the held output, so it is planned at 53.0% from its own netlist.
+- **Repeated code.** The two SRAM models share their structure, the derivative's layout comparison target repeats the fast grade's, and the floorplan check's macro checks of the base and the derivative share a loop (duplicates D2 to D4 against release 1.3).
 - **Spares near the vector input.** The four clusters within 25 um of the vector input logic hold exactly the eight flip-flops that metal fix 1 needed; its patch reached clusters up to 48.6 um away. A larger fix there would need spares 30 to 60 um away.
 - **Metal fix 1's method.** The differing logic is found by random simulation (65,536 patterns) and proved only by sign-off's equivalence check of the fixed layout. The mapping scales the routed base's times by 6, a ratio read off this layout's first routed trials. The patch's hold mending by spare buffers ran only outside the committed flow (five buffers with the floor at 12 ps), and the message for "no free buffer for hold" has no failing test. Spares used by the fix are not held to the spare record by the spare check on fix 1; sign-off's frozen check holds every cell's master and place instead.
 - **Bench of the bounded wait.** A discard during a wait, a core reset during a wait and bank 1 are not in the cases. Four hand-made changes of the wait logic pass the bench and are taken as unable to change an output by reasoning only (runs/bounded_wait_bench.rst). In the four-state simulator the loop assertion fails at all lanes while lone pairs run before any pair since power-up has used the B slot, on the base RTL too; Verilator does not show it.
 - **Hold buffers** on functional D, SRAM and logic inputs grew in release 1.1 (runs/r16_scan_restitch.rst, section 3); remaining SI buffers sit at leaf-group boundaries and behind `scan_in`. Not revisited.
-- **Mutants.** Three control mutants survive in each revision (92, 96 and 109 of the base draw, 110 in fix 1 and the final), within the bars, and none is proved equivalent (runs/bench_mutants.rst). In the final revision a change of the momentum layer condition from layer 2 to layer 1 would also survive, since layer 0 writes zeros (design review, F9).
-- **Equivalence.** Sign-off's RTL check settles 632 of 23,419 compare points of the base, 656 of 24,749 of the final revision and 631 of 23,437 of metal fix 1 by random simulation only. The CI proof treats unknown values as don't-care.
+- **Mutants.** Three control mutants survive in each revision (92, 96 and 109 of the base draw, 110 in fix 1 and the final, 92, 97 and 111 of the derivative's draw, all in the sequencer's load control), within the bars, and none is proved equivalent (runs/bench_mutants.rst). In the final revision a change of the momentum layer condition from layer 2 to layer 1 would also survive, since layer 0 writes zeros (design review, F9).
+- **Equivalence.** Sign-off's RTL check settles 632 of 23,419 compare points of the base, 656 of 24,749 of the final revision 631 of 23,437 of metal fix 1 and 657 of 25,246 of the derivative by random simulation only. The CI proof treats unknown values as don't-care.
 - **Scan.** The shift simulation checks shift only; capture and pattern generation are not run. Shift hold is repaired through 10 ps of extra axil_clk hold uncertainty in the tree stage; the flow's hold margins were not revisited.
-- **Flat chip timing** is not run here; hold inside the block is +10.0, +9.8 and +10.0 ps at FF.
-- **IR drop** is static, fed from the supply pins on M9; no bump map exists yet.
+- **Flat chip timing** is not run here; hold inside the block is +10.0, +9.8, +10.0, +10.0 and +9.8 ps at FF (base, final, fix 1, fast grade, derivative).
+- **IR drop** is static, fed from the supply pins on M9; no bump map exists yet. The SRAMs' power, and so their share of the drop, is an estimate from their typical views and the specification's figures per macro.
 
 ## Test command
 
@@ -131,9 +166,11 @@ Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; sign-off's function checks (lock, design, bench, coverage and mutants) of the base revision, the final revision, metal fix 1 and the fast grade; the fast grade's constraints against what their generator writes, and an edited copy that must fail; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of commit `8df99cf` in 16 minutes (24 checks), with the release runs sharing the machine; later commits change only documents and run records. `make signoff` rebuilds the four revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the four sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1 and the fast grade with the base; it exits non-zero on any failure.
+This is what `.ci/run` calls on every landing: the model's self-check; the fast grade's and the derivative's constraints against what their generator writes, and an edited copy that must fail; the wide macro model's self-test with the kit's model and four spoiled copies that must fail; the layout comparison with the derivative's allowances (a moved macro passes as a change, a moved pin fails); sign-off's function checks (lock, design, bench, coverage and mutants) of all five revisions, side by side with three jobs each; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. CI_TIME_SENTENCE `make signoff` rebuilds the five revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the five sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1, the fast grade and the derivative with the base; it exits non-zero on any failure. `make signoff SIGNOFF_FLAGS=--release` holds every configuration to the release bars in the same pass.
 
 ## Revisions
+
+The wide-memory derivative is the final revision's sources and patches with one more, `eco/50_wide_rtl.patch` (the wide SRAM wrapper with its clock gate and the Gram store's pair fill and load), applied by `make wide-src`, and is built in `build/wide` by `make wide-layout` with the constraints `constraints/mdet_wide_func.sdc` and `constraints/mdet_wide_shift.sdc` (`make wide-sdc`, which adds the wide macro to the SRAM derate). Its floorplan stage queries the outline and pins from the base revision's routed database of the same build, places its own macro row and draws its grid; its own steps in the shared flow scripts run only with `FLOW_GRADE = wide`, so the other four revisions build as before. `models/fakeram_256x128.sv` is the project's model of the wide macro (whole-word write, unknown output after an edge with the enable low). `make wide-own-checks` runs its own checks and `make wide-identity-check` compares its layout and views with the base.
 
 The fast grade is the final revision's sources (`make fast-src`, the same patches and no RTL patch of its own) built at 833 ps in `build/fast` by `make fast-layout`, on the base revision's grid database like the final revision, with the constraints `constraints/mdet_fast_func.sdc` and `constraints/mdet_fast_shift.sdc`, which `scripts/derived_sdc.py` writes from the final revision's (`make fast-sdc`; `make fast-sdc-check` compares). Its own steps in the shared flow scripts run only with `FLOW_GRADE = fast`, which only its build sets, so the other three revisions build as before. `make fast-own-checks` runs its own checks and `make fast-identity-check` compares its layout and views with the base.
 
@@ -143,7 +180,7 @@ Metal fix 1 of the base revision (the bounded wait and fix number 1 in `VERSION`
 
 ## Hand-off
 
-`make handoff` writes each revision's views, the base revision's to `build/handoff/`, the final revision's to `build/final/handoff/`, metal fix 1's to `build/fix1/handoff/` and the fast grade's to `build/fast/handoff/` (`make fast-handoff` for it alone): GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). In the release 1.2 build (runs r27 to r29) the SDC of each of the three revisions matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps. The integration notes say how the final views replace the base views (section 8) and what the fast grade changes for the integrator (section 12).
+`make handoff` writes each revision's views, the base revision's to `build/handoff/`, the final revision's to `build/final/handoff/`, metal fix 1's to `build/fix1/handoff/` the fast grade's to `build/fast/handoff/` (`make fast-handoff` for it alone) and the derivative's to `build/wide/handoff/` (`make wide-handoff`): GDS, abstract LEF, a Liberty timing view for each of SS, TT and FF (each written with only its own corner loaded), the netlist, sign-off's SPEF and the SDC of both modes at each corner, with every port delay written as a number (integration notes, section 3). It then reads each SDC in a fresh timer session and compares its port slacks with the flow's SDC and with sign-off's, which needs sign-off's reports of the same layout (`make signoff` first). In the release 1.2 build (runs r27 to r29) the SDC of each of the three revisions matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps. The integration notes say how the final views replace the base views (section 8), what the fast grade changes for the integrator (section 12), what the derivative changes (section 13: macros, memory test list, IR share, power) and, in section 7.4, each revision's IR drop per rail and what is left for the chip. The views of each corner are written in sessions of their own, side by side.
 
 Metal fix 1 changes only metal and vias of the base revision's routed layout. `make fix1-handoff`, which `make handoff` also runs, writes its views to `build/fix1/handoff/` in the same way, from the layout in `build/fix1/flow/`. `make fix1-gds-compare` compares its GDS with the base GDS layer by layer and fails if any layer below M1 differs, and its report lists the metal and via layers that changed. `make fix1-identity-check` compares its views with the base views (integration notes, section 10).
 
@@ -156,12 +193,12 @@ The sign-off command `signoff` must be installed; only its SIGNOFF PASS signs th
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `models/` | behavioural model of the SRAM macro for every simulation |
+| `models/` | behavioural models of the two SRAM macros for every simulation |
 | `model/` | bit-accurate reference model, its self-check and the case generator |
 | `tb/`, `tests/` | top-level testbench, its cases, the scan and four-state checks |
-| `constraints/` | SDC of the modes `func` and `shift`, and the fast grade's, written from them |
-| `flow/` | layout stages from floorplan to GDS and ECO, and the final revision's entry stage |
-| `eco/` | patches that make the final revision and metal fix 1 from the base sources |
+| `constraints/` | SDC of the modes `func` and `shift`, and the fast grade's and the derivative's, written from them |
+| `flow/` | layout stages from floorplan to GDS and ECO, the final revision's entry stage and the derivative's floorplan |
+| `eco/` | patches that make the final revision, metal fix 1 and the derivative from the base sources |
 | `tools/` | synthesis script and everything that names the tools |
 | `scripts/` | floorplan, clock, threshold and CI checks of the project's own |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
