@@ -451,6 +451,23 @@ wide-route: wide-src eco
 wide-layout: wide-src eco
 	$(WIDE_MAKE) gds
 
+# Congestion picture of the derivative's clock tree database, routed
+# globally by OpenROAD with the flow's track reserve, for the run record;
+# and the worst read and write path of each Gram macro at placement
+.PHONY: wide-congestion-map wide-gram-paths
+WIDE_CONGESTION_PNG ?= runs/r43_groute_congestion.png
+
+wide-congestion-map:
+	FLOW_GRADE=wide PLATFORM_DIR=$(PLATFORM_DIR) TREE_DEF=$(WIDE_BUILD)/flow/6_cts.def \
+	    REPORT=$(WIDE_BUILD)/congestion_map.rpt PICTURE=$(WIDE_CONGESTION_PNG) QT_QPA_PLATFORM=offscreen \
+	    $(PINNED) openroad -exit scripts/congestion_map.tcl > $(WIDE_BUILD)/congestion_map.log 2>&1
+	@grep -A12 'Final congestion report' $(WIDE_BUILD)/congestion_map.log
+
+wide-gram-paths:
+	FLOW_GRADE=wide PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(WIDE_BUILD)/flow/5_place.def SDC=constraints/mdet_wide_func.sdc \
+	    $(PINNED) openroad -no_splash -exit scripts/gram_paths.tcl > $(WIDE_BUILD)/gram_paths.log 2>&1
+	@awk '/^macro/ { macro = $$2 " " $$3 } / \((MET|VIOLATED)\)/ { print macro, $$1, $$(NF - 1), $$NF }' $(WIDE_BUILD)/gram_paths.log
+
 # The wide macro's model against its self-test, and the kit's stub and
 # spoiled copies of the model, which must each fail for their own reason
 .PHONY: wide-model-check

@@ -66,6 +66,48 @@ Causes and fixes
   ports and their buffers are held from global placement, and each scan
   input gets a buffer after stitching (r41, r43).
 
+Arrangement at placement
+------------------------
+
+The unit picture of r38's placement (doc/placement_wide.png shows r43's,
+which looks the same) put each part's lanes over and beside its pair, the
+vector buffer and the fill logic by the west pins, the update unit and
+result buffer in the field east of the row, and the Gram store's address
+and clock gates at the channels' south ends. ``make wide-gram-paths`` timed
+each Gram macro's worst read path (macro clock through the read outputs to
+the load bus) and write path (into the write data) at SS on r43's placed
+database, with placement wire estimates and ideal clocks:
+
+======================  ===============  ================
+Macro                   Read slack, ps   Write slack, ps
+======================  ===============  ================
+bank 0, part 0          +491.2           +489.6
+bank 0, part 1          +497.0           +499.0
+bank 0, part 2          +467.8           +642.4
+bank 1, part 0          +533.5           +489.2
+bank 1, part 1          +539.9           +518.4
+bank 1, part 2          +506.4           +643.5
+======================  ===============  ================
+
+No read or write path is near its budget, and no other arrangement was
+tried: the south row with part 0 at the east end kept the read outputs
+beside the load bus and the lanes of each part.
+
+Congestion at global route
+--------------------------
+
+The picture below (``make wide-congestion-map``) is OpenROAD's own global
+route of r43's clock tree database with the flow's layer reserve (25% on
+M2 to M7, 20% on M5 to M7), drawn as its routing congestion heat map from
+blue (free) to red (full); the macros read full since their M1 to M4 are
+blocked. That router ended with no overflow. The flow's router, on the
+same database, ended with one track over on one M6 gcell edge over the
+far end of bank 1, part 2, and none at a channel mouth. The channels
+carry the most demand along their length, and their mouths at the band
+are no hotter than the channels.
+
+.. image:: r43_groute_congestion.png
+
 Sign-off of r43 (run r44)
 -------------------------
 
