@@ -1130,7 +1130,7 @@ weight 0                  (157.302, 1.104)      N
 weight 1                  (157.302, 74.328)     FS
 ========================  ====================  ===========
 
-The band of logic above the row is 29.1 um tall, under the north pins, with
+The band of logic above the row is 30.2 um tall, under the north pins, with
 a 26.5 um wide field east of the row for the update unit and the result
 buffer. The base's outline, rows, tracks and pins are taken from the base's
 routed database by query (``flow/pin_query.tcl``), the macros are placed

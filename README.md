@@ -136,7 +136,7 @@ LVS traces the metal to the cells' pins, since the kit has no device deck. Of th
 
 ### Rebuilding earlier releases
 
-Release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its clean build ran), and release 1.0 is commit `875afa6`. Rebuild one in a worktree of its own, with its own build folder: `git worktree add ../mdet-1.1 774ea20`, then `make signoff` inside `../mdet-1.1`. `make release-compare RELEASE_BUILD=../mdet-1.1/build` in this checkout then compares the base and final revisions with that release's.
+Release 1.3 is commit `9a099c2` (its clean build ran at `5f02905`), release 1.2's clean build ran at `a1dd670`, release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its clean build ran), and release 1.0 is commit `875afa6`. Rebuild one in a worktree of its own, with its own build folder: `git worktree add ../mdet-1.1 774ea20`, then `make signoff` inside `../mdet-1.1`. `make release-compare RELEASE_BUILD=../mdet-1.1/build` in this checkout then compares the base and final revisions with that release's.
 
 ## Open items
 
