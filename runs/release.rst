@@ -1,7 +1,49 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.3, 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.4, 1.3, 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.4 sign-off
+======================
+
+1. Record run
+=============
+
+The derivative's layout was built in the project's checkout at 8 threads
+(``make wide-layout``, run r43; the same DEF came out at 7 threads) and
+signed off with ``--record`` (run r44: SIGNOFF PASS, 29 checks), which
+added the derivative's rows to runs/signoff.csv. Its own checks passed
+(``make wide-own-checks``), its views were written (``make wide-handoff``,
+six hand-off SDC checks pass) and ``make wide-identity-check`` found it
+identical to the base in die, core, tracks, pins, abstract pins and
+obstruction layers, view interfaces and GDS outline, with rows, macros,
+keep-outs and grid reported as changed. The four revisions of release 1.3
+were not signed off again for the record: their layouts are byte-identical
+to release 1.3's, whose record rows stand.
+
+2. Clean rebuild with the release bars
+======================================
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` ran in
+a fresh clone of commit ``010f20a``, placed beside the locked files, with
+an empty build folder (runs r45 base, r46 final, r47 metal fix 1, r48 fast
+grade, r49 derivative). Each revision's sign-off in it ran with the release
+bars, so no separate release run was needed and none overlapped the
+rebuild. REBUILD_RESULT
+
+3. Against release 1.3
+======================
+
+RELEASE_COMPARE
+
+4. The release commit
+=====================
+
+Release 1.4 is the commit that records these runs. The clean rebuild ran at
+``010f20a``; later commits change documents, run records and the
+Makefile's targets and two scripts that draw the run record's congestion
+picture and Gram path table, none of which is an input of a layout stage.
 
 ======================
 Release 1.3 sign-off
