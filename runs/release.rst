@@ -30,12 +30,51 @@ a fresh clone of commit ``010f20a``, placed beside the locked files, with
 an empty build folder (runs r45 base, r46 final, r47 metal fix 1, r48 fast
 grade, r49 derivative). Each revision's sign-off in it ran with the release
 bars, so no separate release run was needed and none overlapped the
-rebuild. REBUILD_RESULT
+rebuild. It synthesized and laid out the base and final
+revisions, the fast grade and the derivative to GDS, made metal fix 1 on
+the base's routed database, ran the five sign-off configurations with the
+release bars (record and lock included), every own check of each revision,
+the hand-off of all five, the layout comparison of the final revision, fix
+1, the fast grade and the derivative with the base, and the layer
+comparison of fix 1's GDS. The routed DEFs of the base, final, fix 1 and
+fast grade were byte-identical to release 1.3's (its clean build of runs
+r34 to r37), and the derivative's to run r43's. The target exited 0
+("signoff: five revisions signed off") after 132.6 minutes, with nothing
+but a 7.6-minute CI run in its first minutes sharing the machine.
+
+=====================================  ===========  ===========  ===========  ===========  ===========
+Item                                   Base (r45)   Final (r46)  Fix 1 (r47)  Fast (r48)   Wide (r49)
+=====================================  ===========  ===========  ===========  ===========  ===========
+sign-off with the release bars         PASS, 29     PASS, 30     PASS, 30     PASS, 30     PASS, 30
+setup SS, hold FF (ps)                 +37.3,       +28.2,       +24.2,       +29.8,       +37.3,
+                                       +10.0        +9.8         +10.0        +10.0        +9.8
+clock report SS, TT, FF                pass         pass         pass         pass         pass
+SLVT share                             8.3%         7.9%         8.3%         13.3%        7.8%
+scan shift, 16 chains                  pass         pass         pass         pass         pass
+four-state reset check                 pass         pass         pass         pass         pass
+floorplan check                        50.6%        53.4%        50.6%        55.0%        53.2%
+spare check and its failing case       pass, fails  pass, fails  not run      pass, fails  pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6       6 of 6       6 of 6       6 of 6       6 of 6
+layout comparison with the base        none         IDENTICAL    IDENTICAL    IDENTICAL    IDENTICAL but
+                                                                                           for rows,
+                                                                                           macros,
+                                                                                           keep-outs,
+                                                                                           grid
+=====================================  ===========  ===========  ===========  ===========  ===========
+
+Fix 1's GDS was the same as the base's below M1. Every check line of the
+five sign-off runs is in runs/signoff_excerpt_1_4.txt.
 
 3. Against release 1.3
 ======================
 
-RELEASE_COMPARE
+``make release-compare RELEASE_BUILD=<release 1.3's clean build>`` in the
+clone compared the base and final revisions with release 1.3's clean build
+(runs r34 and r35) and found both IDENTICAL in die, core of 1,387 rows, 860
+pins, 14 macros, 14 keep-outs, 42,184 supply shapes, abstract of 860 pins
+and 15 obstruction layers, three timing views of 858 pins and GDS outline.
+Their DEFs, and those of fix 1 and the fast grade, are byte-identical to
+release 1.3's.
 
 4. The release commit
 =====================

@@ -44,3 +44,8 @@ r41_wide_ports,eco,35.1,0.0,7.2,1 track on 1 gcell edge (M6),0,not taken,not tak
 r42_wide_signoff,signoff,not taken,not taken,not taken,1 track on 1 gcell edge (M6),0,not taken,not taken,not taken,whole sign-off of r41 (stopped after DRC and gate-level runs): electrical fails on scan_in[6] without a buffer; IR 1.04% VDD and 0.95% VSS; every other group run passed
 r43_wide_scan_in,eco,32.0,0.0,11.1,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,a buffer on every scan input; the layout released (byte-identical at 7 and 8 threads)
 r44_wide_record,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,SIGNOFF PASS with record (29 checks); IR 0.98% VDD and 0.95% VSS; own checks pass (insertion 238.3 ps SS; skew 20.9 ps; SRAM pins 226.6 to 238.3 ps; utilization 53.2%; spares 1.74% and 19.0 um; scan 16 chains of 501 to 502); views written and hand-off SDC checks pass; layout comparison with the base: identical but for rows macros keep-outs and grid
+r45_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff with the release bars from a clean clone of 010f20a; base DEF byte-identical to release 1.3 (r34); SIGNOFF PASS with release bars (29 checks); own checks pass
+r46_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to release 1.3 (r35); SIGNOFF PASS with release bars (30 checks; frozen included); own checks pass; identical to the base
+r47_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to release 1.3 (r36); SIGNOFF PASS with release bars (30 checks)
+r48_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to release 1.3 (r37); SIGNOFF PASS with release bars (30 checks)
+r49_clean_wide,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,same make signoff; derivative DEF byte-identical to r43; SIGNOFF PASS with release bars (30 checks; frozen and record included); own checks pass; views and hand-off SDC checks pass; identical to the base but for rows macros keep-outs grid; target exited 0 after 132.6 minutes
