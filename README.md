@@ -149,7 +149,7 @@ Release 1.3 is commit `9a099c2` (its clean build ran at `5f02905`), release 1.2'
 - **Start-up of the Gram store assertions.** `odd_column_held` waits three cycles out of reset, since Verilator's random start state gives arbitrary history in the first cycles; `fill_meets_load` has no such wait and has not failed at start-up in any run.
 - **Wide macro model in two states.** Verilator turns the model's unknown output into a random value, so a design leaning on a held output is caught by the four-state runs (the model self-test and the four-state checks), not by sign-off's two-state bench.
 - **Derivative utilization.** The plan estimated about 53.5% with a 192-bit column register; the derivative takes the odd column from the held output, so it is planned at 53.0% from its own netlist.
-- **Repeated code.** The two SRAM models share their structure, the derivative's layout comparison target repeats the fast grade's, and the floorplan check's macro checks of the base and the derivative share a loop (duplicates D2 to D4 against release 1.3).
+- **Repeated code.** Against release 1.3 the duplicate finder lists five places, left as they are: the two SRAM models share their structure, the two floorplan scripts' macro loops share their weight branch, the derivative's layout comparison target repeats the fast grade's, the floorplan check's macro checks of the base and the derivative share a loop, and the CI script counts side-by-side steps as it counts the others.
 - **Spares near the vector input.** The four clusters within 25 um of the vector input logic hold exactly the eight flip-flops that metal fix 1 needed; its patch reached clusters up to 48.6 um away. A larger fix there would need spares 30 to 60 um away.
 - **Metal fix 1's method.** The differing logic is found by random simulation (65,536 patterns) and proved only by sign-off's equivalence check of the fixed layout. The mapping scales the routed base's times by 6, a ratio read off this layout's first routed trials. The patch's hold mending by spare buffers ran only outside the committed flow (five buffers with the floor at 12 ps), and the message for "no free buffer for hold" has no failing test. Spares used by the fix are not held to the spare record by the spare check on fix 1; sign-off's frozen check holds every cell's master and place instead.
 - **Bench of the bounded wait.** A discard during a wait, a core reset during a wait and bank 1 are not in the cases. Four hand-made changes of the wait logic pass the bench and are taken as unable to change an output by reasoning only (runs/bounded_wait_bench.rst). In the four-state simulator the loop assertion fails at all lanes while lone pairs run before any pair since power-up has used the B slot, on the base RTL too; Verilator does not show it.
