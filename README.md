@@ -10,7 +10,7 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 ## Status: release 1.4
 
-Release 1.4 adds the wide-memory derivative (revision `wide`): the final revision with its Gram store on six `fakeram_256x128` macros, three in each bank, in place of twelve `fakeram_256x64`, and the weight store on its two `fakeram_256x64` (design specification, section 14; integration notes, section 13). It departs from requirement 1's Gram store of twelve 256 x 64 SRAMs by design, as a product variant; the four revisions of release 1.3 keep it and are unchanged. Its function, bench (locked, unchanged), latency, clocks and budgets are the final revision's; its outline, ports, pin shapes and places, pin order, abstract pins and view interfaces are the base's (`make wide-identity-check`), while its macros, rows, keep-outs and grid are its own. It is signed off under `signoff/mdet_wide.toml` against its locked limits, which hold static IR drop within 1.3% per rail with 6 mW per wide macro.
+Release 1.4 adds the wide-memory derivative (revision `wide`): the final revision with its Gram store on six `fakeram_256x128` macros, three in each bank, in place of twelve `fakeram_256x64`, and the weight store on its two `fakeram_256x64` (design specification, section 14; integration notes, section 13). It departs by design from the Gram store of twelve 256 x 64 SRAMs in requirement 1 of the customer's requirements, as a product variant; the four revisions of release 1.3 keep it and are unchanged. Its function, bench (locked, unchanged), latency, clocks and budgets are the final revision's; its outline, ports, pin shapes and places, pin order, abstract pins and view interfaces are the base's (`make wide-identity-check`), while its macros, rows, keep-outs and grid are its own. It is signed off under `signoff/mdet_wide.toml` against its locked limits, which hold static IR drop within 1.3% per rail with 6 mW per wide macro.
 
 A `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` from a clean clone of commit `010f20a` beside the locked files, with an empty build folder (runs r45 to r49), rebuilt the five revisions: the base, final, fix 1 and fast grade layouts byte-identical to release 1.3's and the derivative's to run r43. Every sign-off in it ran with the release bars, so the release runs were part of the rebuild and none overlapped it: SIGNOFF PASS with record and lock on all five (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30, `signoff/mdet_wide.toml` 30; runs/signoff_excerpt_1_4.txt), every own check passed, the views of all five were written with their hand-off SDC checks, the final revision, fix 1 and the fast grade were identical to the base and the derivative identical but for its rows, macros, keep-outs and grid, and it exited 0 after 132.6 minutes (runs/release.rst). `make release-compare` against release 1.3's clean build found the base and final revisions identical. Later commits change only documents, run records and two targets that draw the run record's congestion picture and Gram path table. Nothing is pending (`signoff/pending` is empty).
 
