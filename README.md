@@ -166,7 +166,7 @@ Release 1.3 is commit `9a099c2` (its clean build ran at `5f02905`), release 1.2'
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; the fast grade's and the derivative's constraints against what their generator writes, and an edited copy that must fail; the wide macro model's self-test with the kit's model and four spoiled copies that must fail; the layout comparison with the derivative's allowances (a moved macro passes as a change, a moved pin fails); sign-off's function checks (lock, design, bench, coverage and mutants) of all five revisions, side by side with three jobs each; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of commit `010f20a` in 7.6 minutes (29 checks), with the start of the release rebuild sharing the machine; later commits change only documents and run records. `make signoff` rebuilds the five revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the five sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1, the fast grade and the derivative with the base; it exits non-zero on any failure. `make signoff SIGNOFF_FLAGS=--release` holds every configuration to the release bars in the same pass.
+This is what `.ci/run` calls on every landing: the model's self-check; the fast grade's and the derivative's constraints against what their generator writes, and an edited copy that must fail; the wide macro model's self-test with the kit's model and four spoiled copies that must fail; the layout comparison with the derivative's allowances (a moved macro passes as a change, a moved pin fails); sign-off's function checks (lock, design, bench, coverage and mutants) of all five revisions, side by side with three jobs each; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free. It passed in a clean clone of commit `f3d20d2` in 7.5 minutes (29 checks) with nothing else running, and in a clone of `010f20a` in 7.6 minutes beside the start of the release rebuild; later commits change only the README. `make signoff` rebuilds the five revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the five sign-off configurations and every own check, writes the hand-off views and compares the final revision, fix 1, the fast grade and the derivative with the base; it exits non-zero on any failure. `make signoff SIGNOFF_FLAGS=--release` holds every configuration to the release bars in the same pass.
 
 ## Revisions
 
