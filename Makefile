@@ -51,12 +51,14 @@ synth:
 
 # With FROZEN_GRID naming a base grid DEF, the netlist is laid on that
 # outline, pin, macro and grid instead (final revision). With PIN_SOURCE
-# naming the base database, the outline and pins are queried from it and the
-# macros and grid are laid anew (wide-memory derivative).
+# naming the base database, its pins are queried from it and PIN_FLOORPLAN
+# lays them out with new macros and grid: on the base outline for the
+# wide-memory derivative, on a square one for the square-outline derivative.
+PIN_FLOORPLAN ?= wide_floorplan
 ifneq ($(PIN_SOURCE),)
 floorplan: synth
 	$(call stage,0_pins,$(FLOW)/base_pins.txt,$(PIN_SOURCE) flow/pin_query.tcl flow/load.tcl flow/libraries.tcl,PIN_RECORD=$(FLOW)/base_pins.txt $(call layout_recipe,pin_query,$(PIN_SOURCE)))
-	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash $(FLOW)/base_pins.txt.hash flow/wide_floorplan.tcl flow/macro_place.tcl $(LAYOUT_COMMON),PIN_RECORD=$(FLOW)/base_pins.txt $(call layout_recipe,wide_floorplan,$(SYNTH)/mdet.v))
+	$(call stage,1_floorplan,$(FLOW)/1_floorplan.odb,$(SYNTH)/mdet.v.hash $(FLOW)/base_pins.txt.hash flow/$(PIN_FLOORPLAN).tcl flow/macro_place.tcl $(LAYOUT_COMMON),PIN_RECORD=$(FLOW)/base_pins.txt $(call layout_recipe,$(PIN_FLOORPLAN),$(SYNTH)/mdet.v))
 	$(call stage,2_grid,$(FLOW)/2_grid.odb,$(FLOW)/1_floorplan.odb.hash flow/grid.tcl $(LAYOUT_COMMON),$(call layout_recipe,grid,$(FLOW)/1_floorplan.odb))
 else ifeq ($(FROZEN_GRID),)
 floorplan: synth
@@ -464,7 +466,7 @@ wide-congestion-map:
 	@grep -A12 'Final congestion report' $(WIDE_BUILD)/congestion_map.log
 
 wide-gram-paths:
-	FLOW_GRADE=wide PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(WIDE_BUILD)/flow/5_place.def SDC=constraints/mdet_wide_func.sdc \
+	FLOW_GRADE=wide GRAM_MACROS=6 PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(WIDE_BUILD)/flow/5_place.def SDC=constraints/mdet_wide_func.sdc \
 	    $(PINNED) openroad -no_splash -exit scripts/gram_paths.tcl > $(WIDE_BUILD)/gram_paths.log 2>&1
 	@awk '/^macro/ { macro = $$2 " " $$3 } / \((MET|VIOLATED)\)/ { print macro, $$1, $$(NF - 1), $$NF }' $(WIDE_BUILD)/gram_paths.log
 
@@ -519,6 +521,169 @@ wide-identity-check-fails:
 	    { echo "wide-identity-check-fails: failed, but not exactly as $(IDENTITY_CASES)/moved_pin.expected"; exit 1; }
 	@echo "wide-identity-check-fails: failed as expected"
 
+# ------------------------------------------------------------------------------
+# Square-outline derivative
+# ------------------------------------------------------------------------------
+
+# The derivative is the final revision's sources, unpatched, laid in its own
+# build folder on a square outline with the base's pins queried from the
+# base's routed database and its own macros, grid, tree, scan order and
+# spares. FLOW_GRADE switches the flow's derivative steps.
+SQUARE_BUILD ?= $(BUILD)/square
+SQUARE_MAKE = $(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(SQUARE_BUILD) \
+              PIN_SOURCE=$(abspath $(FLOW))/final.odb PIN_FLOORPLAN=square_floorplan \
+              SIGNOFF_CONFIG=signoff/mdet_square.toml FLOW_GRADE=square SPARE_RECORD=runs/spares_square.txt
+
+.PHONY: square-place square-route square-layout
+square-place: final-src eco
+	$(SQUARE_MAKE) place
+
+square-route: final-src eco
+	$(SQUARE_MAKE) route
+
+square-layout: final-src eco
+	$(SQUARE_MAKE) gds
+
+.PHONY: square-handoff square-own-checks square-synth-check square-sources-check square-sources-check-fails
+square-handoff:
+	@$(MAKE) --no-print-directory final-src
+	@$(SQUARE_MAKE) handoff-one
+
+square-own-checks:
+	@$(SQUARE_MAKE) own-checks
+
+# The derivative's netlist is the final revision's: synthesis sees the same
+# sources, constraints and script, so the two netlists must be equal.
+square-synth-check:
+	@$(SQUARE_MAKE) synth
+	@$(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(FINAL_BUILD) synth
+	cmp $(SQUARE_BUILD)/synth/mdet.v $(FINAL_BUILD)/synth/mdet.v
+	@echo "square-synth-check: the derivative's netlist is the final revision's"
+
+# In place of a second run of the final revision's function checks, the
+# derivative's sign-off configuration must name the same design, modes,
+# constraints, models, scan and crossings as the final revision's.
+SAME_FUNCTION = python3 scripts/same_function.py signoff/mdet_final.toml
+
+square-sources-check:
+	$(SAME_FUNCTION) signoff/mdet_square.toml
+
+# A copy that names the fast grade's design file must fail on it.
+square-sources-check-fails:
+	@mkdir -p $(BUILD)
+	@sed 's/^design  = "design_final.json"$$/design  = "design_fast.json"/' signoff/mdet_square.toml > $(BUILD)/mdet_square_other_design.toml
+	@if $(SAME_FUNCTION) $(BUILD)/mdet_square_other_design.toml > $(BUILD)/square_sources_check_fails.log 2>&1; then \
+	    echo "square-sources-check-fails: the altered configuration passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/square_sources_check_fails.log
+	@grep -qx 'FAIL design: design_final.json in signoff/mdet_final.toml, design_fast.json in $(BUILD)/mdet_square_other_design.toml' \
+	    $(BUILD)/square_sources_check_fails.log || \
+	    { echo "square-sources-check-fails: failed, but not on the design file"; exit 1; }
+	@echo "square-sources-check-fails: failed as expected"
+
+# Congestion picture from the flow's own global route reports, and the
+# worst read and write path of each Gram macro at placement
+.PHONY: square-congestion-map square-gram-paths
+SQUARE_CONGESTION_PNG ?= runs/r52_groute_congestion.png
+SQUARE_RUN            ?= r52
+
+square-congestion-map:
+	$(PINNED) $(PYTHON_EXE) scripts/congestion_picture.py --def $(SQUARE_BUILD)/flow/6_cts.def \
+	    --lef-dir $(PLATFORM_DIR)/lef --reports $(SQUARE_BUILD)/flow/7_first_congestion-1.rpt \
+	    --final-report $(SQUARE_BUILD)/flow/7_congestion.rpt --log $(SQUARE_BUILD)/flow/7_groute.log \
+	    --run $(SQUARE_RUN) --out $(SQUARE_CONGESTION_PNG)
+
+square-gram-paths:
+	FLOW_GRADE=square GRAM_MACROS=12 PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(SQUARE_BUILD)/flow/5_place.def SDC=$(FUNC_SDC) \
+	    $(PINNED) openroad -no_splash -exit scripts/gram_paths.tcl > $(SQUARE_BUILD)/gram_paths.log 2>&1
+	@awk '/^macro/ { macro = $$2 " " $$3 } / \((MET|VIOLATED)\)/ { print macro, $$1, $$(NF - 1), $$NF }' $(SQUARE_BUILD)/gram_paths.log
+
+SQUARE_PLACED ?= $(SQUARE_BUILD)/flow/final.def
+SQUARE_FAILS  ?= $(BUILD)/square_floorplan_fails
+SQUARE_TURNED  = u_gram_store.g_bank[0].g_group[1].g_part[2].u_sram.u_macro
+SQUARE_GATED   = u_gram_store.g_bank[0].g_group[0].g_part[0].u_sram.u_macro
+CHECK_SQUARE   = python3 scripts/check_floorplan.py --settings $(SQUARE_BUILD)/flow/1_floorplan.json --flow flow
+
+.PHONY: square-floorplan-check-fails
+
+# A copy of the placed layout with one south Gram macro turned from FS to S
+# and the clock gate of another moved 20 um north must fail on exactly
+# those. Turning the macro puts its clock pin on the far side from its gate,
+# so that gate fails as well. The layout's own failures, if any, show in
+# both runs and are set aside by comparing the two.
+square-floorplan-check-fails:
+	@mkdir -p $(SQUARE_FAILS)
+	@awk -v macro='$(SQUARE_TURNED)' -v gate='$(subst u_macro,u_clock_gate.g_strong.u_cell,$(SQUARE_GATED))' \
+	    '{ name = $$2; gsub(/\\/, "", name) } \
+	     name == macro && $$10 == "FS" { $$10 = "S" } \
+	     name == gate && $$6 == "(" { $$8 += 20000 } \
+	     { print }' $(SQUARE_PLACED) > $(SQUARE_FAILS)/altered.def
+	@test $$(diff $(SQUARE_PLACED) $(SQUARE_FAILS)/altered.def | grep -c '^>') = 2 || \
+	    { echo "square-floorplan-check-fails: the copy was not altered in two lines"; exit 1; }
+
+	@$(CHECK_SQUARE) --def $(SQUARE_PLACED) > $(SQUARE_FAILS)/unaltered.log 2>&1; \
+	    tail -n 1 $(SQUARE_FAILS)/unaltered.log | grep -Eq '^floorplan check: (pass|[0-9]+ failures)$$' || \
+	    { echo "square-floorplan-check-fails: the check did not finish on the unaltered layout"; exit 1; }
+	@if $(CHECK_SQUARE) --def $(SQUARE_FAILS)/altered.def > $(SQUARE_FAILS)/altered.log 2>&1; then \
+	    echo "square-floorplan-check-fails: the altered layout passed"; exit 1; \
+	fi
+
+	@grep '^FAIL' $(SQUARE_FAILS)/unaltered.log | LC_ALL=C sort > $(SQUARE_FAILS)/unaltered.fails
+	@grep '^FAIL' $(SQUARE_FAILS)/altered.log | LC_ALL=C sort > $(SQUARE_FAILS)/altered.fails
+	@LC_ALL=C comm -13 $(SQUARE_FAILS)/unaltered.fails $(SQUARE_FAILS)/altered.fails > $(SQUARE_FAILS)/added.fails
+	@LC_ALL=C comm -23 $(SQUARE_FAILS)/unaltered.fails $(SQUARE_FAILS)/altered.fails > $(SQUARE_FAILS)/removed.fails
+	@cat $(SQUARE_FAILS)/added.fails
+	@grep -qxF 'FAIL $(SQUARE_TURNED) has orientation S, expected FS' $(SQUARE_FAILS)/added.fails && \
+	    grep -qF 'FAIL clock gate of $(SQUARE_TURNED) is ' $(SQUARE_FAILS)/added.fails && \
+	    grep -qF 'FAIL clock gate of $(SQUARE_GATED) is ' $(SQUARE_FAILS)/added.fails && \
+	    test $$(wc -l < $(SQUARE_FAILS)/added.fails) = 3 && test ! -s $(SQUARE_FAILS)/removed.fails || \
+	    { echo "square-floorplan-check-fails: failed, but not exactly on the turned macro and the moved gate"; exit 1; }
+	@echo "square-floorplan-check-fails: failed as expected"
+
+# The derivative's layout and views against the final revision: ports, pin
+# edges, layers and order along each edge, macro names and masters, abstract
+# pins and view interfaces must be identical, while the outline, pin places,
+# rows, macro places, keep-outs and grid are its own. The abstract's SIZE
+# and each GDS outline are held to their own DEF's die.
+SQUARE_HANDOFF  ?= $(SQUARE_BUILD)/handoff
+SQUARE_CHANGED   = --changed outline pin-places rows macros keep-outs grid --same-macros
+SQUARE_VIEWS     = --final-lef $(SQUARE_HANDOFF)/mdet.lef \
+                   --final-lib $(foreach corner,SS TT FF,$(SQUARE_HANDOFF)/mdet_$(corner).lib) \
+                   --final-gds $(SQUARE_BUILD)/flow/final.gds
+FINAL_REFERENCE  = --base-def $(FINAL_DEF) --base-lef $(FINAL_LEF) --base-lib $(FINAL_LIB) --base-gds $(FINAL_GDS)
+SQUARE_SWAPPED   = s_gram_tdata[0] s_gram_tdata[1]
+
+.PHONY: square-identity-check square-identity-check-fails
+square-identity-check:
+	$(COMPARE_LAYOUTS) $(SQUARE_CHANGED) $(FINAL_REFERENCE) \
+	    --final-def $(SQUARE_BUILD)/flow/final.def $(SQUARE_VIEWS)
+
+# A copy of the derivative's DEF with the places of two adjacent west pins
+# swapped must fail on their order along the edge, and on nothing else.
+square-identity-check-fails:
+	@mkdir -p $(BUILD)
+	@awk -v first='$(word 1,$(SQUARE_SWAPPED))' -v second='$(word 2,$(SQUARE_SWAPPED))' ' \
+	    $$1 == "PINS" { pins = 1 } \
+	    $$1 == "END" && $$2 == "PINS" { pins = 0 } \
+	    pins && $$1 == "-" { pin = $$2 } \
+	    pins && (pin == first || pin == second) && ($$2 == "FIXED" || $$2 == "PLACED") { \
+	        if (NR == FNR) { place[pin] = $$0; found++ } else $$0 = place[pin == first ? second : first] \
+	    } \
+	    NR > FNR { print } \
+	    END { if (found != 2) exit 1 }' \
+	    $(SQUARE_BUILD)/flow/final.def $(SQUARE_BUILD)/flow/final.def > $(BUILD)/square_reordered_pin.def || \
+	    { echo "square-identity-check-fails: $(SQUARE_SWAPPED) not both placed in $(SQUARE_BUILD)/flow/final.def"; exit 1; }
+	@if $(COMPARE_LAYOUTS) $(SQUARE_CHANGED) $(FINAL_REFERENCE) \
+	        --final-def $(BUILD)/square_reordered_pin.def $(SQUARE_VIEWS) \
+	        > $(BUILD)/square_identity_reordered_pin.log 2>&1; then \
+	    echo "square-identity-check-fails: the reordered pins passed"; exit 1; \
+	fi
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/square_identity_reordered_pin.log
+	@grep -v '^#' $(IDENTITY_CASES)/reordered_pin.expected > $(BUILD)/square_identity_reordered_pin.expected
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/square_identity_reordered_pin.log | \
+	    diff $(BUILD)/square_identity_reordered_pin.expected - > /dev/null || \
+	    { echo "square-identity-check-fails: failed, but not exactly as $(IDENTITY_CASES)/reordered_pin.expected"; exit 1; }
+	@echo "square-identity-check-fails: failed as expected"
 # Layout picture, drawn by OpenROAD from the DEF
 picture:
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(basename $(PLACED_DEF)).png \

@@ -103,8 +103,9 @@ fix1-handoff:
 	done
 	@$(FIX1_MAKE) handoff-one
 
-# All five, the base into build/handoff and the final revision, metal fix 1,
-# the fast grade and the derivative into their own build folders' handoff
+# All six, the base into build/handoff and the final revision, metal fix 1,
+# the fast grade and the two derivatives into their own build folders'
+# handoff
 handoff:
 	@$(MAKE) --no-print-directory handoff-one
 	@$(MAKE) --no-print-directory final-src
@@ -114,6 +115,7 @@ handoff:
 	@$(FAST_MAKE) handoff-one
 	@$(MAKE) --no-print-directory wide-src
 	@$(WIDE_MAKE) handoff-one
+	@$(SQUARE_MAKE) handoff-one
 
 # The fast grade's views into its own build folder's handoff, and its own
 # checks
@@ -268,10 +270,11 @@ signoff-one: $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: sign-off failed, see $(BUILD)/signoff.log"; exit 1; }
 
-# The base revision, the final revision, metal fix 1, the fast grade and the
-# wide-memory derivative, one after the other, then their hand-off views and the comparison of their
-# layouts and views with the base. Every part runs, and the target fails if
-# any part failed.
+# The base revision, the final revision, metal fix 1, the fast grade, the
+# wide-memory derivative and the square-outline derivative, one after the
+# other, then their hand-off views and the comparison of their layouts and
+# views with the base or the final revision. Every part runs, and the
+# target fails if any part failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-one || status=1; \
@@ -283,13 +286,16 @@ signoff:
 	$(FAST_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory wide-src eco || status=1; \
 	$(WIDE_MAKE) signoff-one || status=1; \
+	$(MAKE) --no-print-directory final-src eco || status=1; \
+	$(SQUARE_MAKE) signoff-one || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-identity-check || status=1; \
 	$(MAKE) --no-print-directory fix1-gds-compare || status=1; \
 	$(MAKE) --no-print-directory fast-identity-check || status=1; \
 	$(MAKE) --no-print-directory wide-identity-check || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: five revisions signed off"; else echo "signoff: a part failed"; fi; \
+	$(MAKE) --no-print-directory square-identity-check || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: six revisions signed off"; else echo "signoff: a part failed"; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -42,8 +42,8 @@ proc hold_port_nets {pattern} {
     puts "global place: $held port nets held"
 }
 
-set wide [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"}]
-if {$wide} {
+set derivative [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) in {wide square}}]
+if {$derivative} {
     hold_port_nets {^(?!core_clk$|scan_clk$|scan_in|scan_out)}
 }
 
@@ -107,9 +107,9 @@ close $record
 puts "global_place: $total scan cells in $chain_count chains"
 
 # A chain that starts beside its scan_in pin gets no buffer there from
-# repair, so in the derivative each scan input gets its buffer here, and
+# repair, so in the derivatives each scan input gets its buffer here, and
 # its port net is held as the others.
-if {$wide} {
+if {$derivative} {
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         insert_buffer -net [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName] \
             -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_port_buffer_$chain -net_name scan_in_port_$chain
@@ -120,6 +120,44 @@ if {$wide} {
 # Stitching adds loads, so the placement is refined once more from here and
 # then made legal, which lets the keep-outs be checked on this database.
 global_placement -timing_driven -incremental -density 0.62
+
+# Square outline: each north port's buffer goes on the first row straight
+# below its pin, so that the port net leaves the die margin at once instead
+# of running along it.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    }
+    set die_top [[$block getDieArea] yMax]
+    set moved 0
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pin_box [$term getBBox]
+        if {[$pin_box yMax] < $die_top} continue
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set buffers [$net getITerms]
+        if {[llength $buffers] != 1} continue
+        set inst [[lindex $buffers 0] getInst]
+        set best ""
+        foreach row $rows {
+            lassign $row x0 y0 x1 y1 orient
+            if {$pin_x < $x0 || $pin_x > $x1} continue
+            if {$best eq "" || $y0 > [lindex $best 1]} { set best $row }
+        }
+        if {$best eq ""} continue
+        lassign $best x0 y0 x1 y1 orient
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, $x0), $x1 - $width)}]
+        set x [expr {$x0 + (($x - $x0) / 54) * 54}]
+        $inst setLocation $x $y0
+        $inst setOrient $orient
+        incr moved
+    }
+    puts "global place: $moved north port buffers below their pins"
+}
 detailed_placement
 check_placement -verbose
 

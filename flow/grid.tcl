@@ -89,11 +89,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # ------------------------------------------------------------------------------
 
-# The derivative's SRAM grid reaches only half the keep-out past each
+# The derivatives' SRAM grid reaches only half the keep-out past each
 # macro, so that the core straps run over the outermost rails of every band
-# and join them (design specification, derivative section).
+# and join them (design specification, derivative sections).
 set grid_halo $halo
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) in {wide square}} {
     set grid_halo [expr {$halo / 2}]
 }
 

@@ -22,11 +22,31 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
     set_global_routing_layer_adjustment M5-M7 0.20
 }
 
+# On the square outline M6 is the only horizontal layer over the macros,
+# and the Gram address and control buses run on it along the die edges to
+# the far ends of the channels. It carries no cell pins, so less of it is
+# held back (design specification, square-outline section). The router
+# writes its congestion report only while an edge is over capacity; each
+# round's report is kept for the congestion map.
+set square [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"}]
+set report_rounds {}
+if {$square} {
+    set_global_routing_layer_adjustment M6 0.15
+    file delete {*}[glob -nocomplain $flow_dir/7_congestion*.rpt]
+    set report_rounds {-congestion_report_iter_step 1}
+}
+
 global_route \
     -congestion_iterations  100 \
     -congestion_report_file $flow_dir/7_congestion.rpt \
     -allow_congestion \
-    -verbose
+    -verbose {*}$report_rounds
+
+if {$square} {
+    foreach report [glob -nocomplain $flow_dir/7_congestion*.rpt] {
+        file rename -force $report [string map {7_congestion 7_first_congestion} $report]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
@@ -42,6 +62,12 @@ repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# Detailed routing of the square starts only from a global route without
+# overflow.
+if {$square && [file exists $flow_dir/7_congestion.rpt]} {
+    error "groute: the global route ends with overflow, see $flow_dir/7_congestion.rpt"
+}
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -120,7 +120,7 @@ proc restitch_scan_chains {block chain_count record_file order_file hop_um hop_b
     # buffer may have been sized to a hold buffer; the released revisions
     # keep their own rule, which left their layouts as they are.
     set port_buffer_masters {^BUF}
-    if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+    if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) in {wide square}} {
         set port_buffer_masters {^(BUF|HB)}
     }
     set starts {}

@@ -195,6 +195,31 @@ foreach point [lsort -real -index 5 $points] {
 }
 set clusters [lsort -dictionary -index 0 $clusters]
 
+# Square outline: the grid points over the west macros move into the band
+# wherever a free footprint lies, so the vector input logic gets one more
+# cluster at its median point, which keeps four or more within 25 um of it
+# (design specification, square-outline section).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![string match u_vec_in.* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} { error "spares: no placed cell of u_vec_in" }
+    set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [spare_nearest_spot $median_x $median_y] x y moved
+    if {$x eq ""} { error "spares: no free footprint near the vector input's median point" }
+    lappend clusters [list vec $x $y $moved [expr {$x + $cluster_width / 2.0}] [expr {$y + $cluster_height / 2.0}]]
+    for {set row 0} {$row < $cluster_rows} {incr row} {
+        dict lappend taken [expr {$y + $row * $row_height}] [list $x [expr {$x + $cluster_width}]]
+    }
+    puts [format "spares: vector input median at %.2f %.2f um" [expr {$median_x / double($dbu)}] [expr {$median_y / double($dbu)}]]
+}
+
 # ------------------------------------------------------------------------------
 # Nets the spares join
 # ------------------------------------------------------------------------------

@@ -20,7 +20,7 @@ KINDS = {
     "oai21": "OAI21x1", "xor2": "XOR2x1", "xnor2": "XNOR2x1", "buf": "BUFx2", "dff": "SDFHx1",
     "tielo": "TIELOx1", "tiehi": "TIEHIx1",
 }
-SPARE = re.compile(r"^spare_(c\d+_r\d+)_(%s)(\d+)$" % "|".join(sorted(KINDS, key=len, reverse=True)))
+SPARE = re.compile(r"^spare_(c\d+_r\d+|vec)_(%s)(\d+)$" % "|".join(sorted(KINDS, key=len, reverse=True)))
 # Least count of each group in every cluster, and the most flip-flops
 LEAST = [
     (("nand2",), 2), (("nor2",), 2), (("inv",), 2), (("ao22",), 1), (("aoi21", "oai21"), 1),
@@ -370,7 +370,7 @@ for name, (master, place) in design["components"].items():
     if not name.startswith("spare_"):
         continue
     if not match:
-        fail("%s does not follow spare_c<col>_r<row>_<kind><n>" % name)
+        fail("%s does not follow spare_c<col>_r<row>_<kind><n> or spare_vec_<kind><n>" % name)
         continue
     if not master.startswith(KINDS[match.group(2)] + "_ASAP7_75t_R"):
         fail("%s is %s, expected %s_ASAP7_75t_R" % (name, master, KINDS[match.group(2)]))

@@ -14,15 +14,15 @@ estimate_parasitics -placement
 # data, at SS with placement wire estimates and ideal clocks
 set found 0
 foreach cell [get_cells -hierarchical *u_macro] {
-    if {[get_property $cell ref_name] ne "fakeram_256x128"} continue
     set name [get_full_name $cell]
+    if {![string match u_gram_store.* $name]} continue
     puts "macro $name, read"
     report_checks -through [get_pins $name/rd_out*] -path_delay max -format end
     puts "macro $name, write"
     report_checks -to [get_pins $name/wd_in*] -path_delay max -format end
     incr found
 }
-if {$found != 6} {
-    puts "FAIL $found wide Gram macros found, 6 expected"
+if {$found != $::env(GRAM_MACROS)} {
+    puts "FAIL $found Gram macros found, $::env(GRAM_MACROS) expected"
     exit 1
 }

@@ -1,0 +1,106 @@
+# ==============================================================================
+# mdet_square.toml : sign-off configuration of the square-outline derivative
+# ==============================================================================
+
+include = "signoff/mdet_square.limits.toml"
+design  = "design_final.json"
+
+[files]
+synth = "build/square/synth/mdet.v"
+def   = "build/square/flow/final.def"
+gds   = "build/square/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdet_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Timing beside the specification's limits
+# ------------------------------------------------------------------------------
+
+# The chains stay wired in functional mode, where SE selects D.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# In shift the tester holds the functional inputs and ignores the outputs.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["core_clk", "scan_clk"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's behavioural model ORs each write into the old word.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and are stitched into sixteen chains after global placement, and stitched again on the clock tree's leaves once the tree is built"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "outside reset pin of the core_clk domain, taken in by a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axil_rst_n"]
+modes  = ["func"]
+reason = "outside reset pin of the axil_clk domain, taken in by two-stage synchronizers on axil_clk and on core_clk"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_vec_tdata[199]", "s_vec_tdata[200]", "s_vec_tdata[201]", "s_vec_tdata[202]",
+          "s_vec_tdata[203]", "s_vec_tdata[204]", "s_vec_tdata[205]", "s_vec_tdata[206]",
+          "s_vec_tdata[207]"]
+reason = "the interface specification ignores the byte offset of AXI4-Lite addresses and the reserved bits [207:199] of the vector word"
+
+# ------------------------------------------------------------------------------
+# Frozen against the base revision
+# ------------------------------------------------------------------------------
+
+# The derivative keeps the base's ports and the order of the pins along
+# each edge, while its outline and pin places are its own.
+[frozen]
+start = "build/flow/final.def"
