@@ -28,6 +28,8 @@ UTIL_TOLERANCE = 0.015
 GATE_REACH = 12.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
+SQUARE_MARGIN = 1.08
+PAIR_GAP = 0.108
 SIGNAL_TOP = 7
 
 failures = []
@@ -58,6 +60,23 @@ def read_sizes(lef_dir):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pin_center(lef_dir, macro, pin):
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+        current = None
+        inside = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    current = words[1]
+                elif current == macro and words[:2] == ["PIN", pin]:
+                    inside = True
+                elif inside and len(words) >= 5 and words[0] == "RECT":
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    return ((x0 + x1) / 2, (y0 + y1) / 2)
+    return None
 
 
 def read_def(path):
@@ -115,7 +134,10 @@ def read_def(path):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check_outline(design, settings):
+def check_outline(design, settings, sizes):
+    if settings.get("macro_plan") == "square":
+        check_square_outline(design, settings, sizes)
+        return
     core_x0, core_y0, core_x1, core_y1 = settings["core"]
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
     note("core %.3f x %.3f um, aspect %.3f" % (core_x1 - core_x0, core_y1 - core_y0, aspect))
@@ -124,6 +146,37 @@ def check_outline(design, settings):
     die = design["die"]
     if die[0] > core_x0 or die[1] > core_y0 or die[2] < core_x1 or die[3] < core_y1:
         fail("core does not lie inside the die")
+
+
+def check_square_outline(design, settings, sizes):
+    core_x0, core_y0, core_x1, core_y1 = settings["core"]
+    width, height = core_x1 - core_x0, core_y1 - core_y0
+    site_width, row_height = sizes["asap7sc7p5t"]
+    sites, rows = width / site_width, height / row_height
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    note("core %.3f x %.3f um, %g sites by %g rows, die %.3f x %.3f um"
+         % (width, height, sites, rows, die_x1 - die_x0, die_y1 - die_y0))
+    if abs(width - height) > 0.0005:
+        fail("core %.3f x %.3f um is not square" % (width, height))
+    if abs(sites - round(sites)) > 0.001 or abs(rows - round(rows)) > 0.001:
+        fail("core side %.3f um is not a whole number of sites and rows" % width)
+    margins = (core_x0 - die_x0, core_y0 - die_y0, die_x1 - core_x1, die_y1 - core_y1)
+    if any(abs(margin - SQUARE_MARGIN) > 0.0005 for margin in margins):
+        fail("die margins %s um, expected %.2f on every side"
+             % (" ".join("%.3f" % margin for margin in margins), SQUARE_MARGIN))
+
+    # Rows of the DEF against the recorded core
+    dbu = design["dbu"]
+    spans = [(x, y, x + count_x * step_x, y + (count_y - 1) * step_y + row_height * dbu)
+             for site, x, y, count_x, count_y, step_x, step_y in design["rows"]]
+    if not spans:
+        fail("no rows in the DEF")
+        return
+    extent = (min(span[0] for span in spans) / dbu, min(span[1] for span in spans) / dbu,
+              max(span[2] for span in spans) / dbu, max(span[3] for span in spans) / dbu)
+    if any(abs(have - want) > 0.0005 for have, want in zip(extent, settings["core"])):
+        fail("rows span %.3f %.3f to %.3f %.3f, the record's core is %.3f %.3f to %.3f %.3f"
+             % (extent + tuple(settings["core"])))
 
 
 def check_utilization(design, settings, sizes):
@@ -155,11 +208,14 @@ def macro_box(design, name, sizes):
     return (x, y, x + width, y + height)
 
 
-def check_macros(design, settings, sizes):
+def check_macros(design, settings, sizes, lef_dir):
     core_x0, core_y0, core_x1, core_y1 = settings["core"]
     macros = [name for name, value in design["components"].items() if value[0].startswith("fakeram")]
     if settings.get("macro_plan") == "wide":
         check_wide_macros(design, settings, sizes, macros)
+        return
+    if settings.get("macro_plan") == "square":
+        check_square_macros(design, settings, sizes, macros, lef_dir)
         return
     if len(macros) != 14:
         fail("found %d SRAMs, expected 14" % len(macros))
@@ -256,17 +312,134 @@ def check_wide_macros(design, settings, sizes, macros):
         box = macro_box(design, name, sizes)
         orient = design["components"][name][3]
         pin_x = box[2] if orient == "S" else box[0]
-        pin_y = box[1] + 0.42
-        gate = name.replace("u_macro", "u_clock_gate.g_strong.u_cell")
-        if gate not in design["components"] or design["components"][gate][1] is None:
-            fail("no placed clock gate %s" % gate)
+        check_clock_gate(design, sizes, name, pin_x, box[1] + 0.42)
+
+
+def check_clock_gate(design, sizes, name, pin_x, pin_y):
+    gate = name.replace("u_macro", "u_clock_gate.g_strong.u_cell")
+    if gate not in design["components"] or design["components"][gate][1] is None:
+        fail("no placed clock gate %s" % gate)
+        return
+    master, x, y, _ = design["components"][gate]
+    width, height = sizes.get(master, (0.0, 0.0))
+    distance = abs(x + width / 2 - pin_x) + abs(y + height / 2 - pin_y)
+    note("%s clock gate %.1f um from the clock pin" % (name.split(".u_sram")[0], distance))
+    if distance > GATE_REACH:
+        fail("clock gate of %s is %.1f um from its clock pin, more than %.1f" % (name, distance, GATE_REACH))
+
+
+# Square-outline derivative: the Gram macros in a south and a north row of
+# mirrored pairs, part 0 at the east end, and the weight pair centred in the
+# band at its east end. Every SRAM has its clock gate beside its clock pin.
+SQUARE_ORIENT = {(0, 0): "S", (0, 1): "FS", (1, 0): "FN", (1, 1): "N"}
+SQUARE_WEIGHT_ORIENT = {0: "FN", 1: "N"}
+
+
+def pin_place(design, name, sizes, pin):
+    master, x, y, orient = design["components"][name]
+    width, height = sizes[master]
+    pin_x, pin_y = pin
+    offset = {"N": (pin_x, pin_y), "S": (width - pin_x, height - pin_y),
+              "FN": (width - pin_x, pin_y), "FS": (pin_x, height - pin_y),
+              "W": (height - pin_y, pin_x), "E": (pin_y, width - pin_x),
+              "FW": (pin_y, pin_x), "FE": (height - pin_y, width - pin_x)}[orient]
+    return x + offset[0], y + offset[1]
+
+
+def check_square_macros(design, settings, sizes, macros, lef_dir):
+    core_x0, core_y0, core_x1, core_y1 = settings["core"]
+    channel = settings["channel_um"]
+    if len(macros) != 14:
+        fail("found %d SRAMs, expected 14" % len(macros))
+    pairs = {}
+    weights = {}
+    placed = []
+    for name in sorted(macros):
+        master, x, y, orient = design["components"][name]
+        if x is None:
+            fail("%s is not placed" % name)
             continue
-        master, x, y, _ = design["components"][gate]
-        width, height = sizes.get(master, (0.0, 0.0))
-        distance = abs(x + width / 2 - pin_x) + abs(y + height / 2 - pin_y)
-        note("%s clock gate %.1f um from the clock pin" % (name.split(".u_sram")[0], distance))
-        if distance > GATE_REACH:
-            fail("clock gate of %s is %.1f um from its clock pin, more than %.1f" % (name, distance, GATE_REACH))
+        box = macro_box(design, name, sizes)
+        gram = GRAM.search(name)
+        weight = WEIGHT.search(name)
+        if gram and master == "fakeram_256x64":
+            bank, group, part = (int(value) for value in gram.groups())
+            pairs.setdefault((bank, part), {})[group] = box
+            want_orient = SQUARE_ORIENT.get((bank, group))
+            edge = box[1] - core_y0 if bank == 0 else core_y1 - box[3]
+            if abs(edge) > 0.05:
+                fail("%s is not flush with the %s edge" % (name, "south" if bank == 0 else "north"))
+        elif weight and master == "fakeram_256x64":
+            index = int(weight.group(1))
+            weights[index] = box
+            want_orient = SQUARE_WEIGHT_ORIENT.get(index)
+        else:
+            fail("SRAM %s (%s) is neither a Gram nor a weight SRAM" % (name, master))
+            continue
+        placed.append(name)
+        note("%s %s at %.3f %.3f to %.3f %.3f" % ((name.split(".u_sram")[0], orient) + box))
+        if orient != want_orient:
+            fail("%s has orientation %s, expected %s" % (name, orient, want_orient))
+
+    # Gram pairs, part 2 at the west edge
+    for bank in range(2):
+        for part in range(3):
+            pair = pairs.get((bank, part), {})
+            if sorted(pair) != [0, 1]:
+                fail("bank %d part %d has no pair of Gram macros" % (bank, part))
+                continue
+            gap = pair[1][0] - pair[0][2]
+            if abs(gap - channel) > 0.06:
+                fail("bank %d part %d channel is %.3f um, expected %.3f" % (bank, part, gap, channel))
+            if part == 2:
+                if abs(pair[0][0] - core_x0) > 0.06:
+                    fail("bank %d part 2 is not at the west edge" % bank)
+                continue
+            neighbour = pairs.get((bank, part + 1), {}).get(1)
+            if neighbour and abs(pair[0][0] - neighbour[2] - PAIR_GAP) > 0.06:
+                fail("bank %d parts %d and %d stand %.3f um apart, expected %.3f"
+                     % (bank, part + 1, part, pair[0][0] - neighbour[2], PAIR_GAP))
+    # The record's field edge leaves out the macros' snap to the site grid,
+    # up to one site.
+    gram_east = max([box[2] for pair in pairs.values() for box in pair.values()] or [core_x0])
+    note("Gram rows end at %.3f um, east fields from %.3f um" % (gram_east, settings["east_fields_x"]))
+    if gram_east + settings["halo_um"] - settings["east_fields_x"] > 0.06:
+        fail("Gram rows with their keep-out end at %.3f um, east of the east fields' edge %.3f"
+             % (gram_east + settings["halo_um"], settings["east_fields_x"]))
+
+    # Weight pair, centred in the band and where the record puts it
+    band_center = sum(settings["band"]) / 2
+    row_height = sizes["asap7sc7p5t"][1]
+    pair_x0, pair_y0, pair_x1, pair_y1 = settings["weight_pair"]
+    part_0_west = min([pairs[(bank, 0)][0][0] for bank in range(2) if 0 in pairs.get((bank, 0), {})] or [core_x0])
+    for index, box in sorted(weights.items()):
+        name = "u_weight_store.g_macro[%d].u_sram.u_macro" % index
+        offset = (box[1] + box[3]) / 2 - band_center
+        note("weight SRAM %d centre %.3f um from the band's centre" % (index, offset))
+        if abs(offset) > row_height:
+            fail("%s is %.3f um off the band's centre, more than a row" % (name, offset))
+        width = box[2] - box[0]
+        want_x0 = pair_x0 if index == 0 else pair_x1 - width
+        if abs(box[0] - want_x0) > 0.002 or abs(box[1] - pair_y0) > 0.002 or abs(box[3] - pair_y1) > 0.002:
+            fail("%s stands at %.3f %.3f, the record gives %.3f %.3f" % (name, box[0], box[1], want_x0, pair_y0))
+        if box[0] < part_0_west:
+            fail("%s is west of part 0's Gram pair" % name)
+    if sorted(weights) == [0, 1]:
+        gap = weights[1][0] - weights[0][2]
+        if abs(gap - channel) > 0.06:
+            fail("weight pair channel is %.3f um, expected %.3f" % (gap, channel))
+        if abs(weights[1][2] - core_x1) > 0.1:
+            fail("weight SRAM u_weight_store.g_macro[1].u_sram.u_macro is not at the east edge")
+    else:
+        fail("weight SRAMs %s found, expected 0 and 1" % sorted(weights))
+
+    # Clock gates, measured to the clock pin as the LEF places it
+    clock = read_pin_center(lef_dir, "fakeram_256x64", "clk")
+    if clock is None:
+        fail("no clk pin of fakeram_256x64 in %s" % lef_dir)
+        return
+    for name in placed:
+        check_clock_gate(design, sizes, name, *pin_place(design, name, sizes, clock))
 
 
 def check_keepouts(design, settings, sizes):
@@ -422,9 +595,9 @@ sizes["asap7sc7p5t"] = (0.054, 0.27)
 design = read_def(arguments.def_file)
 
 print("floorplan check of %s" % arguments.def_file)
-check_outline(design, settings)
+check_outline(design, settings, sizes)
 check_utilization(design, settings, sizes)
-check_macros(design, settings, sizes)
+check_macros(design, settings, sizes, arguments.lef_dir)
 check_keepouts(design, settings, sizes)
 check_pins(design)
 check_chains(design)

@@ -14,6 +14,8 @@ import time
 
 CELL = "mdet"
 SUPPLIES = ("VDD", "VSS")
+SUPPLY_USES = ("POWER", "GROUND")
+EDGES = {"west": ("south", "north"), "east": ("south", "north"), "south": ("west", "east"), "north": ("west", "east")}
 MACRO_MASTER = "fakeram_256x64"
 ROUTING_LAYERS = {"M%d" % level for level in range(1, 10)} | {"V%d" % level for level in range(1, 10)}
 HEADER_LINES = ("CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE")
@@ -42,8 +44,9 @@ ORIENTS = {
 differences = []
 
 # Parts of the layout that a revision may change by design, such as the
-# macros and grid of the wide-memory derivative: their differences are
-# counted and reported, not failed.
+# macros and grid of the wide-memory derivative or the outline and pin
+# places of the square-outline derivative: their differences are counted
+# and reported, not failed.
 changes = {}
 changing = [None]
 
@@ -66,6 +69,10 @@ def compare_part(part, allowed, function, *args):
     changing[0] = part if part in allowed else None
     function(*args)
     changing[0] = None
+
+
+def report(part, allowed, what):
+    compare_part(part, allowed, fail, what)
 
 
 def note(what):
@@ -216,7 +223,8 @@ def read_component(layout, words, master):
     if words[2] not in master:
         return
     name = words[1].replace("\\", "")
-    record = {"status": "UNPLACED", "x": None, "y": None, "orient": None, "halo": None, "routehalo": None}
+    record = {"master": words[2], "status": "UNPLACED", "x": None, "y": None, "orient": None, "halo": None,
+              "routehalo": None}
     for group in split_options(words[3:]):
         if not group:
             continue
@@ -617,6 +625,9 @@ def compare_header(base, final):
         fail("design name: base %s, final %s" % (base.design, final.design))
     if base.dbu != final.dbu:
         fail("DEF units: base %s, final %s per micron" % (base.dbu, final.dbu))
+
+
+def compare_die(base, final):
     if base.die != final.die:
         fail("die area: base %s, final %s" % (" ".join(base.point(*p) for p in base.die),
                                                " ".join(final.point(*p) for p in final.die)))
@@ -717,7 +728,15 @@ def describe_place(layout, place):
     return "%s %s %s" % (status, layout.point(x, y), orient)
 
 
-def compare_pins(base, final):
+# The supply pins are the straps of the grid, so their shapes and places
+# may change only where both the pin places and the grid may.
+def geometry_part(supply, allowed):
+    if not supply:
+        return "pin-places"
+    return "grid" if "pin-places" in allowed else None
+
+
+def compare_pins(base, final, allowed):
     names = sorted(set(base.pins) | set(final.pins))
     for name in names:
         if name not in final.pins:
@@ -737,35 +756,86 @@ def compare_pins(base, final):
         if len(old["ports"]) != len(new["ports"]):
             fail("pin %s ports: %d in base, %d in final" % (name, len(old["ports"]), len(new["ports"])))
             continue
+        part = geometry_part(old["use"] in SUPPLY_USES, allowed)
         for index, (old_port, new_port) in enumerate(zip(old["ports"], new["ports"])):
             label = "pin %s" % name if len(old["ports"]) == 1 else "pin %s port %d" % (name, index + 1)
             if old_port["shapes"] != new_port["shapes"]:
-                fail("%s shape: base %s, final %s" % (label, describe_shapes(base, old_port["shapes"]),
-                                                      describe_shapes(final, new_port["shapes"])))
+                report(part, allowed, "%s shape: base %s, final %s"
+                       % (label, describe_shapes(base, old_port["shapes"]), describe_shapes(final, new_port["shapes"])))
             if old_port["place"] != new_port["place"]:
-                fail("%s placement: base %s, final %s" % (label, describe_place(base, old_port["place"]),
-                                                          describe_place(final, new_port["place"])))
+                report(part, allowed, "%s placement: base %s, final %s"
+                       % (label, describe_place(base, old_port["place"]), describe_place(final, new_port["place"])))
         old_edge, new_edge = pin_edge(base, old), pin_edge(final, new)
         if old_edge != new_edge:
-            fail("pin %s edge: base %s, final %s" % (name, old_edge, new_edge))
+            report(part if part == "grid" else None, allowed,
+                   "pin %s edge: base %s, final %s" % (name, old_edge, new_edge))
+    if "pin-places" in allowed:
+        compare_pin_order(base, final)
 
 
-def compare_macros(base, final):
+# Order of the signal pins along each edge, by the centre of their shapes,
+# among the pins that sit on that edge in both layouts. A pin that changed
+# edge has failed on its edge already.
+def edge_order(layout, names, edge):
+    positions = []
+    for name in names:
+        boxes = pin_boxes(layout.pins[name])
+        if edge in ("west", "east"):
+            middle = min(box[1] for box in boxes) + max(box[3] for box in boxes)
+        else:
+            middle = min(box[0] for box in boxes) + max(box[2] for box in boxes)
+        positions.append((middle, name))
+    return [name for middle, name in sorted(positions)]
+
+
+def neighbours(order, rank, ends):
+    before = order[rank - 1] if rank > 0 else "the %s end" % ends[0]
+    after = order[rank + 1] if rank + 1 < len(order) else "the %s end" % ends[1]
+    return "between %s and %s" % (before, after)
+
+
+def compare_pin_order(base, final):
+    edges = {}
+    for name in sorted(set(base.pins) & set(final.pins)):
+        if base.pins[name]["use"] in SUPPLY_USES:
+            continue
+        edge = pin_edge(base, base.pins[name])
+        if edge in EDGES and pin_edge(final, final.pins[name]) == edge:
+            edges.setdefault(edge, []).append(name)
+    for edge, ends in EDGES.items():
+        names = edges.get(edge, [])
+        old_order, new_order = edge_order(base, names, edge), edge_order(final, names, edge)
+        note("%d pins along the %s edge" % (len(names), edge))
+        new_ranks = {name: rank for rank, name in enumerate(new_order)}
+        for old_rank, name in enumerate(old_order):
+            new_rank = new_ranks[name]
+            if old_rank != new_rank:
+                fail("pin %s order on the %s edge from the %s end: base %d of %d %s, final %d of %d %s"
+                     % (name, edge, ends[0], old_rank + 1, len(names), neighbours(old_order, old_rank, ends),
+                        new_rank + 1, len(names), neighbours(new_order, new_rank, ends)))
+
+
+# With same_set, the instance names and masters fail even where the
+# macros may move.
+def compare_macros(base, final, allowed, same_set):
+    set_part = None if same_set else "macros"
     for name in sorted(set(base.macros) | set(final.macros)):
         if name not in final.macros:
-            fail("macro %s only in base" % name)
+            report(set_part, allowed, "macro %s only in base" % name)
             continue
         if name not in base.macros:
-            fail("macro %s only in final" % name)
+            report(set_part, allowed, "macro %s only in final" % name)
             continue
         old, new = base.macros[name], final.macros[name]
+        if old["master"] != new["master"]:
+            report(set_part, allowed, "macro %s master: base %s, final %s" % (name, old["master"], new["master"]))
         if (old["x"], old["y"]) != (new["x"], new["y"]):
             old_place = base.point(old["x"], old["y"]) if old["x"] is not None else "unplaced"
             new_place = final.point(new["x"], new["y"]) if new["x"] is not None else "unplaced"
-            fail("macro %s position: base %s, final %s" % (name, old_place, new_place))
+            report("macros", allowed, "macro %s position: base %s, final %s" % (name, old_place, new_place))
         for field in ("orient", "status", "halo", "routehalo"):
             if old[field] != new[field]:
-                fail("macro %s %s: base %s, final %s" % (name, field, old[field], new[field]))
+                report("macros", allowed, "macro %s %s: base %s, final %s" % (name, field, old[field], new[field]))
 
 
 def describe_tokens(layout, text):
@@ -861,14 +931,36 @@ def header_fields(abstract):
     return fields
 
 
-def compare_abstracts(base, final, cell):
+def die_size(layout):
+    xs = [x for x, y in layout.die]
+    ys = [y for x, y in layout.die]
+    return tuple(decimal.Decimal(value) / layout.dbu for value in (max(xs) - min(xs), max(ys) - min(ys)))
+
+
+# With the outline changed, each abstract's SIZE is held to its own DEF
+# die instead of to the other abstract.
+def compare_sizes(abstracts, layouts):
+    for label, abstract, layout in zip(("base", "final"), abstracts, layouts):
+        words = " ".join(abstract.header.get("SIZE", [])).split()
+        die = die_size(layout)
+        try:
+            size = (decimal.Decimal(words[0]), decimal.Decimal(words[2]))
+        except (IndexError, decimal.InvalidOperation):
+            size = None
+        if len(words) != 3 or words[1] != "BY" or size is None or size != die:
+            fail("%s abstract SIZE %s, %s DEF die %s by %s"
+                 % (label, " ".join(words) or "none", label, number_text(die[0]), number_text(die[1])))
+
+
+def compare_abstracts(base, final, cell, allowed):
     for abstract in (base, final):
         if abstract.name != cell:
             fail("%s: abstract MACRO %s, expected %s" % (abstract.path, abstract.name, cell))
     old_fields, new_fields = header_fields(base), header_fields(final)
     for field in old_fields:
         if old_fields[field] != new_fields[field]:
-            fail("abstract %s: base %s, final %s" % (field, old_fields[field], new_fields[field]))
+            report("outline" if field == "SIZE" else None, allowed,
+                   "abstract %s: base %s, final %s" % (field, old_fields[field], new_fields[field]))
     for field in sorted(set(base.properties) | set(final.properties)):
         old = "; ".join(sorted(base.properties.get(field, ["none"])))
         new = "; ".join(sorted(final.properties.get(field, ["none"])))
@@ -892,8 +984,9 @@ def compare_abstracts(base, final, cell):
                              - set(shape for port in new["ports"] for shape in port))
             added = sorted(set(shape for port in new["ports"] for shape in port)
                            - set(shape for port in old["ports"] for shape in port))
-            fail("%s %s shape: only in base %s, only in final %s"
-                 % (label, name, describe_lef_shapes(removed), describe_lef_shapes(added)))
+            supply = name in SUPPLIES or old["USE"] in SUPPLY_USES
+            report(geometry_part(supply, allowed), allowed, "%s %s shape: only in base %s, only in final %s"
+                   % (label, name, describe_lef_shapes(removed), describe_lef_shapes(added)))
     for supply in SUPPLIES:
         for abstract in (base, final):
             pin = abstract.pins.get(supply)
@@ -923,7 +1016,7 @@ def compare_abstracts(base, final, cell):
             continue
         extents = "base (%s, %s) to (%s, %s), final (%s, %s) to (%s, %s)" % (old + new)
         if layer in ROUTING_LAYERS:
-            fail("abstract obstruction extent on %s: %s" % (layer, extents))
+            report("outline", allowed, "abstract obstruction extent on %s: %s" % (layer, extents))
         else:
             note("obstruction extent on %s not held: %s" % (layer, extents))
     placement_layers = [layer for layer in layers if layer not in ROUTING_LAYERS]
@@ -1018,8 +1111,11 @@ parser.add_argument("--final-lib", required=True, nargs="+")
 parser.add_argument("--final-gds", required=True)
 parser.add_argument("--cell", default=CELL)
 parser.add_argument("--macro-master", nargs="+", default=[MACRO_MASTER])
-parser.add_argument("--changed", nargs="*", default=[], choices=["rows", "macros", "keep-outs", "grid"],
+parser.add_argument("--changed", nargs="*", default=[],
+                    choices=["rows", "macros", "keep-outs", "grid", "outline", "pin-places"],
                     help="parts reported as changed by design instead of failed")
+parser.add_argument("--same-macros", action="store_true",
+                    help="macro instance names and masters identical even with --changed macros")
 parser.add_argument("--gds-python", default=os.environ.get("PYTHON_EXE", ""))
 arguments = parser.parse_args()
 
@@ -1109,13 +1205,18 @@ for view in views:
 
 if not differences:
     compare_header(base, final)
-    compare_rows(base, final)
+    compare_part("outline", arguments.changed, compare_die, base, final)
+    compare_part("outline", arguments.changed, compare_rows, base, final)
     compare_part("rows", arguments.changed, compare_row_cuts, base, final)
-    compare_pins(base, final)
-    compare_part("macros", arguments.changed, compare_macros, base, final)
+    compare_pins(base, final, arguments.changed)
+    compare_macros(base, final, arguments.changed, arguments.same_macros)
     compare_part("keep-outs", arguments.changed, compare_blockages, base, final)
     compare_part("grid", arguments.changed, compare_special, base, final)
-    compare_abstracts(*abstracts, arguments.cell)
+    compare_abstracts(*abstracts, arguments.cell, arguments.changed)
+    if "outline" in arguments.changed:
+        compare_sizes(abstracts, layouts)
+        caveat("abstracts compared by interface, and each SIZE against its own DEF die, since the outline "
+               "differs by design")
     for base_view, final_view in view_pairs:
         compare_timing_views(base_view, final_view, arguments.cell)
     caveat("timing views compared by cell name and interface only, since their timing differs by design")
@@ -1129,10 +1230,25 @@ if differences:
     print("DIFFERENT: %d differences" % len(differences))
     sys.exit(1)
 if arguments.changed:
-    print("IDENTICAL die, core, tracks, %d pins, abstract of %d pins and %d obstruction layers, "
-          "%d timing views of %d pins, GDS outline; changed by design: %s"
-          % (len(base.pins), len(abstracts[0].pins), len(abstracts[0].obstructions), len(view_pairs),
-             len(views[0].pins), ", ".join(arguments.changed)))
+    held = []
+    if "outline" not in arguments.changed:
+        held.append("die, core, tracks")
+    if "pin-places" in arguments.changed:
+        held.append("%d pins by edge, layer and order along the edge" % len(base.pins))
+    else:
+        held.append("%d pins" % len(base.pins))
+    if arguments.same_macros:
+        held.append("%d macros by name and master" % len(base.macros))
+    if "outline" in arguments.changed:
+        held.append("abstract interface of %d pins" % len(abstracts[0].pins))
+        held.append("%d timing views of %d pins" % (len(view_pairs), len(views[0].pins)))
+        held.append("GDS outline of each against its own die")
+    else:
+        held.append("abstract of %d pins and %d obstruction layers" % (len(abstracts[0].pins),
+                                                                        len(abstracts[0].obstructions)))
+        held.append("%d timing views of %d pins" % (len(view_pairs), len(views[0].pins)))
+        held.append("GDS outline")
+    print("IDENTICAL %s; changed by design: %s" % (", ".join(held), ", ".join(arguments.changed)))
     sys.exit(0)
 print("IDENTICAL die, core of %d rows, %d pins, %d macros, %d keep-outs, %d supply shapes, "
       "abstract of %d pins and %d obstruction layers, %d timing views of %d pins, GDS outline"
