@@ -584,8 +584,8 @@ square-sources-check-fails:
 # Congestion picture from the flow's own global route reports, and the
 # worst read and write path of each Gram macro at placement
 .PHONY: square-congestion-map square-gram-paths
-SQUARE_CONGESTION_PNG ?= runs/r52_groute_congestion.png
-SQUARE_RUN            ?= r52
+SQUARE_CONGESTION_PNG ?= runs/r53_groute_congestion.png
+SQUARE_RUN            ?= r53
 
 square-congestion-map:
 	$(PINNED) $(PYTHON_EXE) scripts/congestion_picture.py --def $(SQUARE_BUILD)/flow/6_cts.def \

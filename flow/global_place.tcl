@@ -123,7 +123,8 @@ global_placement -timing_driven -incremental -density 0.62
 
 # Square outline: each north port's buffer goes on the first row straight
 # below its pin, so that the port net leaves the die margin at once instead
-# of running along it.
+# of running along it. The clock ports' buffers stay by the clock
+# multiplexer.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"} {
     set rows {}
     foreach row [$block getRows] {
@@ -135,6 +136,7 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"} {
     foreach term [$block getBTerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$term getName] in {core_clk scan_clk}} continue
         set pin_box [$term getBBox]
         if {[$pin_box yMax] < $die_top} continue
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
