@@ -581,6 +581,24 @@ square-sources-check-fails:
 	    { echo "square-sources-check-fails: failed, but not on the design file"; exit 1; }
 	@echo "square-sources-check-fails: failed as expected"
 
+# Every M1 and M2 rail of the derivative's grid meets the M5 straps where
+# they cross it. The base grid, whose middle band's top VDD rail is joined
+# by 7 of its 32 crossings, must fail on that rail.
+.PHONY: square-rail-check rail-check-fails
+square-rail-check: final-src
+	@$(SQUARE_MAKE) floorplan
+	@python3 scripts/rail_vias.py --def $(SQUARE_BUILD)/flow/2_grid.def > $(SQUARE_BUILD)/rail_check.log 2>&1; \
+	    status=$$?; tail -n 1 $(SQUARE_BUILD)/rail_check.log; exit $$status
+
+rail-check-fails: floorplan
+	@if python3 scripts/rail_vias.py --def $(FLOW)/2_grid.def > $(BUILD)/rail_check_fails.log 2>&1; then \
+	    echo "rail-check-fails: the base grid passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/rail_check_fails.log
+	@grep -qx 'FAIL VDD rail at y 73.170, x 1.080 to 174.042: 7 of 32 strap crossings joined' $(BUILD)/rail_check_fails.log || \
+	    { echo "rail-check-fails: failed, but not on the band's top VDD rail"; exit 1; }
+	@echo "rail-check-fails: failed as expected"
+
 # Congestion picture from the flow's own global route reports, and the
 # worst read and write path of each Gram macro at placement
 .PHONY: square-congestion-map square-gram-paths

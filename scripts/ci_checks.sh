@@ -71,6 +71,8 @@ step "wide-memory derivative constraints current" make wide-sdc-check
 step "wide macro model and its spoiled copies" make wide-model-check
 step "wide-memory derivative sources" make wide-src
 step "layout comparison with the derivative's allowances" make wide-identity-check-fails
+step "square-outline derivative names the final revision's function" make square-sources-check
+step "same-function check on an altered configuration" make square-sources-check-fails
 
 # The five revisions' function checks run side by side, three jobs each,
 # and beside the first flow steps below.
@@ -109,6 +111,13 @@ step "base layout to the ECO stage" make eco THREADS="$THREADS"
 step "spare check on an altered layout" make spare-check-fails
 step "metal fix 1 patch" make fix1-patch THREADS="$THREADS"
 step "metal fix 1 patch with no spare flip-flop free" make fix1-map-fails
+
+# ------------------------------------------------------------------------------
+# Square-outline derivative's floorplan and grid
+# ------------------------------------------------------------------------------
+
+step "rail check on the base grid" make rail-check-fails
+step "square-outline derivative's grid joins every rail" make square-rail-check THREADS="$THREADS"
 
 echo
 echo "failed checks: ${failures[*]:-none}"
