@@ -8,13 +8,12 @@ import glob
 import os
 import re
 import sys
-import tempfile
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_netlist  # noqa: E402
+from klayout_picture import save_picture, text  # noqa: E402
 
 SRAMS = ("fakeram_256x64", "fakeram_256x128")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -47,26 +46,6 @@ def read_rounds(path):
     if not rounds:
         sys.exit("congestion picture: no overflow lines in %s" % path)
     return rounds
-
-
-# ------------------------------------------------------------------------------
-# Drawing
-# ------------------------------------------------------------------------------
-
-def text(string, x, y, halign=db.HAlign.HAlignLeft):
-    label = db.DText(string, db.DTrans(db.DVector(x, y)))
-    label.halign = halign
-    return label
-
-
-def add_layer(view, source, colour, pattern, width):
-    properties = lay.LayerPropertiesNode()
-    properties.source = "%d/0" % source
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
 
 
 parser = argparse.ArgumentParser()
@@ -139,26 +118,9 @@ title = "mdet global route congestion, run %s: the router's report after its fir
 top.shapes(layers[INK]).insert(text(title, 0, die_height + 2.5))
 
 extent = db.DBox(-2, -2, legend_x + 60, die_height + 7)
-height = int(arguments.width * extent.height() / extent.width())
-with tempfile.TemporaryDirectory() as folder:
-    copy = os.path.join(folder, "congestion.gds")
-    layout.write(copy)
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("text-color", "#000000")
-    view.load_layout(copy, True)
-    view.clear_layers()
-    add_layer(view, CELL, 0xd0d0d0, 0, 0)
-    add_layer(view, MACRO, 0x202020, 1, 2)
-    for _, layer, colour, _ in LEVELS:
-        add_layer(view, layer, colour, 0, 1)
-    add_layer(view, FINAL, 0xd500f9, 0, 2)
-    add_layer(view, OUTLINE, 0x000000, 1, 1)
-    add_layer(view, INK, 0x000000, 0, 0)
-    view.max_hier()
-    view.zoom_box(extent)
-    view.save_image_with_options(arguments.out, arguments.width, height, 0, 1, 0, extent, False)
+layers = [(CELL, 0xd0d0d0, 0, 0), (MACRO, 0x202020, 1, 2)]
+layers += [(layer, colour, 0, 1) for _, layer, colour, _ in LEVELS]
+layers += [(FINAL, 0xd500f9, 0, 2), (OUTLINE, 0x000000, 1, 1), (INK, 0x000000, 0, 0)]
+save_picture(layout, extent, arguments.out, arguments.width, layers)
 print("congestion picture: %s, %d gcell edges after the first round, %d at the end, %d rounds in the log"
       % (arguments.out, edges, len(final), len(rounds)))

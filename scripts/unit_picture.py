@@ -8,14 +8,13 @@ import glob
 import os
 import re
 import sys
-import tempfile
 from collections import Counter, defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_netlist  # noqa: E402
+from klayout_picture import save_picture, text  # noqa: E402
 
 # ------------------------------------------------------------------------------
 # Units
@@ -140,12 +139,6 @@ def assign_units(layout, directions):
 # Drawing
 # ------------------------------------------------------------------------------
 
-def text(string, x, y, halign=db.HAlign.HAlignLeft):
-    label = db.DText(string, db.DTrans(db.DVector(x, y)))
-    label.halign = halign
-    return label
-
-
 def draw(layout_in, sizes, unit, run):
     scale = 1.0 / layout_in.units
     die_width = (layout_in.die[2] - layout_in.die[0]) * scale
@@ -217,44 +210,6 @@ def draw(layout_in, sizes, unit, run):
 
 
 # ------------------------------------------------------------------------------
-# Image
-# ------------------------------------------------------------------------------
-
-def add_layer(view, source, colour, pattern, width):
-    properties = lay.LayerPropertiesNode()
-    properties.source = "%d/0" % source
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-
-
-# GDS keeps the alignment of the texts, which OASIS drops.
-def save_picture(layout, extent, path, width):
-    height = int(width * extent.height() / extent.width())
-    with tempfile.TemporaryDirectory() as folder:
-        copy = os.path.join(folder, "units.gds")
-        layout.write(copy)
-        view = lay.LayoutView()
-        view.set_config("background-color", "#ffffff")
-        view.set_config("grid-visible", "false")
-        view.set_config("text-visible", "true")
-        view.set_config("text-color", "#000000")
-        view.load_layout(copy, True)
-        view.clear_layers()
-        for index, (_, _, colour) in enumerate(UNITS):
-            add_layer(view, index, colour, 0, 0)
-        add_layer(view, OUTLINE, 0x000000, 1, 1)
-        add_layer(view, MACRO, 0x202020, 1, 2)
-        add_layer(view, INK, 0x000000, 0, 0)
-        view.max_hier()
-        view.zoom_box(extent)
-        view.save_image_with_options(path, width, height, 0, 1, 0, extent, False)
-    return height
-
-
-# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -275,7 +230,9 @@ if not layout_in.cells or not layout_in.nets:
 
 unit = assign_units(layout_in, directions)
 layout, extent, counts, macro_count = draw(layout_in, sizes, unit, arguments.run)
-height = save_picture(layout, extent, arguments.out, arguments.width)
+layers = [(index, colour, 0, 0) for index, (_, _, colour) in enumerate(UNITS)]
+layers += [(OUTLINE, 0x000000, 1, 1), (MACRO, 0x202020, 1, 2), (INK, 0x000000, 0, 0)]
+height = save_picture(layout, extent, arguments.out, arguments.width, layers)
 
 print("unit picture: %s, %d x %d px" % (arguments.out, arguments.width, height))
 for key, label, _ in UNITS:
