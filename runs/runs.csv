@@ -49,3 +49,8 @@ r46_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make sign
 r47_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to release 1.3 (r36); SIGNOFF PASS with release bars (30 checks)
 r48_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to release 1.3 (r37); SIGNOFF PASS with release bars (30 checks)
 r49_clean_wide,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,same make signoff; derivative DEF byte-identical to r43; SIGNOFF PASS with release bars (30 checks; frozen and record included); own checks pass; views and hand-off SDC checks pass; identical to the base but for rows macros keep-outs grid; target exited 0 after 132.6 minutes
+r50_square_first,groute,21.6,0.0,8.5,1 track on 1 gcell edge after repair (4 before; M6 at the north part 0 channel's top),0,not taken,not taken,not taken,first square floorplan and layout; placement +23.8 ps; pins in base order and layers; rails all joined; vec spare cluster added
+r51_square_groute_trials,groute,not taken,not taken,not taken,0 to 44 tracks by trial (runs/r50_square_derivative.rst),not taken,not taken,not taken,not taken,trials on r50: M6 reserve 0.15 and 0.10; M5-M7 0.20; macro extension 1 and 0; north pins over channel and field only; north run from 95 um; result buffer region (dropped); north port buffers below pins
+r52_square_port_buffers,signoff,18.7,0.0,-36.0,0,0,not taken,not taken,not taken,north port buffers below their pins and M6 reserve 0.15: global route ends clean; sign-off fails hold in shift (-36.0 SS -21.6 FF) from the scan_clk buffer moved 43 um from the clock multiplexer
+r53_square,eco,26.4,0.0,10.1,0,0,5944.6,37637,7.7,clock ports' buffers left free; global route 36923 86 18 7 1 then 0; whole sign-off 29 checks pass and the record row missing
+r54_square_record,signoff,33.4,0.0,10.0,0,0,5944.6,37637,7.7,sign-off of r53 with --record: SIGNOFF PASS 29 checks (record row written); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid

@@ -55,6 +55,20 @@ mdet_fix1,setup_slack_ns,0.024176
 mdet_fix1,synth_cells,29407
 mdet_fix1,timed_endpoints,32256
 mdet_fix1,wire_length_um,272683
+mdet_square,bench_cycles_per_vector,48
+mdet_square,cell_area_um2,5944.59
+mdet_square,core_area_um2,19940.3
+mdet_square,die_area_um2,20555
+mdet_square,excepted_endpoints,12
+mdet_square,exceptions,7
+mdet_square,hold_slack_ns,0.010031
+mdet_square,max_delays_ns,0.941
+mdet_square,period_ns,0.941
+mdet_square,power_mw,62.091
+mdet_square,setup_slack_ns,0.033408
+mdet_square,synth_cells,31402
+mdet_square,timed_endpoints,34048
+mdet_square,wire_length_um,279122
 mdet_wide,bench_cycles_per_vector,48
 mdet_wide,cell_area_um2,6010.56
 mdet_wide,core_area_um2,19940.8
