@@ -525,3 +525,75 @@ a core reset in mid-fill, a fill and a load in one cycle, bank release,
 weight access and scan, the pins past the macro row, the after-read wire,
 IR density per macro and hold buffer area in the channels. The derivative
 departs from requirement 1's twelve 256 x 64 Gram SRAMs by design.
+
+6 Square-outline derivative
+===========================
+
+The plan for the square-outline derivative (design specification, section
+15) has review findings J1 to J3, listed below with their cover and what of
+each fix was built.
+
+.. list-table:: Square-outline findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - With the weight pair at the band's east end, part 0's two channel
+       mouths open on corridors about 7.6 um tall instead of the band, and
+       the draft also gave the corridors to the result buffer: about 330
+       nets against about 207 tracks, on the cones of the requirement 2
+       loop.
+     - high
+     - The plan's arrangement was built (section 15.3). The result buffer
+       stands in the east fields by placement alone; holding its registers
+       there by a region pulled them from their logic (-24.8 ps, 10,316
+       tracks over) and was dropped. Global routing holds back 15% of M6
+       in the square, the north port buffers stand below their pins, and
+       the flow stops when the global route ends with overflow (section
+       15.6).
+     - Global route of run r53: no overflow at the end in either corridor,
+       at any mouth or elsewhere; the congestion map of the router's own
+       first-round report and the requirement 2 loop and Gram read paths
+       at placement (runs/r50_square_derivative.rst); sign-off's slack
+       check.
+   * - J2
+     - The base's pin rule (M6 along the edge, M4 in the band) moves pins
+       to the other layer on the square's band; base layers would put east
+       M4 pins in front of the weight macro's M4 obstruction; the north
+       run has no gap free of SRAM straps.
+     - medium
+     - Each pin's edge, layer and order are taken from the base by query;
+       the east pins split into two runs beside the east fields with the
+       M4 run halved between them; the north run keeps the base order over
+       x = 85 to 141.8 um, and its nets descend over the macros on M5 and
+       M7 from buffers below the pins (section 15.2).
+     - Sign-off's frozen check (ports, pin order) against the base;
+       ``make square-identity-check`` (ports, pin order per edge and pin
+       layers identical to the final revision's) and its failing case
+       with two swapped west pins (``make square-identity-check-fails``).
+   * - J3
+     - A 6 x 6 spare grid at 23.5 um leaves only two clusters (four spare
+       flip-flops) within 25 um of the vector input logic, against the
+       spare check's eight.
+     - medium
+     - The grid is derived for the square, and one cluster is added at the
+       vector input's median point, which the first placement put at
+       (19.9, 92.8) um rather than near (10, 70) um; with the grid points
+       over the west macros moved into the band, five clusters (ten spare
+       flip-flops) lie within 25 um of it (section 15.8).
+     - The spare check of the square (runs/spares_square.txt) and its
+       failing case.
+
+The review also checked, and found no fault in, the outline arithmetic,
+the row, band, field and pair widths, rows and utilization, the west pins
+over the macros, the port budgets, the requirement 2 loop, weight reads to
+the update unit, IR density per area, hold buffer area in the channels,
+scan shift and resets. The derivative departs from requirement 4's 3:2
+outline by design. The review's correction of the clock distances (the
+south row's clock pins about 140 um further than the north row's) is used
+in section 15.7.

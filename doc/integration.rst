@@ -617,3 +617,79 @@ not from a measured difference; the logic's power is comparable. The
 derivative's hold margin inside the block (+9.8 ps at FF in the shift
 mode, +11.0 ps in the functional mode) is the final revision's; flat chip
 timing is not run here.
+
+14 Square-outline derivative
+============================
+
+The square-outline derivative (design specification, section 15) is the
+final revision laid out afresh in a square outline of the base's area, for
+a square slot. Its function, registers, latency (48 cycles a vector),
+clocks (941 ps and 1,882 ps), port budgets, ports, port directions, pin
+layers and the order of the pins along each edge are those of the final
+revision; its outline, pin places, macro places, rows, grid, tree, scan
+order and spares are its own. Its views come from ``build/square/handoff/``
+of ``make handoff`` and replace none of the released ones: the base slot's
+views stay those of the base, final, metal fix 1, fast and wide-memory
+revisions. ``make square-identity-check`` compares its DEF, abstract, three
+timing views and GDS with the final revision's and finds the ports, pin
+edges, layers and order, the 14 macros by name and master, the abstract's
+pins and the timing views' interfaces identical, with outline, pin places,
+rows, macros, keep-outs and grid reported as changed by design.
+
+What changes for the integrator:
+
+- Outline. The die is 143.37 x 143.37 um (20,555 um2, the base's area
+  within 14 um2), the core 141.21 um square with a 1.08 um margin. The
+  block is a hard macro with its own abstract; no macro pin reaches its
+  edge.
+- Pins. Each edge holds the base's pins in the base's order and layers,
+  at new places, given below (um along the edge, from the south or west
+  end, run r53). No pin stands on the south edge.
+- Supply straps. The M9 straps are the block's supply pins, 1.6 um wide
+  and running the core's full height: VDD at x = 8.28, 29.88, 51.48,
+  73.08, 94.68, 116.28 and 137.88 um, VSS 3.2 um west of each (5.08 to
+  134.68 um).
+- IR drop. The block drops at most 1.3% per rail by its locked limits;
+  section 7.4 gives its measured drop per rail and what is left for the
+  chip.
+- Memory test. The same fourteen ``fakeram_256x64`` instances, under the
+  same names, as in the final revision.
+- Timing and clock. The chip must be timed with the square's own views.
+  The clock pins stand on the north edge at x = 85.0 um; clock figures are
+  below.
+
+=========  =====  ===========  ============================================
+Edge       Pins   Layers       Places
+=========  =====  ===========  ============================================
+west       464    M6 370,      M6 over 1.23 to 44.0 and 99.5 to 142.2,
+                  M4 94        M4 and M6 alternating over 44.6 to 98.9
+east       250    M6 200,      1.30 to 49.23 and 94.38 to 142.10; M4 at
+                  M4 50        30.25 to 49.23 and 94.38 to 113.24
+north      144    M7 73,       ``core_clk`` 85.01, ``scan_clk`` 85.65,
+                  M5 71        the rest 86.46 to 141.80
+=========  =====  ===========  ============================================
+
+The square's figures are given below against the final revision's, from
+sign-off and ``make clock-report`` on the released layouts (final revision
+run r35, square run r54 on the layout of run r53; ps unless given).
+
+==================================  =====================  =====================
+Figure                              Final revision         Square
+==================================  =====================  =====================
+die                                 175.12 x 117.45 um     143.37 x 143.37 um
+``core_clk`` latest, SS             243.4                  235.8
+``core_clk`` latest, TT             181.4                  181.3
+``core_clk`` latest, FF             151.4                  153.5
+``core_clk`` skew, SS               26.7                   23.5
+``axil_clk`` latest, SS             228.9                  233.8
+SRAM clock pins, SS                 220.9 to 243.4         221.7 to 233.8
+setup slack in the block, SS        +28.2                  +33.4
+hold slack in the block, FF         +9.8                   +10.0
+workload power at TT                62.13 mW               62.09 mW
+leakage at TT                       1.86 mW                1.86 mW
+==================================  =====================  =====================
+
+The power and leakage are the final revision's within 0.1%: the same
+netlist, with 0.6% less cell area after repair and 279,122 um of wire. The
+hold margin inside the block (+10.0 ps at FF in both modes) is the final
+revision's; flat chip timing is not run here.

@@ -20,10 +20,12 @@ is on ``axil_clk``, which is ``core_clk`` divided by two inside the block.
 The numbers that a testbench needs are given once, in the section where they
 belong.
 
-This specification applies unchanged to every revision, the wide-memory
-derivative included: the derivative stores the Gram matrix on other macros
-(design specification, section 14), and no behaviour seen at the ports,
-fill rules, bank states and discards included, changes.
+This specification applies unchanged to every revision, both derivatives
+included: the wide-memory derivative stores the Gram matrix on other macros
+(design specification, section 14), and the square-outline derivative is
+the final revision laid out in a square outline with the same pin order
+(design specification, section 15). In neither does any behaviour seen at
+the ports, fill rules, bank states and discards included, change.
 
 2 Ports
 =======

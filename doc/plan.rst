@@ -1212,3 +1212,210 @@ of its channel (2.8 to 3.9 um away in run r43, which the floorplan check
 holds within 12 um), not in the band, since 85 um of clock wire after the
 gate would add 37 to 68 ps and a clock slew of 117 to 215 ps at the macro.
 The eight SRAM clock pins hang on the register tree as in the base.
+
+15 Square-outline derivative
+============================
+
+The derivative (revision ``square``) is the final revision laid out afresh
+in a square outline, for a chip whose slot between the channel estimator
+and the soft demapper is square. Its sources are the final revision's as
+``make final-src`` makes them, with no patch, and its netlist is the final
+revision's, byte for byte (``make square-synth-check``). Function, bench,
+the fourteen ``fakeram_256x64`` macros, latency (48 cycles a vector),
+clocks (941 ps and 1,882 ps), every budget of the specification, full scan
+in 16 chains, clock gating and spare clusters are the final revision's.
+What is new is physical: outline, pin places, macro places, rows, grid,
+clock tree, scan order and spares. Requirement 4 of the customer's
+requirements asks for an outline of about 3:2; the derivative departs from
+it by design, as a product variant, and the base, final, metal fix 1, fast
+and wide-memory revisions keep it and rebuild unchanged.
+
+The derivative is laid out in ``build/square`` with ``FLOW_GRADE =
+square``, which only its build sets, and signed off under
+``signoff/mdet_square.toml`` with its locked limits: the final revision's
+clocks and port budgets, 3 mW per SRAM, static IR drop within 1.3% per
+rail, die area at most the base's 20,569 um2, and the base's ports and the
+order of the pins along each edge frozen against the base's routed layout.
+No behaviour seen at the ports changes, so the interface specification
+applies to it as it stands.
+
+15.1 Outline
+------------
+
+The die keeps the base's area. Utilization is planned from the final
+revision's netlist (4,836.0 um2 of cells) on the square's rows, with the
+base's keep-out rule: 1.08 um along the band side and the east end of each
+Gram row and on both sides of its three channels (458.8 um2 a row), and
+round the weight pair its west side, both channel sides and its north and
+south sides (231.6 um2), 1,149.2 um2 in all. With 9,831.4 um2 of macros and
+54.0% of the rows planned, the core needs
+
+    4,836.0 / 0.540 + 9,831.4 + 1,149.2 = 19,936 um2,
+
+whose side, 141.20 um, rounds to 523 rows of 0.27 um, or 141.21 um, which
+is 2,615 sites of 0.054 um. With the base's 1.08 um margin the die is
+143.37 um square (20,555 um2). ``flow/square_floorplan.tcl`` freezes the
+side at 141.21 um and derives it again when cleared; the floorplan check
+holds the outline square, in whole rows and sites.
+
+15.2 Pins
+---------
+
+Every port keeps its base edge, its base layer and its base order along the
+edge, read from the base's routed database by query (``flow/pin_query.tcl``).
+The base's rule of M6 along the whole edge and M4 only inside the band
+would move pins to the other layer on the square's taller band, so each
+pin's layer is the base's, and the pins are spread in runs that keep M4
+pins where rows lie behind them. Spans are given below, in um along the
+edge, from run r53.
+
+===========  =====  ========================================================
+Edge         Pins   Place
+===========  =====  ========================================================
+west         464    139 M6 pins over 1.23 to 44.0 (south Gram row); the
+                    base's mixed run of 94 M4 and 92 M6 pins over the band,
+                    44.6 to 98.9; 139 M6 pins to 142.2 (north Gram row)
+east         250    125 pins from 1.3 to 49.2 and 125 from 94.4 to 142.1,
+                    the base's M4 run halved between them (M4 from 30.3 to
+                    49.2 and 94.4 to 113.2); none in front of the weight
+                    pair, whose M4 obstruction fills 49.6 to 93.8
+north        144    ``core_clk`` at 85.01 and ``scan_clk`` at 85.65, as
+                    first in the base's order, then the other 142 on M5
+                    and M7 over 86.5 to 141.8, above the north part 0 pair
+                    and the north-east field
+===========  =====  ========================================================
+
+Each north port's buffer stands on the first row straight below its pin,
+so its net leaves the die margin at once: over the part 0 pair it drops
+over the macros on M5 and M7 to the north corridor, over the channel and
+the field it drops into the rows below (section 15.6). The clock ports'
+buffers are left beside the scan clock multiplexer.
+
+15.3 Macros
+-----------
+
+The macros keep their base shape and pin edge. Bank 0 stands in a row
+along the south edge and bank 1 along the north, each of three mirrored
+pairs with 9.72 um channels (a row of 129.74 um), part 2 at the west end
+and part 0 at the east, with a field 10.43 um wide east of each row. Each
+Gram macro is turned so that its read outputs lie at the band end of its
+channel and its address, enables and clock at the far end. The two weight
+macros stand as a mirrored pair (43.16 um with its channel) at the band's
+east end, 0.1 um off the band's centre, with the update unit west of them.
+The band between the rows is 55.05 um tall. Above and below the weight
+pair are corridors of 5.54 and 5.35 um of rows (7.7 and 7.5 um from macro
+to macro), onto which part 0's channel mouths open. Macro places are given
+below, in um, from run r53.
+
+========================  ====================  ===========
+Macro                     Lower left            Orientation
+========================  ====================  ===========
+Gram bank 0, part 2, g0   (1.080, 1.080)        S
+Gram bank 0, part 2, g1   (27.540, 1.080)       FS
+Gram bank 0, part 1, g0   (44.388, 1.080)       S
+Gram bank 0, part 1, g1   (70.794, 1.080)       FS
+Gram bank 0, part 0, g0   (87.642, 1.080)       S
+Gram bank 0, part 0, g1   (114.102, 1.080)      FS
+Gram bank 1, part 2, g0   (1.080, 100.272)      FN
+Gram bank 1, part 2, g1   (27.540, 100.272)     N
+Gram bank 1, part 1, g0   (44.388, 100.272)     FN
+Gram bank 1, part 1, g1   (70.794, 100.272)     N
+Gram bank 1, part 0, g0   (87.642, 100.272)     FN
+Gram bank 1, part 0, g1   (114.102, 100.272)    N
+weight 0                  (99.090, 50.784)      FN
+weight 1                  (125.550, 50.784)     N
+========================  ====================  ===========
+
+The placer put vec_in and the Gram fill at the west end by the input pins,
+the result buffer in the east fields by the output pins, the AXI4-Lite
+registers in the north part 0 channel under their pins, the update unit
+west of the weight pair and along the north corridor, and the lanes across
+the band, lanes 5 to 7 west and lanes 0 to 2 east with lane 0 down the
+south part 0 channel beside the update unit. It did not unfold the lanes
+in one row in part order as first drawn; each requirement 2 loop stage
+meets with at least 41 ps at placement (product sum, against 40.9 ps in
+the final revision), and the Gram read paths with 362 to 569 ps, so the
+placer's arrangement was kept (runs/r50_square_derivative.rst).
+
+15.4 Rows and utilization
+-------------------------
+
+The rows hold 8,959.7 um2 (core 19,940.3 um2 less macros and keep-outs),
+against 9,051.3 um2 in the base outline, so the final netlist is planned
+at 54.0% (53.97%) instead of 53.4%. The floorplan check measures 53.9% on
+the rows of the layout and holds it within 1.5 points.
+
+15.5 Power grid
+---------------
+
+The grid keeps the base's layers, widths and pitches (section 7.4), with
+the M9 straps as the block's supply pins, and is drawn for the square by
+``flow/grid.tcl``. As in the wide-memory derivative, the SRAM grid reaches
+0.54 um (half the keep-out) past each macro, so the core's M5 straps run
+over the outermost rail of every band, the rows round the weight pair
+included. ``scripts/rail_vias.py`` finds every crossing of an M2 rail and
+an M5 strap of its net joined (1,647 rails, 5,804 via stacks, run r53;
+``make square-rail-check``). Stacks per rail by region are given below.
+
+==========================================  =======  ===============
+Region (x span, um)                         Rails    Stacks a rail
+==========================================  =======  ===============
+corridors and band rows above and below     41       27
+the weight pair (1.08 to 142.29)
+band west of the weight pair (1.08 to       163      18
+98.01)
+Gram channels (three a row, 7.56 wide)      960      1
+weight channel (116.91 to 124.47)           163      1
+east fields (131.92 to 142.29)              320      2
+==========================================  =======  ===============
+
+Each SRAM is taken at 3 mW. The square is not a drop-in for the base's
+slot, but the chip's grid and the block's drop still add, so its static
+drop is held within 1.3% per rail, no more than the released revisions'
+worst rail; the integration notes give its drop per rail and what is left
+for the chip.
+
+15.6 Routing
+------------
+
+Signal routing uses M2 to M7. M6 is the only horizontal layer over a macro
+(the macros block M1 to M4), and with the far ends of the Gram channels at
+the die's north and south edges the address and control nets of each bank
+run along those edges on it. In the first layout (run r50) the congestion
+rounds left three to four gcell edges over their adjusted capacity at the
+last gcell column over the north part 0 pair's west macro, where the
+AXI4-Lite pins' nets, that macro's far-end nets and the result buffer's
+tag nets all crossed into the channel's top. Two changes cleared it: the
+north port buffers stand below their pins (section 15.2), which takes the
+port nets out of the die margin, and global routing holds back 15% of M6
+instead of 25% in the square, since M6 carries no cell pins. The
+congestion rounds of run r53 go from 36,923 tracks over after the first
+routes to 86, 18, 7 and 1, then none, at the corridors, the channel mouths
+and the north pins' descent alike, and the repair's routes leave none.
+The flow stops the square's layout when the global route ends with
+overflow, so detailed routing starts only from a clean global route.
+
+15.7 Clock
+----------
+
+Each SRAM's clock gate stands beside its clock pin at the far end of its
+channel, each weight macro's beside its own (2.1 to 5.5 um away in run
+r53, held within 12 um by the floorplan check). The clock pins stand at
+x = 85 um on the north edge, so the south row's clock pins lie about
+140 um further than the north row's. The tree balances them with the
+flip-flops: ``core_clk`` insertion 235.8 ps and skew 23.5 ps at SS, the 14
+SRAM clock pins at 221.7 to 233.8 ps, ``axil_clk`` 233.8 ps (limits
+350 ps, 420 ps and 80 ps).
+
+15.8 Spares
+-----------
+
+The spare grid is derived for the square: 6 by 6 points at 23.5 um, of
+which four over the Gram rows are dropped beside clusters already placed,
+and one more cluster at the median point of the vector input
+logic, which the placement puts at (20.0, 92.7) um. The grid points over
+the west macros move into the band beside them, so four grid clusters lie
+within 25 um of that point as well, five with the added one (ten spare
+flip-flops against the spare check's eight). 33 clusters hold 1,089 cells
+(118.8 um2, 2.00% of the standard-cell area), and every cell lies within
+19.5 um of a cluster (runs/spares_square.txt).
