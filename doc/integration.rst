@@ -241,7 +241,7 @@ analysis of its released layout, with ideal supplies at the M9 pins, the
 0.70 V supply of the analysis and each narrow SRAM at 3 mW (3.4 mW in the
 fast grade, 6 mW for each wide macro of the derivative). It is written by
 ``scripts/ir_rails.py`` from the sign-off reports of runs r34 to r37
-(release 1.3) and r44 (the derivative). An earlier version of these notes
+(release 1.3), r44 (the wide-memory derivative) and r54 (the square). An earlier version of these notes
 gave 1.025% (VDD) and 0.989% (VSS) as left for the chip, from the early
 layout of run r11; the released base revision leaves 0.72% on VDD, since
 the middle band's top VDD rail has only 7 via stacks to the M5 straps
@@ -263,6 +263,8 @@ fast        VDD   1.14% (7.95 mV)     57%          0.86% (6.02 mV)
 fast        VSS   1.16% (8.15 mV)     58%          0.84% (5.88 mV)
 wide        VDD   0.98% (6.85 mV)     49%          1.02% (7.14 mV)
 wide        VSS   0.95% (6.67 mV)     48%          1.05% (7.35 mV)
+square      VDD   1.16% (8.13 mV)     58%          0.84% (5.88 mV)
+square      VSS   1.10% (7.72 mV)     55%          0.90% (6.30 mV)
 ==========  ====  ==================  ===========  ==================
 
 8 Final revision

@@ -1333,8 +1333,9 @@ west of the weight pair and along the north corridor, and the lanes across
 the band, lanes 5 to 7 west and lanes 0 to 2 east with lane 0 down the
 south part 0 channel beside the update unit. It did not unfold the lanes
 in one row in part order as first drawn; each requirement 2 loop stage
-meets with at least 41 ps at placement (product sum, against 40.9 ps in
-the final revision), and the Gram read paths with 362 to 569 ps, so the
+meets with at least 41.5 ps at placement (product sum; the final
+revision's worst stage has 39.2 ps), and the Gram read paths with 362 to
+569 ps, so the
 placer's arrangement was kept (runs/r50_square_derivative.rst).
 
 15.4 Rows and utilization
