@@ -671,16 +671,18 @@ SQUARE_VIEWS     = --final-lef $(SQUARE_HANDOFF)/mdet.lef \
 FINAL_REFERENCE  = --base-def $(FINAL_DEF) --base-lef $(FINAL_LEF) --base-lib $(FINAL_LIB) --base-gds $(FINAL_GDS)
 SQUARE_SWAPPED   = s_gram_tdata[0] s_gram_tdata[1]
 
-.PHONY: square-identity-check square-identity-check-fails
+.PHONY: square-identity-check square-identity-check-fails square-identity-cases-fails
 square-identity-check:
 	$(COMPARE_LAYOUTS) $(SQUARE_CHANGED) $(FINAL_REFERENCE) \
 	    --final-def $(SQUARE_BUILD)/flow/final.def $(SQUARE_VIEWS)
 
-# A copy of the derivative's DEF with the places of two adjacent west pins
-# swapped must fail on their order along the edge, and on nothing else.
-square-identity-check-fails:
+# reordered_pin TARGET DEF CASE REFERENCE VIEWS FIRST SECOND: a copy of DEF
+# with the places of the pins FIRST and SECOND of one edge swapped must fail
+# against REFERENCE with the derivative's allowances, exactly as
+# $(IDENTITY_CASES)/CASE.expected says.
+define reordered_pin
 	@mkdir -p $(BUILD)
-	@awk -v first='$(word 1,$(SQUARE_SWAPPED))' -v second='$(word 2,$(SQUARE_SWAPPED))' ' \
+	@awk -v first='$(6)' -v second='$(7)' ' \
 	    $$1 == "PINS" { pins = 1 } \
 	    $$1 == "END" && $$2 == "PINS" { pins = 0 } \
 	    pins && $$1 == "-" { pin = $$2 } \
@@ -689,19 +691,25 @@ square-identity-check-fails:
 	    } \
 	    NR > FNR { print } \
 	    END { if (found != 2) exit 1 }' \
-	    $(SQUARE_BUILD)/flow/final.def $(SQUARE_BUILD)/flow/final.def > $(BUILD)/square_reordered_pin.def || \
-	    { echo "square-identity-check-fails: $(SQUARE_SWAPPED) not both placed in $(SQUARE_BUILD)/flow/final.def"; exit 1; }
-	@if $(COMPARE_LAYOUTS) $(SQUARE_CHANGED) $(FINAL_REFERENCE) \
-	        --final-def $(BUILD)/square_reordered_pin.def $(SQUARE_VIEWS) \
-	        > $(BUILD)/square_identity_reordered_pin.log 2>&1; then \
-	    echo "square-identity-check-fails: the reordered pins passed"; exit 1; \
+	    $(2) $(2) > $(BUILD)/$(3).def || \
+	    { echo "$(1): $(6) and $(7) not both placed in $(2)"; exit 1; }
+	@if $(COMPARE_LAYOUTS) $(SQUARE_CHANGED) $(4) --final-def $(BUILD)/$(3).def $(5) > $(BUILD)/$(3).log 2>&1; then \
+	    echo "$(1): the reordered pins passed"; exit 1; \
 	fi
-	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/square_identity_reordered_pin.log
-	@grep -v '^#' $(IDENTITY_CASES)/reordered_pin.expected > $(BUILD)/square_identity_reordered_pin.expected
-	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/square_identity_reordered_pin.log | \
-	    diff $(BUILD)/square_identity_reordered_pin.expected - > /dev/null || \
-	    { echo "square-identity-check-fails: failed, but not exactly as $(IDENTITY_CASES)/reordered_pin.expected"; exit 1; }
-	@echo "square-identity-check-fails: failed as expected"
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/$(3).log
+	@grep -v '^#' $(IDENTITY_CASES)/$(3).expected > $(BUILD)/$(3).expected
+	@grep -E '^(FAIL|DIFFERENT)' $(BUILD)/$(3).log | diff $(BUILD)/$(3).expected - > /dev/null || \
+	    { echo "$(1): failed, but not exactly as $(IDENTITY_CASES)/$(3).expected"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+# The derivative's DEF with two adjacent west pins swapped, and in CI the
+# small reference layout with two of its west pins swapped
+square-identity-check-fails:
+	$(call reordered_pin,$@,$(SQUARE_BUILD)/flow/final.def,reordered_pin,$(FINAL_REFERENCE),$(SQUARE_VIEWS),$(word 1,$(SQUARE_SWAPPED)),$(word 2,$(SQUARE_SWAPPED)))
+
+square-identity-cases-fails:
+	$(call reordered_pin,$@,$(IDENTITY_CASES)/reference.def,reordered_small,$(IDENTITY_REFERENCE),--final-lef $(IDENTITY_CASES)/reference.lef --final-lib $(IDENTITY_CASES)/reference.lib --final-gds $(IDENTITY_CASES)/reference.gds,s_gram_tdata[0],s_gram_tdata[35])
 # Layout picture, drawn by OpenROAD from the DEF
 picture:
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(basename $(PLACED_DEF)).png \

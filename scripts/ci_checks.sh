@@ -71,6 +71,7 @@ step "wide-memory derivative constraints current" make wide-sdc-check
 step "wide macro model and its spoiled copies" make wide-model-check
 step "wide-memory derivative sources" make wide-src
 step "layout comparison with the derivative's allowances" make wide-identity-check-fails
+step "layout comparison with the square's allowances, two pins swapped" make square-identity-cases-fails
 step "square-outline derivative names the final revision's function" make square-sources-check
 step "same-function check on an altered configuration" make square-sources-check-fails
 
