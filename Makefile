@@ -581,6 +581,18 @@ square-sources-check-fails:
 	    { echo "square-sources-check-fails: failed, but not on the design file"; exit 1; }
 	@echo "square-sources-check-fails: failed as expected"
 
+# Nets across the corridors' west ends, the channel mouths and the north
+# pins' descent, by layer, on the routed layout
+.PHONY: square-crossings
+square-crossings:
+	python3 scripts/crossing_counts.py --def $(SQUARE_BUILD)/flow/final.def \
+	    --cut south_corridor x 99.09 43.08 50.78 --cut north_corridor x 99.09 92.78 100.27 \
+	    --cut south_part_0_mouth y 43.08 104.36 114.10 --cut north_part_0_mouth y 100.27 104.36 114.10 \
+	    --cut south_part_1_mouth y 43.08 61.11 70.79 --cut north_part_1_mouth y 100.27 61.11 70.79 \
+	    --cut south_part_2_mouth y 43.08 17.80 27.54 --cut north_part_2_mouth y 100.27 17.80 27.54 \
+	    --cut weight_south_mouth y 50.78 115.81 125.55 --cut weight_north_mouth y 92.78 115.81 125.55 \
+	    --cut north_descent y 121 85.0 142.29
+
 # Every M1 and M2 rail of the derivative's grid meets the M5 straps where
 # they cross it. The base grid, whose middle band's top VDD rail is joined
 # by 7 of its 32 crossings, must fail on that rail.

@@ -1396,6 +1396,37 @@ and the north pins' descent alike, and the repair's routes leave none.
 The flow stops the square's layout when the global route ends with
 overflow, so detailed routing starts only from a clean global route.
 
+The routed nets across the corridors' west ends (x = 99.09 um, the weight
+pair's west edge), the channel mouths (the band ends of the channels) and
+the north pins' descent (y = 121 um over x = 85 to 142.3 um) are given
+below, counted by ``scripts/crossing_counts.py`` on the layout of run r53
+(``make square-crossings``). Tracks are those of the crossing layers (M2,
+M4 and M6 across a vertical cut, M3, M5 and M7 across a horizontal one)
+over the cut's length, before any reserve.
+
+=====================================  ======  ======  =====
+Cut                                    Nets    Tracks  Share
+=====================================  ======  ======  =====
+south corridor, 43.08 to 50.78 um      92      477     19%
+north corridor, 92.78 to 100.27 um     99      465     21%
+part 0 mouth, south and north          206,    624     33%,
+                                       285             46%
+part 1 mouth, south and north          235,    620     38%,
+                                       233             38%
+part 2 mouth, south and north          253,    624     41%,
+                                       253             41%
+weight channel mouth, south and north  60,     624     10%,
+                                       169             27%
+north pins' descent                    467     3,679   13%
+=====================================  ======  ======  =====
+
+Each corridor's west end carries about 95 nets, far fewer than the about
+330 that the plan counted for a corridor (part 0's mouth nets, half the
+weight channel's and the result buffer's); the result buffer stands in the
+east fields, and the rest of the difference was not traced net by net.
+The north part 0 mouth is the busiest, with the AXI4-Lite registers and
+the north port buffers in and under that channel.
+
 15.7 Clock
 ----------
 
