@@ -18,7 +18,10 @@ LAYER = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\b")
 def read_wires(path):
     with open(path) as stream:
         text = stream.read()
-    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit("FAIL %s has no UNITS line" % path)
+    dbu = float(units.group(1))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         sys.exit("FAIL %s has no NETS section" % path)
