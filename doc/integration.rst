@@ -13,7 +13,8 @@ Mullion-MDET integration
 each revision as GDS, LEF, Liberty (SS, TT and FF), a netlist, SPEF and the
 SDC of each mode at each corner. The base and final revisions share the outline, the pin
 placement, the macro placement and the power grid, so the final views drop
-into the base floorplan unchanged.
+into the base floorplan unchanged. The square-outline derivative has an
+outline and pin places of its own for a square slot (section 14).
 
 2 Clocks
 ========

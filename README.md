@@ -137,9 +137,9 @@ Metal fix 1 (run r26), from sign-off's figures, the patch record (runs/fix1_patc
 | Masks changed | 12: M2 to M7 and V1 to V6; every layer below M1, M1 and M8, M9 identical |
 | Hold mended | no spare buffer needed |
 
-The table below gives each target of the specification with the figures measured on each revision of release 1.2, on the fast grade of release 1.3, on the derivative of release 1.4 and on the square of release 1.5. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
+The table below gives each target of the specification with the figures measured on each revision of release 1.2, on the fast grade of release 1.3, on the wide-memory derivative of release 1.4 and on the square-outline derivative of release 1.5. Figures marked *own* come from the project's scripts beside sign-off, the rest from sign-off.
 
-| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (r33) | Derivative (r44) | Square (r54) | Source |
+| Target | Specification | Base (r24) | Final (r25) | Metal fix 1 (r26) | Fast grade (r33) | Wide-memory derivative (r44) | Square (r54) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Function, every output word against the model | every bench run passes | 11 runs pass, RTL and netlists | 12 runs pass (bounded wait in run `pairing`) | 12 runs pass (run `bounded_wait` added) | 12 runs pass (the final revision's bench, at 833 ps) | 12 runs pass (the final revision's bench, unchanged), RTL and netlists | 12 runs pass (the final revision's bench, unchanged), RTL and netlists | sign-off bench, gatesim |
 | Throughput | at most 48 cycles a vector | 48 | 48 | 48 | 48 (25.0 M vectors/s at 833 ps) | 48 | 48 | bench run `workload` |
