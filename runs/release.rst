@@ -1,7 +1,95 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.5 sign-off
+======================
+
+1. Record run
+=============
+
+The square's layout was built in the project's checkout at 8 threads
+(``make square-layout``, run r53) and signed off with ``--record`` (run
+r54: SIGNOFF PASS, 29 checks), which added the square's rows to
+runs/signoff.csv. Its own checks passed (``make square-own-checks``), its
+views were written (``make square-handoff``, six hand-off SDC checks pass)
+and ``make square-identity-check`` found its ports, pin edges, layers and
+order, macro set and view interfaces identical to the final revision's,
+with outline, pin places, rows, macros, keep-outs and grid reported as
+changed. The five revisions of release 1.4 were not signed off again for
+the record: a build of commit ``717476d``'s flow (the square's flow
+changes in place) gave DEFs byte-identical to release 1.4's for all five,
+and their record rows stand.
+
+2. Clean rebuild with the release bars
+======================================
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` ran in
+a fresh clone of commit ``eb05300``, placed beside the locked files, with
+an empty build folder (runs r55 base, r56 final, r57 metal fix 1, r58 fast
+grade, r59 wide-memory derivative, r60 square). It synthesized and laid
+out the base and final revisions, the fast grade and both derivatives to
+GDS, made metal fix 1 on the base's routed database, ran the six sign-off
+configurations with the release bars (record and lock included), every own
+check of each revision, the hand-off of all six, the layout comparison of
+the final revision, fix 1, the fast grade and the wide-memory derivative
+with the base and of the square with the final revision, and the layer
+comparison of fix 1's GDS. The routed DEFs of the base, final, fix 1, fast
+grade and wide-memory derivative were byte-identical to release 1.4's (its
+clean build of runs r45 to r49), and the square's to run r53's. The target
+exited 0 ("signoff: six revisions signed off") after 143.6 minutes; a
+8.8-minute CI run shared the machine in its first minutes, and short
+analysis runs on three other cores later.
+
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Item                                   Base (r55)   Final (r56)  Fix 1 (r57)  Fast (r58)   Wide (r59)   Square (r60)
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+sign-off with the release bars         PASS, 29     PASS, 30     PASS, 30     PASS, 30     PASS, 30     PASS, 30
+setup SS, hold FF (ps)                 +37.3,       +28.2,       +24.2,       +29.8,       +37.3,       +33.4,
+                                       +10.0        +9.8         +10.0        +10.0        +9.8         +10.0
+clock report SS, TT, FF                pass         pass         pass         pass         pass         pass
+SLVT share                             8.3%         7.9%         8.3%         13.3%        7.8%         7.7%
+scan shift, 16 chains                  pass         pass         pass         pass         pass         pass
+four-state reset check                 pass         pass         pass         pass         pass         pass
+floorplan check                        50.6%        53.4%        50.6%        55.0%        53.2%        53.9%
+spare check and its failing case       pass, fails  pass, fails  not run      pass, fails  pass, fails  pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6       6 of 6       6 of 6       6 of 6       6 of 6       6 of 6
+layout comparison                      none         IDENTICAL    IDENTICAL    IDENTICAL    IDENTICAL    IDENTICAL
+                                                    to the base  to the base  to the base  to the base  to the final
+                                                                                           but for      but for
+                                                                                           rows,        outline,
+                                                                                           macros,      pin places,
+                                                                                           keep-outs,   rows,
+                                                                                           grid         macros,
+                                                                                                        keep-outs,
+                                                                                                        grid
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Fix 1's GDS was the same as the base's below M1. Every check line of the
+six sign-off runs is in runs/signoff_excerpt_1_5.txt.
+
+3. Against release 1.4
+======================
+
+``make release-compare RELEASE_BUILD=<release 1.4's clean build>`` in the
+clone compared the base and final revisions with release 1.4's clean build
+(runs r45 and r46) and found both IDENTICAL in die, core of 1,387 rows, 860
+pins, 14 macros, 14 keep-outs, 42,184 supply shapes, abstract of 860 pins
+and 15 obstruction layers, three timing views of 858 pins and GDS outline.
+Their DEFs, and those of fix 1, the fast grade and the wide-memory
+derivative, are byte-identical to release 1.4's.
+
+4. The release commit
+=====================
+
+Release 1.5 is the commit that records these runs. The clean rebuild ran
+at ``eb05300``; later commits change documents, run records, CI steps
+(a failing case of the square's layout comparison on the small reference
+layout) and a target and script that count the routed nets across the
+square's corridors and channel mouths, none of which is an input of a
+layout stage.
 
 ======================
 Release 1.4 sign-off

@@ -54,3 +54,9 @@ r51_square_groute_trials,groute,not taken,not taken,not taken,0 to 44 tracks by 
 r52_square_port_buffers,signoff,18.7,0.0,-36.0,0,0,not taken,not taken,not taken,north port buffers below their pins and M6 reserve 0.15: global route ends clean; sign-off fails hold in shift (-36.0 SS -21.6 FF) from the scan_clk buffer moved 43 um from the clock multiplexer
 r53_square,eco,26.4,0.0,10.1,0,0,5944.6,37637,7.7,clock ports' buffers left free; global route 36923 86 18 7 1 then 0; whole sign-off 29 checks pass and the record row missing
 r54_square_record,signoff,33.4,0.0,10.0,0,0,5944.6,37637,7.7,sign-off of r53 with --record: SIGNOFF PASS 29 checks (record row written); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid
+r55_clean_base,signoff,37.3,0.0,10.0,not taken,0,5629.9,35967,8.3,make signoff with the release bars from a clean clone of eb05300; base DEF byte-identical to release 1.4 (r45); SIGNOFF PASS with release bars (29 checks); own checks pass
+r56_clean_final,signoff,28.2,0.0,9.8,not taken,0,5980.3,38249,7.9,same make signoff; final DEF byte-identical to release 1.4 (r46); SIGNOFF PASS with release bars (30 checks; frozen included); own checks pass; identical to the base
+r57_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF byte-identical to release 1.4 (r47); SIGNOFF PASS with release bars (30 checks)
+r58_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to release 1.4 (r48); SIGNOFF PASS with release bars (30 checks)
+r59_clean_wide,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,same make signoff; wide-memory derivative DEF byte-identical to release 1.4 (r49); SIGNOFF PASS with release bars (30 checks)
+r60_clean_square,signoff,33.4,0.0,10.0,0,0,5944.6,37637,7.7,same make signoff; square DEF byte-identical to r53; SIGNOFF PASS with release bars (30 checks; frozen and record included); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 143.6 minutes

@@ -14,7 +14,7 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 Release 1.5 adds the square-outline derivative (revision `square`): the final revision laid out afresh in a square outline for a square slot (design specification, section 15; integration notes, section 14). Its sources are the final revision's, unpatched, and its netlist is the final revision's byte for byte; its function, bench (locked, unchanged), fourteen `fakeram_256x64`, clocks and every budget are the final revision's. Its outline, pin places, macro places, rows, grid, clock tree, scan order and spares are its own, while its ports, pin edges, pin layers and the order of the pins along each edge are the base's (sign-off's frozen check of ports and pin order; `make square-identity-check` against the final revision). It departs by design from the 3:2 outline of requirement 4 of the customer's requirements, as a product variant; the five revisions of release 1.4 keep it and rebuild byte-identical. It is signed off under `signoff/mdet_square.toml` against its locked limits: static IR drop within 1.3% per rail, 3 mW per SRAM, die area at most the base's.
 
-The square's layout (run r53, `make square-layout` at 8 pinned threads) was signed off with `--record` (run r54: SIGNOFF PASS, 29 checks, its record row written to runs/signoff.csv); its own checks, its views with their six hand-off SDC checks, its layout comparison with the final revision and the failing cases passed on that layout. The five revisions of release 1.4 rebuild byte-identical with this release's flow (a build of commit `717476d`'s flow compared DEF by DEF with release 1.4's clean build). The clean rebuild of all six with the release bars is the release gate; its result is given in runs/release.rst.
+The square's layout (run r53, `make square-layout` at 8 pinned threads) was signed off with `--record` (run r54: SIGNOFF PASS, 29 checks, its record row written to runs/signoff.csv). A `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` from a clean clone of commit `eb05300` beside the locked files, with an empty build folder (runs r55 to r60), then rebuilt the six revisions: the base, final, fix 1, fast grade and wide-memory derivative layouts byte-identical to release 1.4's and the square's to run r53. Every sign-off in it ran with the release bars: SIGNOFF PASS with record and lock on all six (`signoff/mdet.toml` 29 checks, `signoff/mdet_final.toml` 30, `signoff/mdet_fix1.toml` 30, `signoff/mdet_fast.toml` 30, `signoff/mdet_wide.toml` 30, `signoff/mdet_square.toml` 30; runs/signoff_excerpt_1_5.txt), every own check passed, the views of all six were written with their hand-off SDC checks, the final revision, fix 1, the fast grade and the wide-memory derivative were identical to the base (the derivative but for its rows, macros, keep-outs and grid) and the square identical to the final revision but for its outline, pin places, rows, macros, keep-outs and grid, and the target exited 0 after 143.6 minutes, with a CI run sharing the machine in its first 9 minutes (runs/release.rst). `make release-compare` against release 1.4's clean build found the base and final revisions identical. Later commits change documents, run records, a CI failing case and a net-count target, none of them an input of a layout stage. Nothing is pending (`signoff/pending` is empty).
 
 The final revision (r35, rebuilt unchanged since) against the square (r53, signed off with record in r54), from sign-off's figures, `make clock-report`, the threshold count, the floorplan check and the spare check on the same layouts:
 
@@ -172,7 +172,7 @@ LVS traces the metal to the cells' pins, since the kit has no device deck. Of th
 
 ### Rebuilding earlier releases
 
-Release 1.3 is commit `9a099c2` (its clean build ran at `5f02905`), release 1.2's clean build ran at `a1dd670`, release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its clean build ran), and release 1.0 is commit `875afa6`. Rebuild one in a worktree of its own, with its own build folder: `git worktree add ../mdet-1.1 774ea20`, then `make signoff` inside `../mdet-1.1`. `make release-compare RELEASE_BUILD=../mdet-1.1/build` in this checkout then compares the base and final revisions with that release's.
+Release 1.4 is commit `bba78b7` (its clean build ran at `010f20a`), release 1.3 is commit `9a099c2` (its clean build ran at `5f02905`), release 1.2's clean build ran at `a1dd670`, release 1.1 is commit `774ea20` (its sources equal those of `b5f2dff`, where its clean build ran), and release 1.0 is commit `875afa6`. Rebuild one in a worktree of its own, with its own build folder: `git worktree add ../mdet-1.1 774ea20`, then `make signoff` inside `../mdet-1.1`. `make release-compare RELEASE_BUILD=../mdet-1.1/build` in this checkout then compares the base and final revisions with that release's.
 
 ## Open items
 
