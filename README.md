@@ -189,7 +189,7 @@ Release 1.4 is commit `bba78b7` (its clean build ran at `010f20a`), release 1.3 
 - **Start-up of the Gram store assertions.** `odd_column_held` waits three cycles out of reset, since Verilator's random start state gives arbitrary history in the first cycles; `fill_meets_load` has no such wait and has not failed at start-up in any run.
 - **Wide macro model in two states.** Verilator turns the model's unknown output into a random value, so a design leaning on a held output is caught by the four-state runs (the model self-test and the four-state checks), not by sign-off's two-state bench.
 - **Derivative utilization.** The plan estimated about 53.5% with a 192-bit column register; the derivative takes the odd column from the held output, so it is planned at 53.0% from its own netlist.
-- **Repeated code.** Against release 1.3 the duplicate finder listed five places, left as they are: the two SRAM models share their structure, the two floorplan scripts' macro loops share their weight branch, the derivative's layout comparison target repeats the fast grade's, the floorplan check's macro checks of the base and the derivative share a loop, and the CI script counts side-by-side steps as it counts the others. Against release 1.4 it lists four more: the square's floorplan script repeats the base's Gram row loop and the wide-memory derivative's weight lines (the base's script, frozen with its layout, was not changed to share them), the square's layout comparison failing case repeats the derivative's target, and the floorplan check's square reading repeats the shape of its LEF reading.
+- **Repeated code.** Against release 1.3 the duplicate finder listed five places, left as they are: the two SRAM models share their structure, the two floorplan scripts' macro loops share their weight branch, the derivative's layout comparison target repeats the fast grade's, the floorplan check's macro checks of the base and the derivative share a loop, and the CI script counts side-by-side steps as it counts the others. Against release 1.4 it lists five more: the square's floorplan script repeats the base's Gram row loop and the wide-memory derivative's weight lines (the base's script, frozen with its layout, was not changed to share them), the square's place, route and layout targets repeat the fast grade's in shape, the floorplan check's square reading repeats the shape of its LEF reading, and the congestion picture's outline set-up repeats the unit picture's in shape.
 - **Spares near the vector input.** The four clusters within 25 um of the vector input logic hold exactly the eight flip-flops that metal fix 1 needed; its patch reached clusters up to 48.6 um away. A larger fix there would need spares 30 to 60 um away.
 - **Metal fix 1's method.** The differing logic is found by random simulation (65,536 patterns) and proved only by sign-off's equivalence check of the fixed layout. The mapping scales the routed base's times by 6, a ratio read off this layout's first routed trials. The patch's hold mending by spare buffers ran only outside the committed flow (five buffers with the floor at 12 ps), and the message for "no free buffer for hold" has no failing test. Spares used by the fix are not held to the spare record by the spare check on fix 1; sign-off's frozen check holds every cell's master and place instead.
 - **Bench of the bounded wait.** A discard during a wait, a core reset during a wait and bank 1 are not in the cases. Four hand-made changes of the wait logic pass the bench and are taken as unable to change an output by reasoning only (runs/bounded_wait_bench.rst). In the four-state simulator the loop assertion fails at all lanes while lone pairs run before any pair since power-up has used the B slot, on the base RTL too; Verilator does not show it.
@@ -206,7 +206,7 @@ Release 1.4 is commit `bba78b7` (its clean build ran at `010f20a`), release 1.3 
 make test
 ```
 
-This is what `.ci/run` calls on every landing: the model's self-check; the fast grade's and the derivative's constraints against what their generator writes, and an edited copy that must fail; the wide macro model's self-test with the kit's model and four spoiled copies that must fail; the layout comparison with the derivative's allowances (a moved macro passes as a change, a moved pin fails); the square's sign-off configuration against the final revision's (the same design file, sources, modes, constraints, models, scan and crossings, so the final revision's function checks stand for the square's, which are not run a second time) and a copy naming another design file that must fail; sign-off's function checks (lock, design, bench, coverage and mutants) of the five revisions of release 1.4, side by side with three jobs each; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free; and the rail check, which must fail on the base grid's weak rail and pass on the square's grid, which CI draws from the square's floorplan stage. It passed in a clean clone of commit `f3d20d2` in 7.5 minutes (29 checks) with nothing else running, and in a clone of `010f20a` in 7.6 minutes beside the start of the release rebuild; later commits change only the README. `make signoff` rebuilds the six revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the six sign-off configurations and every own check, writes the hand-off views, compares the final revision, fix 1, the fast grade and the wide-memory derivative with the base and the square with the final revision; it exits non-zero on any failure. `make signoff SIGNOFF_FLAGS=--release` holds every configuration to the release bars in the same pass.
+This is what `.ci/run` calls on every landing: the model's self-check; the fast grade's and the derivative's constraints against what their generator writes, and an edited copy that must fail; the wide macro model's self-test with the kit's model and four spoiled copies that must fail; the layout comparison with the derivative's allowances (a moved macro passes as a change, a moved pin fails) and with the square's (two swapped west pins of the small reference layout fail on their order); the square's sign-off configuration against the final revision's (the same design file, sources, modes, constraints, models, scan and crossings, so the final revision's function checks stand for the square's, which are not run a second time) and a copy naming another design file that must fail; sign-off's function checks (lock, design, bench, coverage and mutants) of the five revisions of release 1.4, side by side with three jobs each; the flow through global placement with its constraint checks, the equivalence proof of that netlist against the RTL, the early sign-off of the placed DEF and the floorplan checks; and the failing inputs of the own checks: the layout comparison's altered layouts and views, the scan clock multiplexer with the clock parked high, the fix 1 bench on the base RTL, the layer comparison on a small generated GDS, and, on the base layout routed to the ECO stage, the spare check on an altered layout and fix 1's patch with no spare flip-flop free; and the rail check, which must fail on the base grid's weak rail and pass on the square's grid, which CI draws from the square's floorplan stage. It passed in a clean clone of commit `d59bee8` in 5.8 minutes (34 checks) with nothing else running, and in a clone of `eb05300` in 8.8 minutes (33 checks; the square's case on the small reference layout came later) beside the start of the release rebuild; later commits change only the README. `make signoff` rebuilds the six revisions from a clean checkout to GDS (the ECO stages and fix 1 included), runs the six sign-off configurations and every own check, writes the hand-off views, compares the final revision, fix 1, the fast grade and the wide-memory derivative with the base and the square with the final revision; it exits non-zero on any failure. `make signoff SIGNOFF_FLAGS=--release` holds every configuration to the release bars in the same pass.
 
 ## Revisions
 
