@@ -96,15 +96,18 @@ beside the load bus and the lanes of each part.
 Congestion at global route
 --------------------------
 
-The picture below (``make wide-congestion-map``) is OpenROAD's own global
-route of r43's clock tree database with the flow's layer reserve (25% on
+The picture below (``make wide-congestion-map``) comes from another router
+than the flow's: it is OpenROAD's own global route of r43's clock tree
+database with the flow's layer reserve (25% on
 M2 to M7, 20% on M5 to M7), drawn as its routing congestion heat map from
 blue (free) to red (full); the macros read full since their M1 to M4 are
 blocked. That router ended with no overflow. The flow's router, on the
 same database, ended with one track over on one M6 gcell edge over the
 far end of bank 1, part 2, and none at a channel mouth. The channels
 carry the most demand along their length, and their mouths at the band
-are no hotter than the channels.
+are no hotter than the channels. The square-outline derivative's map
+(runs/r50_square_derivative.rst) is drawn from the flow's router's own
+congestion report instead.
 
 .. image:: r43_groute_congestion.png
 
