@@ -133,6 +133,8 @@ none. The congestion map (r53_groute_congestion.png) is drawn by
 round; the remaining spots sit at the west edge of weight macro 0 and at
 the north part 0 channel's mouth, and none is left at the end.
 
+.. image:: r53_groute_congestion.png
+
 ``flow/groute.tcl`` now stops the square's flow when the global route ends
 with overflow. On r53's flow without the port buffer move it stopped with
 "the global route ends with overflow" and two gcell edges in its report
