@@ -435,8 +435,8 @@ the input of layer l - 1, both of the same vector. x_prev is 0 in layers 0 and
 beta is bits [63:52] of the layer's weight word (section 3.5), a signed
 integer from -2048 to 2047 that scales by 2^-11. The product is signed and
 exact, and the shift rounds toward minus infinity. No step saturates: an
-estimate lies in -(2^(W-1) - 1) to 2^(W-1) - 1 (section 6.2), so |d| is at
-most 2^W - 2, |p| at most 2^W - 2 and |v| under 3 x 2^(W-1), which the
+estimate lies in -(2^(W-1) - 1) to 2^(W-1) - 1 (section 6.2), so ``|d|`` is at
+most 2^W - 2, ``|p|`` at most 2^W - 2 and ``|v|`` under 3 x 2^(W-1), which the
 widths hold, and z stays inside the W + 7 bits of section 6.1.
 
 The two vectors of a pair keep their own x_prev. A lone vector computes as
