@@ -41,3 +41,6 @@ CLOCK_MUX_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tool
 
 # BENCH_SIM_RECIPE WORK RTL_DIR BENCH PLUSARGS...
 BENCH_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/bench_sim.sh
+
+# Lone pairs on unwritten vector buffer entries, four states
+LOOP_X_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/loop_x_trace.sh
