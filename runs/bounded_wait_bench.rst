@@ -9,8 +9,9 @@ Bounded wait: bench cases and mutants
 
 The bounded wait of the interface specification, section 4.5, is tested by
 the run ``bounded_wait`` of metal fix 1 and by the same cases in the run
-``pairing`` of the final revision (eco/41 and eco/40 bench patches). The
-cases were written from the specification and run on both revisions' RTL
+``pairing`` of the final revision (bench patches
+``eco/41_bounded_wait_fix1_bench.patch`` and
+``eco/40_bounded_wait_final_bench.patch``). The cases were written from the specification and run on both revisions' RTL
 with sign-off's bench (``--only bench``: 16 of 16 items passed on each).
 
 1. Cases
@@ -83,5 +84,6 @@ bank 1 are not in the cases, which use one seed and one vector pair. In the
 four-state simulator, the ``loop_to_lane`` assertion of ``mac_array`` fails
 at all eight lanes while lone pairs run before any pair since power-up has
 used the B slot, on the base RTL too; the results are correct, Verilator
-(which sign-off uses) does not show it, and it is taken to be the unused
-B slot's unknown values. It is not resolved.
+(which sign-off uses) does not show it. Run r61 traced it to the vector
+buffer entry that the lone pair's B slot reads, which has never been
+written since power-up, and found that no valid output reads the value.

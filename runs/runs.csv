@@ -60,3 +60,5 @@ r57_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make sign
 r58_clean_fast,signoff,29.8,0.0,10.0,not taken,0,6124.6,39259,13.3,same make signoff; fast grade DEF byte-identical to release 1.4 (r48); SIGNOFF PASS with release bars (30 checks)
 r59_clean_wide,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,7.8,same make signoff; wide-memory derivative DEF byte-identical to release 1.4 (r49); SIGNOFF PASS with release bars (30 checks)
 r60_clean_square,signoff,33.4,0.0,10.0,0,0,5944.6,37637,7.7,same make signoff; square DEF byte-identical to r53; SIGNOFF PASS with release bars (30 checks; frozen and record included); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 143.6 minutes
+r61_loop_x_trace,simulation,not taken,not taken,not taken,not taken,not taken,not taken,not taken,not taken,four-state lone pairs on vector buffer entries never written: 80 loop_to_lane failures from u_vec_in.g_entry[1].stored (no reset) through the B slot; no valid output or later vector reads the value; result data ports unknown only while m_det_tvalid is low (make loop-x-trace)
+r62_hold_buffer_census,eco,20.3,0.0,8.1,not taken,0,not taken,36650,not taken,census of the release 1.5 final and square layouts and release 1.1: 2500 against 1973 and 1978 hold buffers; 1717 of the final revision's are padding above the 8 ps margin; trial with the padding off (not released; figures of the trial): 900 hold buffers
