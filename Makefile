@@ -37,11 +37,41 @@ define stage
 	fi
 endef
 
+# ------------------------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------------------------
+
+DOCUMENTS = README.md doc/*.rst runs/*.rst tools/README.rst
+
+doc-check:
+	python3 scripts/doc_check.py $(DOCUMENTS)
+
+# A copy of the integration notes citing a section of the design
+# specification that does not exist, and one with a short title underline,
+# must each fail for that reason.
+doc-check-fails:
+	@mkdir -p $(BUILD)/doc_check
+	@sed 's/design specification, section 14.6/design specification, section 14.60/' doc/integration.rst \
+	    > $(BUILD)/doc_check/integration.rst
+	@if python3 scripts/doc_check.py $(BUILD)/doc_check/integration.rst > $(BUILD)/doc_check/reference.log 2>&1; then \
+	    echo "doc-check-fails: the broken section reference passed"; exit 1; \
+	fi
+	@grep -q 'design specification, section 14.60 does not exist' $(BUILD)/doc_check/reference.log || \
+	    { echo "doc-check-fails: failed, but not on the section reference"; exit 1; }
+	@sed '0,/^1 Block$$/{n;s/^=======$$/=====/}' doc/integration.rst > $(BUILD)/doc_check/integration.rst
+	@if python3 scripts/doc_check.py $(BUILD)/doc_check/integration.rst > $(BUILD)/doc_check/build.log 2>&1; then \
+	    echo "doc-check-fails: the short underline passed"; exit 1; \
+	fi
+	@grep -q 'Title underline too short' $(BUILD)/doc_check/build.log || \
+	    { echo "doc-check-fails: failed, but not on the underline"; exit 1; }
+	@echo "doc-check-fails: failed as expected"
+
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
 .PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
         identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases gds-compare-small \
-        fix1-identity-check clock-mux-check clock-mux-check-fails bounded-wait-fails mutant-proofs picture clean
+        fix1-identity-check clock-mux-check clock-mux-check-fails bounded-wait-fails mutant-proofs picture clean \
+        doc-check doc-check-fails loop-x-trace
 
 synth:
 	@mkdir -p $(SYNTH)
@@ -283,6 +313,11 @@ fix1-identity-check:
 # the scan clock parked high the run must fail on the extra edge.
 clock-mux-check:
 	$(CLOCK_MUX_RECIPE) $(BUILD)/clock_mux
+
+# Lone pairs run on vector buffer entries never written since power-up, in
+# four states, with preloaded controls and spoiled runs (run r61).
+loop-x-trace: final-src
+	$(LOOP_X_RECIPE) $(BUILD)/loop_x $(FINAL_SRC)
 
 clock-mux-check-fails:
 	@mkdir -p $(BUILD)

@@ -3,9 +3,9 @@
    r10_pair_gap.rst : two-site gap between back-to-back SRAMs
    ==============================================================================
 
-=================================================
+==================================================
 r10: gap between back-to-back SRAMs, clean rebuild
-=================================================
+==================================================
 
 1. Cause
 ========

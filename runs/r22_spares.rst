@@ -21,20 +21,20 @@ base exactly.
 
 The figures of the ECO stage and the spare check are listed below.
 
-==============================  ===============  ===============  ===============  ===============
-Figure                          Base, no spares  Base (r22)       Final, no spares Final (r23)
-==============================  ===============  ===============  ===============  ===============
-setup / hold, ECO stage         27.6 / 11.1 ps   33.2 / 10.2 ps   22.3 / 10.1 ps   18.6 / 9.9 ps
-placed cells                    34,756           35,967           36,844           38,249
-cell area                       5,511.2 um2      5,629.9 um2      5,837.8 um2      5,980.3 um2
-cells over the row area         60.9%            62.2%            64.5%            66.1%
-hold buffers                    2,117            2,198            2,193            2,500
-global-route overflow (edges)   3                15               64               2
-router violations               0                0                0                0
-spare share                     none             1.98%            none             1.87%
-farthest cell from a cluster    none             18.9 um          none             19.0 um
-scan chains                     458 to 459       462 to 463       not run          489 to 490
-==============================  ===============  ===============  ===============  ===============
+==============================  ===============  ===============  ================  ===============
+Figure                          Base, no spares  Base (r22)       Final, no spares  Final (r23)
+==============================  ===============  ===============  ================  ===============
+setup / hold, ECO stage         27.6 / 11.1 ps   33.2 / 10.2 ps   22.3 / 10.1 ps    18.6 / 9.9 ps
+placed cells                    34,756           35,967           36,844            38,249
+cell area                       5,511.2 um2      5,629.9 um2      5,837.8 um2       5,980.3 um2
+cells over the row area         60.9%            62.2%            64.5%             66.1%
+hold buffers                    2,117            2,198            2,193             2,500
+global-route overflow (edges)   3                15               64                2
+router violations               0                0                0                 0
+spare share                     none             1.98%            none              1.87%
+farthest cell from a cluster    none             18.9 um          none              19.0 um
+scan chains                     458 to 459       462 to 463       not run           489 to 490
+==============================  ===============  ===============  ================  ===============
 
 ``make scan-sim`` passed on both (``SCAN PASS: 1536 bits through 16
 chains``, 62 spare flip-flops in the chains). ``make spare-check`` and

@@ -62,6 +62,8 @@ finish_steps() {
 # ------------------------------------------------------------------------------
 
 step "model self-check" python3 model/check_model.py
+step "documents build and their references resolve" make doc-check
+step "document check on a broken reference and a short underline" make doc-check-fails
 step "final revision sources" make final-src
 step "metal fix 1 sources" make fix1-src
 step "fast grade constraints current" make fast-sdc-check
@@ -94,6 +96,7 @@ step "floorplan check on a bad floorplan" make floorplan-check-fails
 step "identity check on altered layouts and views" make identity-check-fails
 step "scan clock multiplexer" make clock-mux-check
 step "scan clock multiplexer, clock parked high" make clock-mux-check-fails
+step "lone pairs on unwritten vector buffer entries, four states" make loop-x-trace
 
 # The steps below make the metal fix 1 sources again, which its function
 # check reads, so the side-by-side checks end here.
