@@ -125,6 +125,12 @@ assertion and release. Each pin must be held low for at least 8 cycles of
 ``core_clk``, and both together at power-up. A reset of one domain alone
 leaves the other running (interface specification, section 8.2).
 
+The vector buffer and the result buffer hold data without reset. In a
+four-state simulation of the chip, ``m_det_tdata``, ``m_det_tuser`` and
+``m_det_tlast`` are therefore unknown while ``m_det_tvalid`` is low, and
+lone pairs run before four vectors have been received carry unknown values
+in their idle B slot inside the block. No valid beat is affected (run r61).
+
 5 Scan
 ======
 
@@ -134,6 +140,12 @@ scan clock multiplexer is made of logic gates, so both ``core_clk`` and
 settled throughout the block. A change of ``scan_en`` while either clock is
 high can give an extra clock edge, which destroys a captured response.
 Every chain inverts.
+
+The project's scan check shifts a pattern through each chain of each
+revision's routed netlist. Capture and pattern generation are not run, so
+the chip's test flow must generate the patterns and check capture itself.
+Shift hold is repaired through 10 ps of extra ``axil_clk`` hold uncertainty
+in the tree stage; the flow's hold margins were not revisited.
 
 6 Power
 =======
@@ -250,6 +262,36 @@ the middle band's top VDD rail has only 7 via stacks to the M5 straps
 must leave its worst rail within what is left here for the revision that
 it holds, and a chip that may take any of the revisions must plan for the
 smallest figure of each rail.
+
+The drop is static, fed from the supply pins on M9, and no bump map of the
+chip exists yet. The SRAMs' power, and so their share of the drop, is an
+estimate from their typical views and the specification's figure per
+macro.
+
+7.5 Limits of the figures
+-------------------------
+
+The SRAMs have a typical timing view only. Every path through a macro is
+therefore timed from that view at every corner with a 10% derate either
+way, and the SRAMs' share of the power (47.5 mW of the final revision's
+62.1 mW at TT) is an estimate. Flat chip timing is not run here. The hold
+slack inside the block at FF is given below for each revision, from
+sign-off of its released layout (the worse of the two modes; the wide-memory
+derivative reads +11.0 ps in the functional mode), and the chip's flat
+analysis may read a few ps less.
+
+========================  ==============  ===========================
+Revision                  Hold, FF        Run
+========================  ==============  ===========================
+base                      +10.0 ps        r24 (rebuilt in r55)
+final                     +9.8 ps         r25 (rebuilt in r56)
+metal fix 1               +10.0 ps        r26 (rebuilt in r57)
+fast grade                +10.0 ps        r33 (rebuilt in r58)
+wide-memory derivative    +9.8 ps shift   r44 (rebuilt in r59)
+square-outline            +10.0 ps        r54 (rebuilt in r60)
+========================  ==============  ===========================
+
+LVS traces the metal to the cells' pins, since the kit has no device deck.
 
 ==========  ====  ==================  ===========  ==================
 Revision    Rail  Drop in the block   Share of 2%  Left for the chip
@@ -696,3 +738,38 @@ The power and leakage are the final revision's within 0.1%: the same
 netlist, with 0.6% less cell area after repair and 279,122 um of wire. The
 hold margin inside the block (+10.0 ps at FF in both modes) is the final
 revision's; flat chip timing is not run here.
+
+15 Views of the revisions
+=========================
+
+``make handoff`` writes each revision's views into a folder of its own, as
+listed below. Each folder holds the GDS, the abstract LEF, a Liberty view
+for each of SS, TT and FF (each written with only its own corner loaded,
+in a session of its own), the netlist, sign-off's SPEF and the SDC of both
+modes at each corner, with every port delay written as a number
+(section 3).
+
+========================  ==========================  =========================
+Revision                  Folder                      Target for it alone
+========================  ==========================  =========================
+base                      ``build/handoff/``          ``make handoff``
+final                     ``build/final/handoff/``    ``make handoff``
+metal fix 1               ``build/fix1/handoff/``     ``make fix1-handoff``
+fast grade                ``build/fast/handoff/``     ``make fast-handoff``
+wide-memory derivative    ``build/wide/handoff/``     ``make wide-handoff``
+square-outline            ``build/square/handoff/``   ``make square-handoff``
+========================  ==========================  =========================
+
+The hand-off then reads each SDC in a fresh timer session and compares its
+port slacks with the flow's SDC and with sign-off's (section 3.4), which
+needs sign-off's reports of the same layout, so ``make signoff`` comes
+first. In the release 1.2 build (runs r27 to r29) the SDC of each revision
+matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps; in the
+release 1.5 build (runs r55 to r60) all six revisions passed their six
+comparisons each.
+
+Metal fix 1 changes only metal and vias of the base revision's routed
+layout. ``make fix1-gds-compare`` compares its GDS with the base GDS layer
+by layer and fails if any layer below M1 differs, and its report lists the
+metal and via layers that changed. ``make fix1-identity-check`` compares
+its views with the base views (section 10).

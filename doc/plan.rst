@@ -366,6 +366,13 @@ delay buffers per pin at the fast corner. The pin channels between mirrored
 pairs are sized for those buffers and for the 64 + 64 + 10 signals of each
 macro.
 
+
+.. figure:: layout.png
+   :width: 100%
+
+   Routed layout of the base revision, run r24 (signal routing, supply
+   straps hidden).
+
 7.3 Power grid
 --------------
 
@@ -489,7 +496,7 @@ Timing repair later took 7 of the gates to other sizes in LVT or RVT. With
 the 629 tree buffers of the routed layout (549 of them leaf buffers) the
 clock cells are 1.8% of the 37,754 cells, within the SLVT share of 35%. The
 insertion and skew that the tree reached are in the run records, the
-integration notes and the README.
+integration notes and the release history.
 
 10 Sign-off
 ===========
@@ -499,6 +506,119 @@ The level is ``mdet``. The base revision is signed off under
 ``signoff/mdet_final.toml``. The clocks are ``core_clk``, ``axil_clk`` and
 ``scan_clk``, and the modes are ``func`` and ``shift``. The workload run of
 the testbench prints ``FIGURE cycles_per_vector N``, which is held to 48.
+The derived revisions are signed off under configurations of their own
+(sections 12 to 15).
+
+10.1 Build
+----------
+
+``make`` synthesizes the base RTL of ``rtl/`` with the constraints
+``constraints/mdet_func.sdc`` and ``constraints/mdet_shift.sdc`` and lays
+it out in ``build/flow``, one database a stage from the floorplan to the
+ECO stage and the GDS. Each stage is redone when the content of its inputs
+changes. The other revisions build in folders of their own from the base
+sources, as each section below describes. The build folders are listed
+below.
+
+================  ==================  =============================  =========================
+Revision          Build folder        Layout target                  Sign-off configuration
+================  ==================  =============================  =========================
+base              ``build/flow``      ``make gds``                   ``signoff/mdet.toml``
+final             ``build/final``     ``make final-layout``          ``signoff/mdet_final.toml``
+metal fix 1       ``build/fix1``      ``make fix1-layout``           ``signoff/mdet_fix1.toml``
+fast grade        ``build/fast``      ``make fast-layout``           ``signoff/mdet_fast.toml``
+wide-memory       ``build/wide``      ``make wide-layout``           ``signoff/mdet_wide.toml``
+square-outline    ``build/square``    ``make square-layout``         ``signoff/mdet_square.toml``
+================  ==================  =============================  =========================
+
+``make signoff`` rebuilds the six revisions from a clean checkout to GDS,
+the ECO stages and metal fix 1 included, runs the six sign-off
+configurations and every own check, writes the hand-off views, compares
+the final revision, metal fix 1, the fast grade and the wide-memory
+derivative with the base and the square with the final revision, and exits
+non-zero on any failure. ``make signoff SIGNOFF_FLAGS=--release`` holds
+every configuration to the release bars in the same pass.
+
+10.2 Test command
+-----------------
+
+``make test`` is what CI runs on every landing. It takes about 6 to 9
+minutes and runs the checks listed below, each of which fails the command.
+
+- The model's self-check.
+- The fast grade's and the wide-memory derivative's constraints against
+  what their generator writes, and an edited copy that must fail.
+- The wide macro model's self-test against the kit's model, and four
+  spoiled copies that must fail.
+- The layout comparison with the wide-memory derivative's allowances (a
+  moved macro passes as a change, a moved pin fails) and with the square's
+  (two swapped west pins of the small reference layout fail on their
+  order).
+- The square's sign-off configuration against the final revision's (the
+  same design file, sources, modes, constraints, models, scan and
+  crossings, so the final revision's function checks stand for the
+  square's), and a copy naming another design file that must fail.
+- Sign-off's function checks (lock, design, bench, coverage and mutants) of
+  the base, final, metal fix 1, fast and wide-memory revisions, side by side
+  with three jobs each.
+- The base flow through global placement with its constraint checks, the
+  equivalence proof of that netlist against the RTL, the early sign-off of
+  the placed DEF and the floorplan checks.
+- The failing inputs of the own checks: the layout comparison's altered
+  layouts and views, the scan clock multiplexer with the clock parked high,
+  the fix 1 bench on the base RTL, the layer comparison on a small
+  generated GDS, and, on the base layout routed to the ECO stage, the spare
+  check on an altered layout and fix 1's patch with no spare flip-flop
+  free.
+- The rail check, which must fail on the base grid's weak rail and pass on
+  the square's grid, drawn from the square's floorplan stage.
+- The lone-pair trace in four states (run r61): two traces that must show
+  the unknown value only where no output reads it, two preloaded controls
+  with no assertion failure, and five spoiled runs that must fail.
+- The document check: every document builds without a warning, and every
+  section, file and run that the documents and the README cite exists. A
+  copy of a document with a broken section reference must fail it.
+
+10.3 Limits of the checks
+-------------------------
+
+The checks leave the points below open. Each is also listed in the
+README's open items.
+
+- Equivalence. Sign-off's RTL check settles some compare points by random
+  simulation only: 632 of 23,419 in the base revision, 656 of 24,749 in the
+  final revision, 655 of 24,747 in the square, 631 of 23,437 in metal fix 1
+  and 657 of 25,246 in the wide-memory derivative. The proof that CI runs
+  on the placed netlist treats unknown values as don't-care.
+- Mutants. Three control mutants survive in each revision, all in the
+  sequencer's load control (92, 96 and 109 of the base draw, 110 in fix 1
+  and the final revision, 92, 97 and 111 of the wide-memory derivative's
+  draw, 92, 96 and 110 of the square's), within the bars, and none is
+  proved equivalent (runs/bench_mutants.rst). In the final revision a
+  change of the momentum layer condition from layer 2 to layer 1 would also
+  survive, since layer 0 writes zeros (design review, finding F9).
+- Bounded wait. A discard during a wait, a core reset during a wait and
+  bank 1 are not in the bench's cases. Four hand-made changes of the wait
+  logic pass the bench and are taken as unable to change an output by
+  reasoning only (runs/bounded_wait_bench.rst).
+- Loop assertion in four states. The four-state simulator fires
+  ``loop_to_lane`` at all eight lanes while lone pairs run before four
+  vectors since power-up have written the vector buffer, on the base RTL
+  too; Verilator, which sign-off uses, does not show it. A lone pair's B
+  slot reads the buffer entry after its vector, which has no reset and has
+  never been written, and its unknown value runs through the update unit to
+  the lanes' operands. No valid output, handshake, control output or state
+  that a later vector reads takes it, and ``m_det_tdata``, ``m_det_tuser``
+  and ``m_det_tlast`` carry it only while ``m_det_tvalid`` is low (run r61,
+  ``make loop-x-trace``).
+- Start-up of the Gram store assertions. ``odd_column_held`` waits three
+  cycles out of reset, since Verilator's random start state gives arbitrary
+  history in the first cycles; ``fill_meets_load`` has no such wait and
+  has not failed at start-up in any run.
+- Wide macro model in two states. Verilator turns the model's unknown
+  output into a random value, so a design that leans on a held output is
+  caught by the four-state runs (the model's self-test and the four-state
+  checks), not by sign-off's two-state bench.
 
 11 Final revision
 =================
@@ -601,8 +721,10 @@ macro) is as long as in the base revision, one cycle earlier.
 
 The base RTL, testbench, constraints and scripts stay as they are, and make
 rebuilds the base database from them. The drop is a set of patches in
-``eco/``, applied in name order to a copy of the RTL, the testbench and the
-test cases under the final build folder. The model and the test cases carry
+``eco/`` (momentum RTL and bench, bounded-wait RTL and its bench cases),
+applied in name order by ``make final-src`` to a copy of the RTL, the
+testbench and the test cases under ``build/final/src``. ``make
+final-layout`` synthesizes that copy and lays it out in ``build/final``. The model and the test cases carry
 both revisions' results, since the momentum option of the model is off for
 the base revision.
 
@@ -864,6 +986,8 @@ slack are tapped through a spare buffer beside their driver.
 No cell is added, removed, moved or resized. Logic whose only load was a
 changed D pin stays in place without load. The spare flip-flops keep SI,
 SE and their clock leaf, so the chains and the tree are those of the base.
+``runs/fix1_patch.txt`` is the generated record of the patch, and
+``runs/fix1_eco.rst`` the record of its first run.
 
 12.3 Sign-off
 -------------
@@ -878,6 +1002,24 @@ fix1-gds-compare`` compares the fix's GDS with the base GDS layer by layer:
 every layer below M1 must be identical, and the metal and via layers that
 changed are listed. ``make fix1-identity-check`` compares its views with
 the base views.
+
+12.4 Open points
+----------------
+
+- Method. The differing logic is found by random simulation (65,536
+  patterns) and proved only by sign-off's equivalence check of the fixed
+  layout. The patch's timing scales the routed base's times by 6, a ratio
+  read off the first routed trials of this layout. Hold mending by spare
+  buffers ran only outside the committed flow (five buffers with the floor
+  at 12 ps, runs/fix1_eco.rst), and the message for "no free buffer for
+  hold" has no failing test.
+- Spare record. The spares that the fix uses are not held to the spare
+  record by the spare check on fix 1; sign-off's frozen check holds every
+  cell's master and place instead.
+- Spares near the vector input. The four clusters within 25 um of the
+  vector input logic hold exactly the eight flip-flops that the fix needed,
+  and its patch reached clusters up to 48.6 um away. A larger fix there
+  would need spares 30 to 60 um away.
 
 13 Speed grade
 ==============
@@ -1005,8 +1147,36 @@ cells at 941 ps (products: 17 LVT and 6 SLVT of 25 cells), sized for a
 13.4 Results
 ------------
 
-See the README's table of the fast grade against the final revision and
-runs/release.rst for the runs that give the figures.
+The fast grade is compared with the final revision in the release history,
+section 5, and the runs that give the figures are recorded in the release
+build records (runs/release.rst), Release 1.3 sign-off.
+
+The global route of the fast grade ends with 7 tracks over on 7 gcell
+edges, against 2 in the final revision and 15 in the base revision (the
+router's last report in each layout's global route stage, release 1.5
+build), and detailed routing then reports 0 violations in each. The
+released layouts were not changed for it.
+
+
+.. figure:: layout_fast.png
+   :width: 100%
+
+   Routed layout of the fast grade, run r33 (run r32's layout with the
+   kept-out rows filled).
+
+13.5 Build
+----------
+
+The fast grade is the final revision's sources (``make fast-src``, the same
+patches and no RTL patch of its own) built at 833 ps in ``build/fast`` by
+``make fast-layout``, on the base revision's grid database like the final
+revision. Its constraints ``constraints/mdet_fast_func.sdc`` and
+``constraints/mdet_fast_shift.sdc`` are written from the final revision's
+by ``scripts/derived_sdc.py`` (``make fast-sdc``; ``make fast-sdc-check``
+compares). Its own steps in the shared flow scripts run only with
+``FLOW_GRADE = fast``, which only its build sets. ``make fast-own-checks``
+runs its own checks and ``make fast-identity-check`` compares its layout
+and views with the base.
 
 14 Wide-memory derivative
 =========================
@@ -1139,6 +1309,18 @@ drawn anew by ``flow/grid.tcl``. The unit picture of the first placement
 (run r38) showed each part's lanes over and beside its pair and the Gram
 store's clock gates and address logic at the channels' south ends.
 
+
+.. figure:: layout_wide.png
+   :width: 100%
+
+   Routed layout of the wide-memory derivative, run r43, six Gram macros in
+   the south row.
+
+.. figure:: placement_wide.png
+   :width: 100%
+
+   Placed cells of run r43 by unit.
+
 14.5 Rows and utilization
 -------------------------
 
@@ -1204,6 +1386,14 @@ routing of run r43 ended with one track over on one gcell edge of M6 over
 the far end of bank 1, part 2 (27.4 to 29.6 um, 4.6 to 6.8 um), none at a
 channel mouth, and detailed routing ended with no violation.
 
+
+.. figure:: ../runs/r43_groute_congestion.png
+   :width: 100%
+
+   Global route congestion of run r43's clock tree database, from
+   OpenROAD's own global route with the flow's layer reserve, not from the
+   flow's router (runs/r38_wide_derivative.rst).
+
 14.8 Clock
 ----------
 
@@ -1212,6 +1402,23 @@ of its channel (2.8 to 3.9 um away in run r43, which the floorplan check
 holds within 12 um), not in the band, since 85 um of clock wire after the
 gate would add 37 to 68 ps and a clock slew of 117 to 215 ps at the macro.
 The eight SRAM clock pins hang on the register tree as in the base.
+
+14.9 Build
+----------
+
+The derivative's sources are the final revision's with one more patch,
+``eco/50_wide_rtl.patch`` (the wide SRAM wrapper with its clock gate, and
+the Gram store's pair fill and load), applied by ``make wide-src``. It is
+built in ``build/wide`` by ``make wide-layout`` with the constraints
+``constraints/mdet_wide_func.sdc`` and ``constraints/mdet_wide_shift.sdc``
+(``make wide-sdc``, which adds the wide macro to the SRAM derate). Its
+floorplan stage queries the outline and pins from the base revision's
+routed database of the same build, places its own macro row and draws its
+grid. Its own steps in the shared flow scripts run only with
+``FLOW_GRADE = wide``. ``models/fakeram_256x128.sv`` is the project's model
+of the wide macro (whole-word write, unknown output after an edge with the
+enable low). ``make wide-own-checks`` runs its own checks and ``make
+wide-identity-check`` compares its layout and views with the base's.
 
 15 Square-outline derivative
 ============================
@@ -1338,6 +1545,18 @@ revision's worst stage has 39.2 ps), and the Gram read paths with 362 to
 569 ps, so the
 placer's arrangement was kept (runs/r50_square_derivative.rst).
 
+
+.. figure:: layout_square.png
+   :width: 100%
+
+   Routed layout of the square-outline derivative, run r53, two Gram rows
+   and the weight pair at the band's east end.
+
+.. figure:: placement_square.png
+   :width: 100%
+
+   Placed cells of run r53 by unit.
+
 15.4 Rows and utilization
 -------------------------
 
@@ -1375,6 +1594,12 @@ slot, but the chip's grid and the block's drop still add, so its static
 drop is held within 1.3% per rail, no more than the released revisions'
 worst rail; the integration notes give its drop per rail and what is left
 for the chip.
+
+Sign-off of run r54 finds 1.16% on VDD and 1.10% on VSS, against 0.88% and
+0.95% in the final revision. The grid has the base's pitches on a narrower
+die, so seven M9 straps of each net feed rails 141 um long where the base
+has eight straps over 115 um. That is the likely cause of the higher drop;
+it was not analysed further.
 
 15.6 Routing
 ------------
@@ -1427,6 +1652,13 @@ east fields, and the rest of the difference was not traced net by net.
 The north part 0 mouth is the busiest, with the AXI4-Lite registers and
 the north port buffers in and under that channel.
 
+
+.. figure:: ../runs/r53_groute_congestion.png
+   :width: 100%
+
+   Congestion of the first global route round of run r53, from the flow's
+   router's own report (``make square-congestion-map``).
+
 15.7 Clock
 ----------
 
@@ -1451,3 +1683,30 @@ within 25 um of that point as well, five with the added one (ten spare
 flip-flops against the spare check's eight). 33 clusters hold 1,089 cells
 (118.8 um2, 2.00% of the standard-cell area), and every cell lies within
 19.5 um of a cluster (runs/spares_square.txt).
+
+15.9 Build
+----------
+
+The square is the final revision's sources (``make final-src``, no patch of
+its own) laid out in ``build/square`` by ``make square-layout`` with the
+final revision's constraints. Its floorplan stage queries the pins from the
+base revision's routed database of the same build and lays them on the
+square outline in their base order and layers (``flow/square_floorplan.tcl``),
+with its own macro rows, weight pair and grid. Its own steps in the shared
+flow scripts run only with ``FLOW_GRADE = square``.
+
+The square's own targets are listed below.
+
+=====================================  =======================================================
+Target                                 Work
+=====================================  =======================================================
+``make square-own-checks``             its own checks, as for the other revisions
+``make square-identity-check``         layout and views against the final revision's
+``make square-identity-check-fails``   the same with two west pins swapped, which must fail
+``make square-floorplan-check-fails``  a turned macro and a moved clock gate, which must fail
+``make square-synth-check``            its netlist against the final revision's, byte for byte
+``make square-rail-check``             via stacks between every rail and the M5 straps
+``make square-congestion-map``         the congestion picture of run r53
+``make square-gram-paths``             the Gram path table of run r53
+``make square-crossings``              the routed nets across corridors and channel mouths
+=====================================  =======================================================

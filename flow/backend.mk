@@ -302,10 +302,11 @@ signoff:
 # Picture
 # ------------------------------------------------------------------------------
 
-LAYOUT_PNG ?= doc/layout.png
+LAYOUT_PNG    ?= doc/layout.png
+PICTURE_WIDTH ?= 800
 
 layout-picture:
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW)/final.def PICTURE=$(LAYOUT_PNG) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW)/final.def PICTURE=$(LAYOUT_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
 
 # Run that made the layout in $(FLOW), named on the unit picture

@@ -18,7 +18,11 @@ foreach kind {Power Ground} {
     lappend options -display_option [list Nets/$kind false]
 }
 
-# About 800 pixels across the die
+# About 800 pixels across the die unless asked otherwise
+set pixels 800.0
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set pixels [expr {double($::env(PICTURE_WIDTH))}]
+}
 set die   [[ord::get_db_block] getDieArea]
 set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image {*}$options -resolution [expr {$width / 800.0}] $::env(PICTURE)
+save_image {*}$options -resolution [expr {$width / $pixels}] $::env(PICTURE)

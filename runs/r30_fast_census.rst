@@ -179,6 +179,6 @@ Gram store +45) and from logic (+234 by start). The census does not show
 why the port-fed classes grew: the ports' hold budget (0 ps outside at the
 mean arrival) did not change, and the tree's latest arrival at SS fell from
 248.0 to 243.4 ps; the cause stays open. For the fast grade the hold buffers
-fit: its placed cells and utilization are given in the README, and hold at
-FF does not depend on the period (no endpoint below +5 ps at 833 ps on the
-final revision's layout).
+fit: its placed cells and utilization are given in the release history
+(section 5), and hold at FF does not depend on the period (no endpoint
+below +5 ps at 833 ps on the final revision's layout).

@@ -115,7 +115,8 @@ Sign-off of r43 (run r44)
 -------------------------
 
 See ``runs/signoff_excerpt_1_4.txt`` for the report lines. The figures of
-the derivative are in the README's table against the final revision.
+the derivative are in the release history's table against the final
+revision (section 6).
 
 Not checked here
 ----------------

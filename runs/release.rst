@@ -460,8 +460,8 @@ relied on.
 Each revision was compared with its release 1.0 layout, rebuilt from commit
 ``875afa6`` in a worktree of its own (run record r16, section 6): outline,
 pins, macros, grid, abstract and the timing views' interfaces are
-identical. The figures of both releases are listed in the README and in
-the run record r16, section 5.
+identical. The figures of both releases are listed in the release
+history (section 3) and in the run record r16, section 5.
 
 ======================
 Release 1.0 sign-off
