@@ -539,6 +539,11 @@ derivative with the base and the square with the final revision, and exits
 non-zero on any failure. ``make signoff SIGNOFF_FLAGS=--release`` holds
 every configuration to the release bars in the same pass.
 
+The layout pictures are drawn from a routed DEF by ``make layout-picture``
+and the unit pictures by ``make unit-picture``. The README's picture is the
+final revision of the release 1.5 build (run r56), drawn with
+``FLOW=build/final/flow LAYOUT_PNG=doc/layout_final.png PICTURE_WIDTH=600``.
+
 10.2 Test command
 -----------------
 

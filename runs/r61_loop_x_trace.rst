@@ -292,3 +292,8 @@ only. Metal fix 1's RTL was run with its bench but not with the
 driver. A lone pair whose stale partner selects a weight word that was
 never written would also give unknown B rows from the macro itself. This
 was not run and is expected to reach no further than the case above.
+
+The driver declares the block's ports and instance as the locked bench and
+the scan and four-state benches do, and the duplicate finder lists those
+four places. They were left as they are, since the locked bench cannot be
+changed to share them.

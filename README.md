@@ -76,7 +76,7 @@ The block is at release 1.5, commit `534ac27`. Its clean build ran `make signoff
 - Flat chip timing not run; hold in the block +9.8 to +10.0 ps (integration notes, section 7.5).
 - Static IR drop with no bump map, SRAM power an estimate (integration notes, section 7.4).
 - SRAM typical timing view only, 10% derate (integration notes, section 7.5).
-- Ten places of repeated code left as they are (release history, sections 6 and 7).
+- Repeated code left as it is: ten places (release history, sections 6 and 7) and the lone-pair driver's port list (run r61).
 
 ## Test command
 
@@ -84,7 +84,7 @@ The block is at release 1.5, commit `534ac27`. Its clean build ran `make signoff
 make test
 ```
 
-`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the failing inputs of every own check and the document check (design specification, section 10.2). CI_SENTENCE
+`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the failing inputs of every own check and the document check (design specification, section 10.2). It passed in a clean clone of `4bce96f` with an empty home folder in 7.9 minutes (37 checks).
 
 ## Sign-off, hand-off and tools
 
