@@ -48,8 +48,13 @@ beside the locked limits of the project:
 ``make release-compare RELEASE_BUILD=../mdet-1.4/build`` in a checkout of a
 later release then compares its base and final revisions with that
 release's. The release builds of this history took 70 to 151 minutes on 8
-pinned threads. The same recipe serves every release below with its own
-commit.
+pinned threads. Each section below gives its release's own command. Note
+that sign-off's lock check compares a release's copy of the limits with the
+locked limits beside the worktree, and the limits were synced again in
+release 1.3 (fast grade limits and the planned size), so that check can
+fail on releases 1.0 to 1.2 while their layouts rebuild. Release 1.1 was
+rebuilt this way for release 1.2's comparison and gave its released
+figures.
 
 2 Release 1.0
 =============
@@ -70,6 +75,9 @@ drop added 5.5% of cell area and not the 8% of the estimate. It stood in
 Release 1.1 planned the final revision at 53.4% from its own netlist and
 closed the item. The release figures are given in the release build
 records, Release 1.0 sign-off, section 3.
+Release 1.0 is rebuilt by ``git worktree add ../mdet-1.0 875afa6`` and
+``make signoff THREADS=8 CPUS=0-7`` in that worktree, which exits non-zero
+on the pending floorplan check as it did at the release.
 
 3 Release 1.1
 =============
@@ -83,6 +91,8 @@ and exited 0 after 70 minutes, and the release bars passed on both (29 and
 30 checks, runs/signoff_excerpt_1_1.txt). Each revision was identical to
 its release 1.0 layout in outline, pins, macros, grid, abstract and view
 interfaces (run record r16, section 6).
+Release 1.1 is rebuilt by ``git worktree add ../mdet-1.1 774ea20`` and
+``make signoff CPUS=0-7`` in that worktree.
 
 Release 1.0 is compared with release 1.1 in the table below. The figures
 are sign-off's of runs r11 and r13 (release 1.0, rebuilt from ``875afa6``)
@@ -128,6 +138,8 @@ checks; runs/signoff_excerpt_1_2.txt). ``make release-compare`` against
 release 1.1, rebuilt from ``774ea20`` in a worktree of its own, found both
 revisions identical (release build records, Release 1.2 sign-off,
 section 4).
+Release 1.2 is rebuilt by ``git worktree add ../mdet-1.2 5c7493c`` and
+``make signoff THREADS=8 CPUS=0-7`` in that worktree.
 
 Release 1.1 is compared with release 1.2 in the table below, from
 sign-off's figures of runs r18, r19, r24 and r25, with the insertion from
@@ -196,6 +208,8 @@ release runs sharing the machine; a later rebuild of the landed head with
 nothing else running took 153 minutes. The release bars then passed on all
 four (runs/signoff_excerpt_1_3.txt), and ``make release-compare`` found the
 base and final revisions identical to release 1.2's.
+Release 1.3 is rebuilt by ``git worktree add ../mdet-1.3 9a099c2`` and
+``make signoff THREADS=8 CPUS=0-7`` in that worktree.
 
 The final revision of release 1.2 is compared with the fast grade in the
 table below, from sign-off's figures of runs r25 and r33, ``make
@@ -248,6 +262,9 @@ with every sign-off under the release bars (29 and four times 30 checks,
 runs/signoff_excerpt_1_4.txt), and exited 0 after 132.6 minutes. ``make
 release-compare`` found the base and final revisions identical to release
 1.3's.
+Release 1.4 is rebuilt by ``git worktree add ../mdet-1.4 bba78b7`` and
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in
+that worktree.
 
 The final revision is compared with the derivative in the table below,
 from sign-off's figures of runs r35 and r44, ``make clock-report``, the
@@ -310,6 +327,9 @@ release bars (29 and five times 30 checks, runs/signoff_excerpt_1_5.txt),
 and exited 0 after 143.6 minutes. ``make release-compare`` found the base
 and final revisions identical to release 1.4's (release build records,
 Release 1.5 sign-off, section 3).
+Release 1.5 is rebuilt by ``git worktree add ../mdet-1.5 534ac27`` and
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in
+that worktree.
 
 The final revision is compared with the square in the table below, from
 sign-off's figures of runs r35 and r54, ``make clock-report``, the

@@ -6,7 +6,7 @@ Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector f
 
 ## Targets
 
-Each target of the specification is given below against the six revisions, as measured in the release 1.5 build (runs r55 to r60), whose layouts are byte for byte those signed off with record in runs r24, r25, r26, r33, r44 and r54. Rows marked *own* come from the project's own scripts.
+Each target of the specification is given below against the six revisions, as measured in the release 1.5 build (runs r55 to r60), whose layouts are byte for byte those signed off with record in runs r24, r25, r26, r33, r44 and r54. Rows marked *own* come from the project's scripts.
 
 | Target | Specification | Base r55 | Final r56 | Fix 1 r57 | Fast r58 | Wide r59 | Square r60 | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -36,7 +36,7 @@ Each target of the specification is given below against the six revisions, as me
 | Synthesized cells | at most 64,050 | 29,839 | 31,402 | 29,407 | 32,646 | 31,755 | 31,402 | sign-off size |
 | Workload power, TT | no target | 61.42 mW | 62.13 mW | 61.42 mW | 71.09 mW | 61.00 mW | 62.09 mW | sign-off power |
 
-The square's rows are 8,964.4 um2 by the floorplan check on its routed DEF. Of the power, 46.2 to 53.6 mW is the SRAMs', an estimate from their typical views. Cell area, placed cells and the figures of each release against the one before are in the release history.
+The square's rows are 8,964.4 um2 by the floorplan check on its routed DEF. Of the power, 46.2 to 53.6 mW is the SRAMs', an estimate from their typical views. Cell area, placed cells and each release against the one before are in the release history.
 
 ## Status
 
@@ -54,27 +54,27 @@ The block is at release 1.5, commit `534ac27`. Its clean build ran `make signoff
 ## Open items
 
 - Fast grade port structure of review finding G3 not built; `m_det_tready` meets by +51.7 ps (design specification, section 13.3).
-- Fast grade thresholds chosen by synthesis and repair, with no region-wide LVT plan: SLVT 13.3%, LVT 19.4% (design specification, section 13.3).
+- Fast grade thresholds chosen by synthesis and repair, no region-wide LVT plan: SLVT 13.3%, LVT 19.4% (design specification, section 13.3).
 - Weak VDD rail of the frozen base grid, 7 of 32 via stacks: base 1.28%, final 0.88% on VDD (design specification, section 13.3; integration notes, section 7.4).
 - Global route ends with overflow in four released layouts (fast 7 tracks, base 15, final 2, wide 1), 0 violations after detailed routing (design specification, section 13.4; runs/r38_wide_derivative.rst).
 - Square's lanes not unfolded in part order; worst loop stage +41.5 ps at placement (design specification, section 15.3).
-- Square's north port buffers in the north corridor, and a result buffer region that failed at -24.8 ps (design specification, section 15.6; runs/r50_square_derivative.rst).
+- Square's north port buffers in the north corridor; a result buffer region failed at -24.8 ps (design specification, section 15.6; runs/r50_square_derivative.rst).
 - Square's IR drop 1.16% / 1.10% against the final revision's 0.88% / 0.95%, likely cause not analysed (design specification, section 15.5).
 - Square's vector input spare cluster at (20.0, 92.7) um, where the plan's estimate was off (design specification, section 15.8).
 - Hold buffers: 2,500 in the final revision, 1,973 in the square, 1,978 in release 1.1; 1,717 of the 2,500 are the router's padding above the 8 ps margin, grown with lane flip-flops moved to LVT by the tree stage's setup repair (run r62).
 - Final revision's setup fall from +32.7 ps (release 1.1) to +28.2 ps not explained; hold buffers ruled out (run r62, section 2.6).
 - Port nets held from global placement and scan inputs buffered in the two derivatives only (runs/r38_wide_derivative.rst).
 - `loop_to_lane` fails in four-state simulation for lone pairs on vector buffer entries never written (80 failures in the trace); cause known, no valid output or later vector reads the value (run r61).
-- Bounded wait bench: discard and core reset during a wait and bank 1 not covered (design specification, section 10.3).
+- Bounded wait bench: one seed, one pair; discard, core reset during a wait and bank 1 not covered (design specification, section 10.3).
 - `odd_column_held` waits three cycles out of reset (design specification, section 10.3).
 - Wide macro model's unknown output seen only in four-state runs (design specification, section 10.3).
 - Three control mutants survive in each revision, none proved equivalent (design specification, section 10.3).
 - Equivalence settles 655 of 24,747 compare points of the square by random simulation (design specification, section 10.3).
 - Metal fix 1's method: 65,536 random patterns, a timing ratio of 6, hold mending outside the flow (design specification, section 12.4).
 - Eight spare flip-flops within 25 um of the vector input (design specification, section 12.4).
-- Scan shift only; capture and pattern generation not run (integration notes, section 5).
+- Scan: 1,536 bits shifted through 16 chains; capture and pattern generation not run (integration notes, section 5).
 - Flat chip timing not run; hold in the block +9.8 to +10.0 ps (integration notes, section 7.5).
-- Static IR drop with no bump map, SRAM power an estimate (integration notes, section 7.4).
+- IR drop static (worst 1.28%), no bump map, SRAM power an estimate (integration notes, section 7.4).
 - SRAM typical timing view only, 10% derate (integration notes, section 7.5).
 - Repeated code left as it is: ten places (release history, sections 6 and 7) and the lone-pair driver's port list (run r61).
 
@@ -88,7 +88,7 @@ make test
 
 ## Sign-off, hand-off and tools
 
-`make signoff` rebuilds the six revisions from a clean checkout, runs the six sign-off configurations, every own check and the layout comparisons, and writes the hand-off views; it exits non-zero on any failure (design specification, section 10.1). `SIGNOFF_FLAGS=--release` holds every configuration to the release bars. Only the `signoff` command's SIGNOFF PASS signs the block off, so it must be installed.
+`make signoff` rebuilds the six revisions from a clean checkout, runs the six sign-off configurations, every own check and the layout comparisons, and writes the hand-off views; it exits non-zero on any failure (design specification, section 10.1). `SIGNOFF_FLAGS=--release` holds every configuration to the release bars. Only the `signoff` command's SIGNOFF PASS signs the block off; it must be installed.
 
 `make handoff` writes each revision's GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC into its own folder and checks each SDC against sign-off (integration notes, section 15). An earlier release is rebuilt in a worktree of its own (release history, section 1).
 
