@@ -260,8 +260,8 @@ The setting is the hold repair of the tree stage, global route and ECO
 padding, which is its default. With the padding off a later layout would
 save about 1,600 hold buffers in the final revision and about 1,140 in the
 square, and would end hold at the margin (+8.1 ps at the ECO stage) rather
-than near +10 ps. The router's own option for this belongs in ``tools/``
-with its other settings. Keeping the lanes' flip-flops at their threshold
+than near +10 ps. The router's own option for this is named with its other
+settings in tools/README.rst, section 3. Keeping the lanes' flip-flops at their threshold
 in the tree stage's setup repair is the other lever, which was not tried.
 
 4. Not checked
