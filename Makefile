@@ -100,11 +100,12 @@ floorplan: synth
 endif
 
 global-place: floorplan
+	@$(RECOVERY_RECORD)
 	$(call stage,3_scan_swap,$(FLOW)/3_scan_swap.odb,$(FLOW)/2_grid.odb.hash flow/scan_swap.tcl $(LAYOUT_COMMON),$(call layout_recipe,scan_swap,$(FLOW)/2_grid.odb))
 	$(call stage,4_global_place,$(FLOW)/4_global_place.odb,$(FLOW)/3_scan_swap.odb.hash flow/global_place.tcl flow/rail_row.tcl $(LAYOUT_COMMON),$(call layout_recipe,global_place,$(FLOW)/3_scan_swap.odb))
 
 place: global-place
-	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl flow/spares.tcl flow/rail_row.tcl $(LAYOUT_COMMON),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
+	$(call stage,5_place,$(FLOW)/5_place.odb,$(FLOW)/4_global_place.odb.hash flow/place.tcl flow/spares.tcl flow/rail_row.tcl $(LAYOUT_COMMON) $(RECOVERY_INPUT),$(call layout_recipe,place,$(FLOW)/4_global_place.odb))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -396,7 +397,7 @@ fix1-src:
 
 # The final layout runs the base stages in its own build folder, from the
 # base grid database on.
-FINAL_MAKE = $(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(FINAL_BUILD) \
+FINAL_MAKE = $(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(FINAL_BUILD) RECOVERY=1 SETUP_RECOVERY=1 \
              FROZEN_GRID=$(abspath $(FLOW))/2_grid.def SIGNOFF_CONFIG=signoff/mdet_final.toml
 
 .PHONY: final-layout final-place
@@ -418,7 +419,7 @@ final-layout: final-src floorplan
 FAST_BUILD   ?= $(BUILD)/fast
 FAST_SRC     ?= $(FAST_BUILD)/src
 FAST_PATCHES := $(FINAL_PATCHES) $(FAST_RTL_PATCHES)
-FAST_MAKE = $(MAKE) --no-print-directory DESIGN=design_fast.json BUILD=$(FAST_BUILD) \
+FAST_MAKE = $(MAKE) --no-print-directory DESIGN=design_fast.json BUILD=$(FAST_BUILD) RECOVERY=1 \
             FROZEN_GRID=$(abspath $(FLOW))/2_grid.def SIGNOFF_CONFIG=signoff/mdet_fast.toml \
             FUNC_SDC=constraints/mdet_fast_func.sdc SHIFT_SDC=constraints/mdet_fast_shift.sdc FLOW_GRADE=fast \
             SPARE_RECORD=runs/spares_fast.txt
@@ -464,7 +465,7 @@ fast-layout: fast-src floorplan
 WIDE_BUILD   ?= $(BUILD)/wide
 WIDE_SRC     ?= $(WIDE_BUILD)/src
 WIDE_PATCHES := $(FINAL_PATCHES) eco/50_wide_rtl.patch
-WIDE_MAKE = $(MAKE) --no-print-directory DESIGN=design_wide.json BUILD=$(WIDE_BUILD) \
+WIDE_MAKE = $(MAKE) --no-print-directory DESIGN=design_wide.json BUILD=$(WIDE_BUILD) RECOVERY=1 \
             PIN_SOURCE=$(abspath $(FLOW))/final.odb SIGNOFF_CONFIG=signoff/mdet_wide.toml \
             FUNC_SDC=constraints/mdet_wide_func.sdc SHIFT_SDC=constraints/mdet_wide_shift.sdc FLOW_GRADE=wide \
             SPARE_RECORD=runs/spares_wide.txt
@@ -565,7 +566,7 @@ wide-identity-check-fails:
 # base's routed database and its own macros, grid, tree, scan order and
 # spares. FLOW_GRADE switches the flow's derivative steps.
 SQUARE_BUILD ?= $(BUILD)/square
-SQUARE_MAKE = $(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(SQUARE_BUILD) \
+SQUARE_MAKE = $(MAKE) --no-print-directory DESIGN=design_final.json BUILD=$(SQUARE_BUILD) RECOVERY=1 \
               PIN_SOURCE=$(abspath $(FLOW))/final.odb PIN_FLOORPLAN=square_floorplan \
               SIGNOFF_CONFIG=signoff/mdet_square.toml FLOW_GRADE=square SPARE_RECORD=runs/spares_square.txt
 

@@ -22,10 +22,10 @@ GDS_RECIPE = { rm -f $(FLOW)/final.gds; PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(F
 # ------------------------------------------------------------------------------
 
 cts: place
-	$(call stage,6_cts,$(FLOW)/6_cts.odb,$(FLOW)/5_place.odb.hash flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON),$(call layout_recipe,cts,$(FLOW)/5_place.odb))
+	$(call stage,6_cts,$(FLOW)/6_cts.odb,$(FLOW)/5_place.odb.hash flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) $(RECOVERY_INPUT),$(call layout_recipe,cts,$(FLOW)/5_place.odb))
 
 route: cts
-	$(call stage,7_groute,$(FLOW)/7_groute.odb,$(FLOW)/6_cts.odb.hash flow/groute.tcl $(BACKEND_COMMON),$(call layout_recipe,groute,$(FLOW)/6_cts.odb))
+	$(call stage,7_groute,$(FLOW)/7_groute.odb,$(FLOW)/6_cts.odb.hash flow/groute.tcl $(BACKEND_COMMON) $(RECOVERY_INPUT),$(call layout_recipe,groute,$(FLOW)/6_cts.odb))
 	$(call stage,8_droute,$(FLOW)/8_droute.odb,$(FLOW)/7_groute.odb.hash flow/droute.tcl $(BACKEND_COMMON),$(call layout_recipe,droute,$(FLOW)/7_groute.odb))
 
 final: route
@@ -34,8 +34,19 @@ final: route
 # The ECO stage leaves the database as it is when nothing misses, so the
 # hand-off files always come from it. An unchanged copy is not rewritten,
 # since sign-off may be reading it.
+# With the recovery the stage runs in the functional mode first, then in
+# scan shift on that result, and a last session records the functional
+# mode's slacks at the end (flow/eco.tcl, flow/mode_hold.tcl).
+ifneq ($(RECOVERY),)
+eco: final
+	$(call stage,10_eco_func,$(FLOW)/10_eco_func.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl flow/vt_recovery.tcl flow/rail_row.tcl $(BACKEND_COMMON) $(RECOVERY_INPUT),ECO_STAGE=10_eco_func $(call layout_recipe,eco,$(FLOW)/9_final.odb))
+	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/10_eco_func.odb.hash flow/eco.tcl $(SHIFT_SDC) $(BACKEND_COMMON) $(RECOVERY_INPUT),$(call mode_recipe,eco,$(FLOW)/10_eco_func.odb,$(SHIFT_SDC),shift))
+	$(call stage,10_eco_mode,$(FLOW)/10_eco_func_hold.txt,$(FLOW)/10_eco.odb.hash flow/mode_hold.tcl $(BACKEND_COMMON),$(call mode_recipe,mode_hold,$(FLOW)/10_eco.odb,$(FUNC_SDC),func))
+	@cat $(FLOW)/10_eco_func_hold.txt
+else
 eco: final
 	$(call stage,10_eco,$(FLOW)/10_eco.odb,$(FLOW)/9_final.odb.hash flow/eco.tcl flow/vt_recovery.tcl flow/rail_row.tcl $(BACKEND_COMMON),$(call layout_recipe,eco,$(FLOW)/9_final.odb))
+endif
 	@for kind in def odb v; do \
 	    cmp -s $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind || cp $(FLOW)/10_eco.$$kind $(FLOW)/final.$$kind; \
 	done

@@ -92,6 +92,11 @@ set max_slew     60
 set cluster_size 24
 set cluster_span 20
 
+# With the setup recovery (final revision) the tree keeps the scan clock
+# multiplexer single. From release 1.2 the builder copied it there, so that
+# a lane's column entries and its product registers met only at the root
+# buffer, and the worst setup path lost 13.5 ps of common clock path; it is
+# the cause of the fall from +32.7 to +28.2 ps at sign-off (run r63).
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf                     BUFx16f_ASAP7_75t_SL \
@@ -100,7 +105,8 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $cluster_span \
     -max_skew                     $max_skew \
     -max_slew                     $max_slew \
-    -apply_ndr                    none
+    -apply_ndr                    none \
+    {*}[layout_options TREE_OPTIONS]
 report_cts -out_file $flow_dir/6_cts.rpt
 
 # ------------------------------------------------------------------------------
@@ -115,6 +121,29 @@ report_cts -out_file $flow_dir/6_cts.rpt
 # simulation reads.
 source flow/scan_restitch.tcl
 restitch_scan_chains $block 16 $flow_dir/scan_chains.txt $flow_dir/6_scan_order.txt 8 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# With the recovery, hold repair no longer pads the scan inputs. In the
+# final revision and the fast grade each scan_in pin meets its chain's first
+# flip-flop with no cell between, and the padding's hold buffer had stood in
+# for a port buffer; without it sign-off's port buffer rule failed on
+# scan_in[5] (run r63). Such a scan input gets a port buffer here; the
+# derivatives' scan inputs have theirs from global placement.
+if {[recovery]} {
+    set added 0
+    foreach port [get_ports scan_in*] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+        }
+        if {$buffered} continue
+        set index [regsub -all {\D} [get_full_name $port] ""]
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name scan_in_buffer_$index -net_name scan_in_port_$index
+        incr added
+    }
+    puts "cts: $added scan inputs given a port buffer"
+}
 
 # The spare flip-flops now hang on the tree and sit in the chains, so repair
 # may leave them alone from here. Set earlier, the tree builder and the
@@ -138,8 +167,13 @@ report_stage 6_cts_tree
 repair_design
 detailed_placement
 
+# With the setup recovery (final revision) the repair changes only cells of
+# the paths under the margin. As released it sizes every cell together
+# where any path misses, and in the final revision, which starts here about
+# 19 ps short on the lanes' column entries behind their row clock gates,
+# that moved 8,431 cells and 1,588 flip-flops in threshold (runs r62, r63).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}[layout_options TREE_REPAIR_OPTIONS]
 detailed_placement
 
 # Hold at the fast corner. Every SRAM input needs 50 ps, so the pin channels
@@ -148,9 +182,11 @@ detailed_placement
 # of all its registers, which comes before that of the AXI4-Lite registers
 # behind their gate, so their hold is about 8 ps tighter there. Their repair
 # here takes 10 ps more hold uncertainty on axil_clk for it.
+# With the recovery, only endpoints under the margin are repaired; as
+# released, endpoints that already meet it are padded too (run r62).
 estimate_parasitics -placement
 set_clock_uncertainty -hold 18 [get_clocks axil_clk]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}[layout_options HOLD_OPTIONS]
 read_sdc $func_sdc
 detailed_placement
 check_placement -verbose

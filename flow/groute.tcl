@@ -55,10 +55,18 @@ if {$square} {
 estimate_parasitics -global_routing
 report_stage 7_groute_before
 
+# With the recovery, hold is repaired only where it misses the margin, as
+# in the tree stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# With the setup recovery (final revision) the repair here keeps 12 ps in
+# hand rather than 5. The tree stage's repair no longer sizes every cell,
+# and this repair spends what a path has above its aim on area: at 5 ps
+# the final revision reached the ECO stage with 12.9 ps, where sign-off's
+# +28.2 ps of release 1.5 needs about 20 (sign-off reads 6.6 to 9.6 ps
+# above the ECO stage); 20 ps left 39.9 ps and more SLVT cells (run r63).
+repair_timing -setup -setup_margin [expr {[setup_recovery] ? 12 : 5}]
+repair_timing -hold -hold_margin 8 {*}[layout_options HOLD_OPTIONS]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -41,3 +41,29 @@ proc read_corner_libraries {process {corner ""} {srams ""}} {
         read_liberty {*}$option $sram
     }
 }
+
+# ------------------------------------------------------------------------------
+# Recovery of area and leakage
+# ------------------------------------------------------------------------------
+
+# The final, fast, wide and square revisions are laid out with the recovery
+# of release 1.6 (design specification, section 16); the base and metal
+# fix 1 are not, and run every stage as released. The repair and tree
+# options that the recovery adds belong to the router, so they come in from
+# outside the stage scripts as words of an option list, empty for the base.
+proc recovery {} {
+    expr {[info exists ::env(RECOVERY)] && $::env(RECOVERY) ne ""}
+}
+
+# The final revision, whose tree stage started 19 ps short, also takes the
+# setup side of the recovery: repair of failing paths alone in the tree
+# stage and a larger setup margin on global routes.
+proc setup_recovery {} {
+    expr {[info exists ::env(SETUP_RECOVERY)] && $::env(SETUP_RECOVERY) ne ""}
+}
+
+proc layout_options {name} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return {}
+}
+
