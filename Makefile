@@ -188,17 +188,27 @@ fast-identity-check:
 # folder; nothing of it is committed.
 RELEASE_BUILD ?= ../mdet-1.0/build
 
+# release_compare NAME SUBFOLDER BUILD OPTIONS: one revision against its
+# build in the earlier release, where SUBFOLDER is its folder under
+# RELEASE_BUILD (empty for the base) and BUILD its build folder here.
+release_compare = echo "release-compare: $(1)"; \
+	$(COMPARE_LAYOUTS) $(4) --base-def $(RELEASE_BUILD)/$(2)flow/final.def --base-lef $(RELEASE_BUILD)/$(2)handoff/mdet.lef \
+	    --base-lib $(foreach corner,SS TT FF,$(RELEASE_BUILD)/$(2)handoff/mdet_$(corner).lib) --base-gds $(RELEASE_BUILD)/$(2)flow/final.gds \
+	    --final-def $(3)/flow/final.def --final-lef $(3)/handoff/mdet.lef \
+	    --final-lib $(foreach corner,SS TT FF,$(3)/handoff/mdet_$(corner).lib) --final-gds $(3)/flow/final.gds || status=1;
+
+# The base and final revisions always; metal fix 1, the fast grade and the
+# derivatives where the earlier release has them (release 1.2, 1.3, 1.4
+# and 1.5 on).
 release-compare:
 	@test -d $(RELEASE_BUILD) || { echo "release-compare: no release build in $(RELEASE_BUILD)"; exit 1; }
 	@status=0; \
-	echo "release-compare: base revision"; \
-	$(COMPARE_LAYOUTS) --base-def $(RELEASE_BUILD)/flow/final.def --base-lef $(RELEASE_BUILD)/handoff/mdet.lef \
-	    --base-lib $(foreach corner,SS TT FF,$(RELEASE_BUILD)/handoff/mdet_$(corner).lib) --base-gds $(RELEASE_BUILD)/flow/final.gds \
-	    --final-def $(BASE_DEF) --final-lef $(BASE_LEF) --final-lib $(BASE_LIB) --final-gds $(BASE_GDS) || status=1; \
-	echo "release-compare: final revision"; \
-	$(COMPARE_LAYOUTS) --base-def $(RELEASE_BUILD)/final/flow/final.def --base-lef $(RELEASE_BUILD)/final/handoff/mdet.lef \
-	    --base-lib $(foreach corner,SS TT FF,$(RELEASE_BUILD)/final/handoff/mdet_$(corner).lib) --base-gds $(RELEASE_BUILD)/final/flow/final.gds \
-	    --final-def $(FINAL_DEF) --final-lef $(FINAL_LEF) --final-lib $(FINAL_LIB) --final-gds $(FINAL_GDS) || status=1; \
+	$(call release_compare,base revision,,$(BUILD),) \
+	$(call release_compare,final revision,final/,$(FINAL_BUILD),) \
+	if [ -d $(RELEASE_BUILD)/fix1/handoff ]; then $(call release_compare,metal fix 1,fix1/,$(FIX1_BUILD),) fi; \
+	if [ -d $(RELEASE_BUILD)/fast/handoff ]; then $(call release_compare,fast grade,fast/,$(FAST_BUILD),) fi; \
+	if [ -d $(RELEASE_BUILD)/wide/handoff ]; then $(call release_compare,wide-memory derivative,wide/,$(WIDE_BUILD),--macro-master fakeram_256x64 fakeram_256x128) fi; \
+	if [ -d $(RELEASE_BUILD)/square/handoff ]; then $(call release_compare,square-outline derivative,square/,$(SQUARE_BUILD),) fi; \
 	exit $$status
 
 IDENTITY_REFERENCE = --base-def $(IDENTITY_CASES)/reference.def --base-lef $(IDENTITY_CASES)/reference.lef \
