@@ -1,7 +1,101 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.6 sign-off
+======================
+
+1. Record runs
+==============
+
+Release 1.6 changed the layouts of the final revision, the fast grade and
+the two derivatives (run r63). Their trial layouts were signed off with
+``--only`` (slack, electrical and power) while the flow was chosen, and
+not with ``--record``: their rows of runs/signoff.csv stay release 1.5's,
+and sign-off's record check, part of the release bars, held each release
+1.6 layout to them within its tolerance (cell area 1.1 to 1.8% lower,
+slacks within 2% of the period). The base revision and metal fix 1 were
+not laid out again for the record; their layouts are byte-identical to
+release 1.5's.
+
+2. Clean rebuild with the release bars
+======================================
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` ran in
+a fresh clone of commit ``08e97bb``, placed beside the locked files, with
+an empty build folder (runs r64 base, r65 final, r66 metal fix 1, r67 fast
+grade, r68 wide-memory derivative, r69 square). It synthesized and laid
+out the base and final revisions, the fast grade and both derivatives to
+GDS, made metal fix 1 on the base's routed database, ran the six sign-off
+configurations with the release bars (record and lock included), every own
+check of each revision, the hand-off of all six, the layout comparison of
+the final revision, fix 1, the fast grade and the wide-memory derivative
+with the base and of the square with the final revision, and the layer
+comparison of fix 1's GDS. The routed DEFs, netlists, databases and ECO
+extractions of the base and fix 1 were byte-identical to those of release
+1.5's layouts rebuilt from its release commit (section 3). The target
+exited 0 ("signoff: six revisions signed off") after 156.2 minutes;
+the rebuild of release 1.5's layouts and views, the hold census and
+short analysis runs shared the machine on the other seven cores.
+
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Item                                   Base (r64)   Final (r65)  Fix 1 (r66)  Fast (r67)   Wide (r68)   Square (r69)
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+sign-off with the release bars         PASS, 29     PASS, 30     PASS, 30     PASS, 30     PASS, 30     PASS, 30
+setup SS, hold FF (ps)                 +37.3,       +31.7,       +24.2,       +35.6,       +37.7,       +38.4,
+                                       +10.0        +5.4         +10.0        +5.2         +5.3         +6.5
+clock report SS, TT, FF                pass         pass         pass         pass         pass         pass
+SLVT share                             8.3%         7.5%         8.3%         12.4%        8.0%         7.9%
+scan shift, 16 chains                  pass         pass         pass         pass         pass         pass
+four-state reset check                 pass         pass         pass         pass         pass         pass
+floorplan check                        50.6%        53.4%        50.6%        55.0%        53.2%        53.9%
+spare check and its failing case       pass, fails  pass, fails  not run      pass, fails  pass, fails  pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6       6 of 6       6 of 6       6 of 6       6 of 6       6 of 6
+layout comparison                      none         IDENTICAL    IDENTICAL    IDENTICAL    IDENTICAL    IDENTICAL
+                                                    to the base  to the base  to the base  to the base  to the final
+                                                                                           but for      but for
+                                                                                           rows,        outline,
+                                                                                           macros,      pin places,
+                                                                                           keep-outs,   rows,
+                                                                                           grid         macros,
+                                                                                                        keep-outs,
+                                                                                                        grid
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Fix 1's GDS was the same as the base's below M1. Every check line of the
+six sign-off runs is in runs/signoff_excerpt_1_6.txt. The ECO stage of the
+four recovered revisions logged each mode's slacks and repairs:
+
+
+
+3. Against release 1.5
+======================
+
+Release 1.5's layouts and views were rebuilt from its release commit
+(``534ac27``) at 8 threads in a run folder outside the repository, with
+its own layout targets and the views of its hand-off target; its sign-off
+was not run again, so the hand-off stopped at the copy of sign-off's
+extraction, after the views. ``make release-compare
+RELEASE_BUILD=<release 1.5's rebuild>`` in the clone compared each of the
+six revisions with release 1.5's and found each IDENTICAL: the base, final
+revision, fix 1 and fast grade in die, core of 1,387 rows, 860 pins, 14
+macros, 14 keep-outs, 42,184 supply shapes, abstract of 860 pins and 15
+obstruction layers, three timing views of 858 pins and GDS outline; the
+wide-memory derivative the same with its 1,375 rows, 8 macros and keep-outs
+and 42,972 supply shapes; the square with its 1,647 rows and 43,934 supply
+shapes. The base's and fix 1's DEFs, netlists, databases and ECO
+extractions, and their abstracts and three timing views, are
+byte-identical to release 1.5's; their GDS differ only in the date stamps
+of the structures.
+
+4. The release commit
+=====================
+
+Release 1.6 is the commit that records these runs. The clean rebuild ran
+at ``08e97bb``; later commits change documents, run records and the
+layout picture, none of which is an input of a layout stage.
 
 ======================
 Release 1.5 sign-off

@@ -62,3 +62,10 @@ r59_clean_wide,signoff,37.3,0.0,9.8,1 track on 1 gcell edge (M6),0,6010.6,38293,
 r60_clean_square,signoff,33.4,0.0,10.0,0,0,5944.6,37637,7.7,same make signoff; square DEF byte-identical to r53; SIGNOFF PASS with release bars (30 checks; frozen and record included); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 143.6 minutes
 r61_loop_x_trace,simulation,not taken,not taken,not taken,not taken,not taken,not taken,not taken,not taken,four-state lone pairs on vector buffer entries never written: 80 loop_to_lane failures from u_vec_in.g_entry[1].stored (no reset) through the B slot; no valid output or later vector reads the value; result data ports unknown only while m_det_tvalid is low (make loop-x-trace)
 r62_hold_buffer_census,eco,20.3,0.0,8.1,not taken,0,not taken,36650,not taken,census of the release 1.5 final and square layouts and release 1.1: 2500 against 1973 and 1978 hold buffers; 1717 of the final revision's are padding above the 8 ps margin; trial with the padding off (not released; figures of the trial): 900 hold buffers
+r63_recovery,eco,29.6,0.0,8.1,0,0,5872.8,36537,7.5,trials T1 to T14 on the final revision (figures of the chosen T14 at the ECO stage's end; the release build reproduces them): hold repair without padding and ECO rounds in both modes on extracted wires in final fast wide square; final tree without gate copies and repair of failing paths only; setup fall of release 1.2 traced to the tree builder's copy of the scan clock multiplexer
+r64_clean_base,signoff,37.3,0.0,10.0,0,0,5629.9,35967,8.3,make signoff --release in a clean clone of 08e97bb; base DEF netlist database and extraction byte-identical to release 1.5's rebuilt layouts; SIGNOFF PASS with release bars (29 checks)
+r65_clean_final,signoff,31.7,0.0,5.4,0,0,5872.8,36537,7.5,same make signoff; recovered final revision: 789 hold buffers (release 1.5: 2500); hold FF shift +7.4; SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base
+r66_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make signoff; fix 1 DEF netlist database and extraction byte-identical to release 1.5's rebuilt layouts; SIGNOFF PASS with release bars (30 checks); GDS same as the base's below M1
+r67_clean_fast,signoff,35.6,0.0,5.2,0,0,6054.2,38073,12.4,same make signoff; recovered fast grade: 1232 hold buffers (release 1.5: 2428); SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base
+r68_clean_wide,signoff,37.7,0.0,5.3,3 gcell edges over adjusted capacity by 1 track each (release 1.5: 1),0,5944.9,37171,8.0,same make signoff; recovered wide-memory derivative: 1293 hold buffers (release 1.5: 2415); hold FF shift +6.6; SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base but for rows macros keep-outs grid
+r69_clean_square,signoff,38.4,0.0,6.5,0,0,5878.6,36499,7.9,same make signoff; recovered square: 834 hold buffers (release 1.5: 1973); leakage 0.029 uW above release 1.5; SIGNOFF PASS with release bars (30 checks); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 156.2 minutes
