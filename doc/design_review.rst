@@ -597,3 +597,78 @@ scan shift and resets. The derivative departs from requirement 4's 3:2
 outline by design. The review's correction of the clock distances (the
 south row's clock pins about 140 um further than the north row's) is used
 in section 15.7.
+
+7 Recovery of hold padding and flip-flop thresholds
+===================================================
+
+The plan for the recovery of release 1.6 (design specification, section
+16) has review findings K1 to K4, listed below with their cover and what of
+each fix was built.
+
+.. list-table:: Recovery findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The base runs the same placement, tree, global route, ECO and
+       spare stage scripts as the four other revisions. Edited as the
+       draft read, they move the base's cells and spare sites, and metal
+       fix 1's base layers and its 54 spares no longer match.
+     - high
+     - Every changed input is selected by ``RECOVERY`` and
+       ``SETUP_RECOVERY``, which only the final, fast, wide and square
+       builds set; with both empty the stage scripts run the released
+       commands. No spare site changed in any revision (section 16.1).
+     - The release build (runs r64 to r69, runs/release.rst): the base's
+       and metal fix 1's DEF and netlist byte-identical to release 1.5's,
+       GDS layers and views compared by ``make release-compare``; the CI
+       cases on the base's spares and metal fix 1's map, unchanged.
+   * - K2
+     - OpenROAD's hold repair has no option to turn padding off; the
+       option is the router's own, and written into the stage scripts it
+       puts a tool's option outside the tools folder.
+     - medium
+     - ``tools/tools.mk`` sets ``HOLD_OPTIONS`` (and the final revision's
+       ``TREE_REPAIR_OPTIONS``) from the make variables; the stage scripts
+       pass the lists on with ``layout_options`` and keep to OpenROAD's
+       commands (tools/README.rst, section 3).
+     - A reading of flow/ for the router's options (none found: they
+       appear in ``tools/`` only); ``recovery.txt`` and the stage logs of
+       the four revisions in the release build, and the base's without
+       it.
+   * - K3
+     - The ECO stage ran its round only on a functional-mode miss (hold
+       under 5 ps, setup under 0, a slew or load limit missed) and timed
+       functional mode only. Without padding a revision can sign off at
+       4 to 5 ps, and an AXI4-Lite input at 8 to 12 ps in functional mode
+       can read 0 to 4 ps in shift.
+     - high
+     - The ECO stage of the four revisions runs one session per mode,
+       functional then shift, each repairing its mode to 8 ps, and a last
+       session records the functional slacks at the end (section 16.3).
+       Each session runs its round whatever it reads, which covers the
+       6 ps rule: a functional session that read 7.0 ps and kept the
+       database signed off at +4.0 ps (run r63), and the round's repairs
+       now work on the extracted wires.
+     - Sign-off hold at FF in both modes of each of the four revisions,
+       at least +5 ps (runs r65, r67 to r69); the ECO logs' lines per
+       mode (worst hold before and after, cells added).
+   * - K4
+     - The floorplan check divides the synthesized cell area by the rows;
+       a planned figure from the recovered layouts would sit more than 10
+       points from the check's figure and fail it.
+     - medium
+     - The planned figures and floorplan scripts stay as released; the
+       routed share of the rows is reported beside release 1.5's.
+     - The floorplan check passing unchanged on the four revisions in
+       the release build; the routed row share in the run record of the
+       recovery (runs/r63_recovery.rst).
+
+Checked without a fault: the abstract stays identical (written with
+occupied layers bloated, not from the cells); the SLVT share; the spare
+share; hold does not depend on the fast grade's period.

@@ -142,7 +142,7 @@ Hold buffers of the final revision
 ----------------------------------
 
 Read on the same layout and on release 1.1's final layout (rebuilt from
-release 1.1's commit, ``/var/cache`` build of that worktree) with ``make
+release 1.1's commit, built in a run folder outside the repository) with ``make
 hold-census`` (clock figures at FF, then ``scripts/hold_census.py``) and
 ``scripts/hold_units.py`` (by the unit of the endpoints behind each
 buffer). Release 1.1: 1,978 flow hold buffers; release 1.2: 2,500.

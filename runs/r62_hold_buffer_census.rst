@@ -21,7 +21,7 @@ release 1.5's, so this record speaks of both as release 1.2.
 ===============
 
 Nothing was built in the release folders, and nothing of the released flow
-was changed. Every output of this run lies in ``/var/cache/mdet/hc15``.
+was changed. Every output of this run lies in a run folder outside the repository.
 
 - ``make hold-census`` with ``FLOW`` on each release 1.5 build and
   ``CLOCK_FIGURES`` in the run folder (clock figures at SS, TT and FF, then
