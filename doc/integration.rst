@@ -253,8 +253,8 @@ table below gives each revision's worst static drop per rail from sign-off's
 analysis of its released layout, with ideal supplies at the M9 pins, the
 0.70 V supply of the analysis and each narrow SRAM at 3 mW (3.4 mW in the
 fast grade, 6 mW for each wide macro of the derivative). It is written by
-``scripts/ir_rails.py`` from the sign-off reports of runs r34 to r37
-(release 1.3), r44 (the wide-memory derivative) and r54 (the square). An earlier version of these notes
+``scripts/ir_rails.py`` from the sign-off reports of the release 1.6
+build, runs r64 to r69. An earlier version of these notes
 gave 1.025% (VDD) and 0.989% (VSS) as left for the chip, from the early
 layout of run r11; the released base revision leaves 0.72% on VDD, since
 the middle band's top VDD rail has only 7 via stacks to the M5 straps
@@ -276,20 +276,22 @@ therefore timed from that view at every corner with a 10% derate either
 way, and the SRAMs' share of the power (47.5 mW of the final revision's
 62.1 mW at TT) is an estimate. Flat chip timing is not run here. The hold
 slack inside the block at FF is given below for each revision, from
-sign-off of its released layout (the worse of the two modes; the wide-memory
-derivative reads +11.0 ps in the functional mode), and the chip's flat
-analysis may read a few ps less.
+sign-off of its released layout (the worse of the two modes), and the
+chip's flat analysis may read a few ps less.
 
-========================  ==============  ===========================
-Revision                  Hold, FF        Run
-========================  ==============  ===========================
-base                      +10.0 ps        r24 (rebuilt in r55)
-final                     +9.8 ps         r25 (rebuilt in r56)
-metal fix 1               +10.0 ps        r26 (rebuilt in r57)
-fast grade                +10.0 ps        r33 (rebuilt in r58)
-wide-memory derivative    +9.8 ps shift   r44 (rebuilt in r59)
-square-outline            +10.0 ps        r54 (rebuilt in r60)
-========================  ==============  ===========================
+========================  ============================  ===========================
+Revision                  Hold, FF                      Run
+========================  ============================  ===========================
+base                      +10.0 ps                      r24 (rebuilt in r64)
+final                     +5.4 ps (shift +7.4 ps)       r65 (release 1.6)
+metal fix 1               +10.0 ps                      r26 (rebuilt in r66)
+fast grade                +5.2 ps (both modes)          r67 (release 1.6)
+wide-memory derivative    +5.3 ps (shift +6.6 ps)       r68 (release 1.6)
+square-outline            +6.5 ps shift (func +7.0 ps)  r69 (release 1.6)
+========================  ============================  ===========================
+
+Release 1.6 took back the hold padding of the four revisions laid out
+from a netlist, which had held them at +9.8 to +10.0 ps (section 16).
 
 LVS traces the metal to the cells' pins, since the kit has no device deck.
 
@@ -298,16 +300,16 @@ Revision    Rail  Drop in the block   Share of 2%  Left for the chip
 ==========  ====  ==================  ===========  ==================
 base        VDD   1.28% (8.98 mV)     64%          0.72% (5.04 mV)
 base        VSS   0.95% (6.66 mV)     48%          1.05% (7.35 mV)
-final       VDD   0.88% (6.19 mV)     44%          1.12% (7.84 mV)
+final       VDD   0.90% (6.33 mV)     45%          1.10% (7.70 mV)
 final       VSS   0.95% (6.65 mV)     48%          1.05% (7.35 mV)
 fix 1       VDD   1.28% (8.98 mV)     64%          0.72% (5.04 mV)
 fix 1       VSS   0.95% (6.66 mV)     48%          1.05% (7.35 mV)
-fast        VDD   1.14% (7.95 mV)     57%          0.86% (6.02 mV)
-fast        VSS   1.16% (8.15 mV)     58%          0.84% (5.88 mV)
-wide        VDD   0.98% (6.85 mV)     49%          1.02% (7.14 mV)
-wide        VSS   0.95% (6.67 mV)     48%          1.05% (7.35 mV)
-square      VDD   1.16% (8.13 mV)     58%          0.84% (5.88 mV)
-square      VSS   1.10% (7.72 mV)     55%          0.90% (6.30 mV)
+fast        VDD   1.13% (7.92 mV)     56%          0.87% (6.09 mV)
+fast        VSS   1.17% (8.18 mV)     58%          0.83% (5.81 mV)
+wide        VDD   0.97% (6.80 mV)     48%          1.03% (7.21 mV)
+wide        VSS   0.95% (6.63 mV)     48%          1.05% (7.35 mV)
+square      VDD   1.16% (8.15 mV)     58%          0.84% (5.88 mV)
+square      VSS   1.11% (7.74 mV)     56%          0.89% (6.23 mV)
 ==========  ====  ==================  ===========  ==================
 
 8 Final revision
@@ -765,11 +767,61 @@ port slacks with the flow's SDC and with sign-off's (section 3.4), which
 needs sign-off's reports of the same layout, so ``make signoff`` comes
 first. In the release 1.2 build (runs r27 to r29) the SDC of each revision
 matched sign-off within 0.005 ps and the flow's SDC within 1.2 ps; in the
-release 1.5 build (runs r55 to r60) all six revisions passed their six
-comparisons each.
+release 1.5 build (runs r55 to r60) and the release 1.6 build (runs r64
+to r69) all six revisions passed their six comparisons each.
 
 Metal fix 1 changes only metal and vias of the base revision's routed
 layout. ``make fix1-gds-compare`` compares its GDS with the base GDS layer
 by layer and fails if any layer below M1 differs, and its report lists the
 metal and via layers that changed. ``make fix1-identity-check`` compares
 its views with the base views (section 10).
+
+16 Release 1.6
+==============
+
+Release 1.6 lays out the final revision, the fast grade and the wide and
+square derivatives again with less hold padding and fewer low-threshold
+flip-flops (design specification, section 16; run r63). Their function,
+netlists, constraints and floorplans are release 1.5's. For the chip:
+
+- Unchanged: the base revision and metal fix 1, whose layouts are
+  byte-identical to release 1.5's; and in all four recovered revisions the
+  die, the pins with their layers and order, the macros and keep-outs, the
+  supply pins, the abstract and the interfaces of the timing views (pins,
+  directions, arcs' related pins). ``make release-compare`` found each of
+  the six revisions identical to release 1.5's in these (release build
+  records, Release 1.6 sign-off, section 3). A chip floorplan and grid that
+  hold release 1.5's block hold release 1.6's.
+- Changed in the four: the GDS, the netlist (cells, and the scan order in
+  the final revision), the SPEF, the timing values of the Liberty views and
+  the hand-off SDC's port delays, which count against the new trees. The
+  chip must be timed again with release 1.6's views of the revision it
+  takes.
+
+The figures that change are given below, from sign-off and ``make
+clock-report`` of the release build (runs r65, r67 to r69) against those of
+release 1.5's build (runs r56, r58 to r60); ps unless given.
+
+=====================================  =============================  ===============================  ===============================  =============================
+Figure, release 1.5 / 1.6              Final                          Fast grade                       Wide                             Square
+=====================================  =============================  ===============================  ===============================  =============================
+Placed cells (hold buffers)            38,249 (2,500) / 36,537 (789)  39,259 (2,428) / 38,073 (1,232)  38,293 (2,415) / 37,171 (1,293)  37,637 (1,973) / 36,499 (834)
+Setup in the block, SS                 +28.2 / +31.7                  +29.8 / +35.6                    +37.3 / +37.7                    +33.4 / +38.4
+Hold in the block, FF, func and shift  +9.8 / +5.4, +7.4              +10.0 / +5.2, +5.2               +9.8 / +5.3, +6.6                +10.0 / +7.0, +6.5
+``core_clk`` latest, SS                243.4 / 243.4                  245.9 / 248.1                    238.3 / 237.1                    235.8 / 237.9
+``core_clk`` skew, SS                  26.7 / 27.1                    33.5 / 33.1                      20.9 / 20.7                      23.5 / 24.3
+``axil_clk`` latest, SS                228.9 / 232.1                  227.9 / 230.2                    237.8 / 237.1                    233.8 / 235.6
+SRAM clock pins, SS                    220.9-243.4 / 222.7-243.4      225.7-245.9 / 228.1-246.8        226.6-238.3 / 225.8-236.3        221.7-233.8 / 223.8-237.1
+Workload power at TT (mW)              62.13 / 62.11                  71.09 / 71.05                    61.00 / 60.99                    62.09 / 62.08
+Static IR drop, worse rail             0.95% / 0.95%                  1.16% / 1.17%                    0.98% / 0.97%                    1.16% / 1.16%
+=====================================  =============================  ===============================  ===============================  =============================
+
+The hold margin inside the block is smaller than in release 1.5: the hold
+repair no longer pads endpoints that already meet its 8 ps margin, which
+was the source of most of release 1.5's hold buffers (run r62). The flow
+repairs every endpoint to 8 ps on its own extraction; sign-off reads
++5.2 to +7.0 ps at FF in the functional mode, lowest on registers fed from the
+input ports, where sign-off's extraction gives the port buffers a lighter
+load (run r63, section 4). A flat chip analysis, which may read a few ps
+less than the block alone (section 7.5), should be run on these views
+before the chip takes one of the four revisions.

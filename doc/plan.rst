@@ -517,8 +517,10 @@ The derived revisions are signed off under configurations of their own
 it out in ``build/flow``, one database a stage from the floorplan to the
 ECO stage and the GDS. Each stage is redone when the content of its inputs
 changes. The other revisions build in folders of their own from the base
-sources, as each section below describes. The build folders are listed
-below.
+sources, as each section below describes. From release 1.6 the final,
+fast, wide and square builds also set the recovery's make variables
+(section 16.1), which the base and metal fix 1 leave empty. The build
+folders are listed below.
 
 ================  ==================  =============================  =========================
 Revision          Build folder        Layout target                  Sign-off configuration
@@ -541,7 +543,7 @@ every configuration to the release bars in the same pass.
 
 The layout pictures are drawn from a routed DEF by ``make layout-picture``
 and the unit pictures by ``make unit-picture``. The README's picture is the
-final revision of the release 1.5 build (run r56), drawn with
+final revision of the release 1.6 build (run r65), drawn with
 ``FLOW=build/final/flow LAYOUT_PNG=doc/layout_final.png PICTURE_WIDTH=600``.
 
 10.2 Test command
@@ -591,9 +593,10 @@ The checks leave the points below open. Each is also listed in the
 README's open items.
 
 - Equivalence. Sign-off's RTL check settles some compare points by random
-  simulation only: 632 of 23,419 in the base revision, 656 of 24,749 in the
-  final revision, 655 of 24,747 in the square, 631 of 23,437 in metal fix 1
-  and 657 of 25,246 in the wide-memory derivative. The proof that CI runs
+  simulation only: 632 of 23,419 in the base revision, 656 of 24,750 in the
+  final revision, 656 of 24,747 in the fast grade, 655 of 24,747 in the
+  square, 631 of 23,437 in metal fix 1 and 658 of 25,249 in the
+  wide-memory derivative (release 1.6 build). The proof that CI runs
   on the placed netlist treats unknown values as don't-care.
 - Mutants. Three control mutants survive in each revision, all in the
   sequencer's load control (92, 96 and 109 of the base draw, 110 in fix 1
@@ -1118,7 +1121,8 @@ cells at 941 ps (products: 17 LVT and 6 SLVT of 25 cells), sized for a
   LVT assignment was made; the threshold recovery of release 1.1 runs at the
   end of the ECO stage as for the other revisions. SLVT ends at 13.3% of
   cells, LVT at 19.4% (final revision 7.9% and 20.0%), against the limit of
-  35%.
+  35%; in release 1.6 at 12.4% and 23.2% (final revision 7.5% and 19.6%,
+  section 16).
 - Port logic. The stream outputs and the ``m_det_tready`` paths meet the
   absolute budgets with margin after synthesis and repair at 833 ps
   (``m_det_tready`` into the det_out entries +51.7 ps, ``s_vec_tready``
@@ -1715,3 +1719,162 @@ Target                                 Work
 ``make square-gram-paths``             the Gram path table of run r53
 ``make square-crossings``              the routed nets across corridors and channel mouths
 =====================================  =======================================================
+
+16 Recovery of hold padding and flip-flop thresholds
+====================================================
+
+Release 1.6 lays the final revision, the fast grade and the wide and square
+derivatives out again to take back area and leakage that the flow spent
+without need (runs r62 and r63). Their function, RTL, patches, netlists,
+constraints, the locked bench and limits, the floorplan scripts and each
+floorplan (outline, pins and their layers and order, macro places,
+keep-outs, taps, grid, rows), the standard-cell placement and the spare
+clusters stay as released. What changes is the clock tree and the scan
+order on it (final revision), the setup, hold and threshold repairs and,
+from them, the cells. The base revision and metal fix 1 keep their
+released layouts.
+
+16.1 Selection
+--------------
+
+Every changed layout input is selected per revision by make variables that
+the base and metal fix 1 leave empty (review finding K1). ``RECOVERY=1`` is
+set by the final, fast, wide and square builds (``FINAL_MAKE``,
+``FAST_MAKE``, ``WIDE_MAKE``, ``SQUARE_MAKE``), and ``SETUP_RECOVERY=1`` by
+the final revision's alone. The stage scripts ask ``recovery`` and
+``setup_recovery`` (``flow/libraries.tcl``). The router's own options come
+in from the tools folder as option lists that the stage scripts pass on,
+so the scripts keep to OpenROAD's commands (finding K2; the options are
+named in tools/README.rst, section 3). A record of the settings,
+``recovery.txt`` in the revision's flow folder, is hashed with the inputs
+of every stage from placement on, so a change of setting redoes them. The
+base revision's stages run the same scripts with the variables empty.
+
+16.2 Hold repair
+----------------
+
+The margins stay as released: 8 ps in the tree stage, on global routes and
+in the ECO stage, and 18 ps on ``axil_clk`` in the tree stage for scan
+shift's tighter AXI4-Lite inputs. With the recovery only endpoints under
+the margin are repaired; the router's default also padded endpoints that
+met it, which made 1,717 of the final revision's 2,500 hold buffers
+(run r62).
+
+The padding had also stood in for the scan inputs' port buffers: in the
+final revision and the fast grade each ``scan_in`` pin meets its chain's
+first flip-flop with no cell between, and without the padding sign-off's
+port buffer rule failed on ``scan_in[5]`` (run r63). With the recovery the
+tree stage gives a port buffer to each scan input that has none, after the
+restitch (``flow/cts.tcl``); the derivatives' scan inputs have theirs from
+global placement, as released.
+
+16.3 ECO stage in both modes
+----------------------------
+
+The ECO stage of the four revisions runs one session per mode (finding K3;
+``flow/backend.mk``, ``flow/eco.tcl``): the functional mode first on the
+routed database, saved as ``10_eco_func``, with the threshold recovery of
+release 1.1; then scan shift on its result with the shift constraints,
+saved as ``10_eco``; then a session that reads the result with the
+functional constraints and records its slacks (``flow/mode_hold.tcl``).
+Each session's log gives its mode's worst setup and hold before and after
+the round and the cells its hold repair added.
+
+Each session runs its round whatever it reads, which covers the rule that
+it runs when either mode reads under 6 ps, and with the recovery the round
+differs from the released one in two more ways. Each comes from run r63:
+
+- A functional session that read +7.0 ps kept the database, and sign-off
+  read +4.0 ps at FF on a port-fed register of the vector input, by a
+  lighter load on its port buffer than the flow's extraction gives (6.32
+  against 6.79 fF). With the round forced it signed off at +5.8 ps.
+- Once the incremental route starts, the round's repairs time the
+  router's estimates, not the extraction: ``repair_design -slew_margin 10``
+  left a net at 310.6 ps against its 320 ps limit, which sign-off read at
+  333 ps. The round now reads the extraction again after the incremental
+  route starts.
+- The square, whose placement and tree stay as released, signed off at
+  +32.9 ps with the released 5 ps setup aim, against release 1.5's
+  +33.4 ps on the same path. The functional session's setup repair aims
+  at 30 ps on the extracted wires (sign-off reads 6.6 to 10.8 ps above
+  this stage).
+
+16.4 The tree stage's setup miss
+--------------------------------
+
+Release 1.1's final revision started the tree stage's repair at +5.2 ps,
+release 1.5's at -19.0 ps. Before the repair both have their worst paths
+inside the lanes, from a column entry to a product register, with the same
+logic and wire; the difference is the clock (run r63, section 2):
+
+- The column entries are clocked behind their row clock gates and arrive
+  40 to 50 ps after the product registers, which are not. This holds in
+  both releases and in every revision, and the placement stage, which
+  repairs under ideal clocks, cannot see it.
+- From release 1.2 the tree builder copied the scan clock multiplexer in
+  the final revision. A lane's entries sat under the original and its
+  product registers under the copy, which share only the root buffer, so
+  the common path credit fell from 19.8 to 6.3 ps on the tree stage's
+  worst path. Release 1.5's worst path at sign-off runs the same way, with
+  5.8 ps of credit. This is the cause found for the setup fall from
+  +32.7 ps (release 1.1) to +28.2 ps (release 1.2); the hold buffers and
+  the spare clusters do not stand on these paths.
+
+A placement margin of 20 or 40 ps, the layout input that covers the gated
+launch, brought the tree stage to -5.6 or up to +22.8 ps, but the placement
+stage then moved 10,500 cells and more in threshold and left more SLVT
+cells and leakage than release 1.5; in the square it made the global route
+end with overflow. It is not kept. With the setup recovery the final
+revision instead
+
+- builds the tree without copies of gates (sign-off setup +31.7 against
+  +29.8 ps with the copy, workload power 62.109 against 62.228 mW);
+- has the tree stage's setup repair change only the cells of paths under
+  its margin: it resizes 249 cells (205 to another threshold) against
+  10,123 (8,431) in release 1.5, and 46 flip-flops leave the stage at
+  another threshold than placement gave them, against 1,425, though the
+  stage starts at -25.2 ps;
+- aims the global route stage's setup repair at 12 ps rather than 5, since
+  that repair spends what a path has above its aim on area (5 ps left the
+  ECO stage at +12.9 ps, 20 ps at +39.9 ps with more SLVT cells).
+
+The fast grade, wide and square revisions keep the released tree and
+global route repair: their trees started at -7.4, +5.3 and -1.9 ps as
+released, and the fast grade's threshold plan is its own.
+
+16.5 Results
+------------
+
+The release 1.6 build (runs r64 to r69) signed the six revisions off with
+the release bars. Against release 1.5 the four recovered revisions read as
+below (run r63, section 5, gives every figure of the recovery's targets and
+the hold buffers by endpoint class).
+
+===============================  =====================  =======================  =======================  ===================
+Figure                           Final 1.5 / 1.6        Fast 1.5 / 1.6           Wide 1.5 / 1.6           Square 1.5 / 1.6
+===============================  =====================  =======================  =======================  ===================
+Setup, SS (ps)                   +28.2 / +31.7          +29.8 / +35.6            +37.3 / +37.7            +33.4 / +38.4
+Hold, FF, func and shift (ps)    +9.8 / +5.4, +7.4      +10.0 / +5.2, +5.2       +9.8 / +5.3, +6.6        +10.0 / +7.0, +6.5
+Hold buffers                     2,500 / 789            2,428 / 1,232            2,415 / 1,293            1,973 / 834
+Placed cells                     38,249 / 36,537        39,259 / 38,073          38,293 / 37,171          37,637 / 36,499
+Leakage, TT (mW)                 1.8637 / 1.8560        1.8815 / 1.8771          1.0840 / 1.0838          1.8565 / 1.8566
+Workload power, TT (mW)          62.129 / 62.109        71.090 / 71.051          60.999 / 60.992          62.091 / 62.083
+===============================  =====================  =======================  =======================  ===================
+
+Setup at SS is above release 1.5's in all four and hold at FF at least
++5 ps in both modes. Placed cells, cell area and workload power fell in
+all four, and leakage in three. Two targets are missed (run r63, section
+6): the wide derivative's global route ends with 3 gcell edges over their
+adjusted capacity against 1, and the square's leakage is 0.029 uW above
+release 1.5's. The base revision's and metal fix 1's layouts are
+byte-identical to release 1.5's.
+
+16.6 Build
+----------
+
+The four revisions build as before (``make final-layout``,
+``make fast-layout``, ``make wide-layout``, ``make square-layout``), each
+with its make variables; ``make signoff`` rebuilds all six. Their ECO
+stage writes ``10_eco_func`` (functional session), ``10_eco`` (shift
+session, the database of the hand-off) and ``10_eco_func_hold.txt`` (the
+functional slacks at the end, which the make target prints).

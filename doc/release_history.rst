@@ -27,6 +27,8 @@ Release  Commit       Clean build  Runs        Revisions added or changed
 1.3      ``9a099c2``  ``5f02905``  r30 to r37  fast grade
 1.4      ``bba78b7``  ``010f20a``  r38 to r49  wide-memory derivative
 1.5      ``534ac27``  ``eb05300``  r50 to r60  square-outline derivative
+1.6      ``0000000``  ``08e97bb``  r61 to r69  final, fast, wide and square: hold padding
+                                               and flip-flop thresholds recovered
 =======  ===========  ===========  ==========  ===========================================
 
 The runs of each release build are recorded in the release build records
@@ -46,8 +48,9 @@ beside the locked limits of the project:
    cd ../mdet-1.4 && make signoff THREADS=8 CPUS=0-7
 
 ``make release-compare RELEASE_BUILD=../mdet-1.4/build`` in a checkout of a
-later release then compares its base and final revisions with that
-release's. The release builds of this history took 70 to 151 minutes on 8
+later release then compares each revision that the earlier release has
+with that release's (the base and final revisions alone before
+release 1.6). The release builds of this history took 70 to 151 minutes on 8
 pinned threads. Each section below gives its release's own command. Note
 that sign-off's lock check compares a release's copy of the limits with the
 locked limits beside the worktree, and the limits were synced again in
@@ -387,3 +390,61 @@ with its layout, was not changed to share them), the square's place, route
 and layout targets repeat the fast grade's in shape, the floorplan check's
 square reading repeats the shape of its LEF reading, and the congestion
 picture's outline set-up repeats the unit picture's in shape.
+
+8 Release 1.6
+=============
+
+Release 1.6 laid the final revision, the fast grade and the wide and square
+derivatives out again to take back hold padding and low-threshold
+flip-flops that release 1.5 spent without need (design specification,
+section 16; design review, section 7; runs r62 and r63). Only endpoints
+under the hold margin are repaired, the ECO stage repairs both modes on
+the extracted wires, and the final revision's tree is built without copies
+of gates and repairs only its failing paths. The base revision and metal
+fix 1 keep their layouts. ``make signoff THREADS=8 CPUS=0-7
+SIGNOFF_FLAGS="--release -j 8"`` in a clean clone of ``08e97bb`` rebuilt
+the six revisions (runs r64 to r69), the base's and fix 1's layouts
+byte-identical to release 1.5's, with every sign-off under the release bars
+(29 and five times 30 checks, runs/signoff_excerpt_1_6.txt), and exited 0
+after 156.2 minutes. ``make release-compare`` found all six revisions
+identical to release 1.5's in die, pins, macros, grid, abstract and view
+interfaces (release build records, Release 1.6 sign-off, section 3).
+Release 1.6 is rebuilt by ``git worktree add ../mdet-1.6 0000000`` and
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in
+that worktree.
+
+The four recovered revisions are compared with release 1.5 in the table
+below (sign-off of runs r56 and r58 to r60 and of runs r65 and r67 to r69;
+hold buffers, flip-flop thresholds and the SLVT share counted from the
+DEFs).
+
+===============================  =====================  =======================  =======================  ===================
+Figure                           Final 1.5 / 1.6        Fast 1.5 / 1.6           Wide 1.5 / 1.6           Square 1.5 / 1.6
+===============================  =====================  =======================  =======================  ===================
+Setup, SS (ps)                   +28.2 / +31.7          +29.8 / +35.6            +37.3 / +37.7            +33.4 / +38.4
+Hold, FF, func and shift (ps)    +9.8 / +5.4, +7.4      +10.0 / +5.2, +5.2       +9.8 / +5.3, +6.6        +10.0 / +7.0, +6.5
+Hold buffers                     2,500 / 789            2,428 / 1,232            2,415 / 1,293            1,973 / 834
+Placed cells                     38,249 / 36,537        39,259 / 38,073          38,293 / 37,171          37,637 / 36,499
+Cell area (um2)                  5,980.3 / 5,872.8      6,124.6 / 6,054.2        6,010.6 / 5,944.9        5,944.6 / 5,878.6
+Leakage, TT (mW)                 1.8637 / 1.8560        1.8815 / 1.8771          1.0840 / 1.0838          1.8565 / 1.8566
+Workload power, TT (mW)          62.129 / 62.109        71.090 / 71.051          60.999 / 60.992          62.091 / 62.083
+LVT, SLVT flip-flops             1,619, 236 / 595, 108  1,687, 222 / 1,778, 170  1,113, 116 / 1,113, 116  430, 175 / 431, 175
+SLVT share of cells              7.9% / 7.5%            13.3% / 12.4%            7.8% / 8.0%              7.7% / 7.9%
+Global route, edges over at end  0 / 0                  0 / 0                    1 / 3                    0 / 0
+===============================  =====================  =======================  =======================  ===================
+
+The final revision keeps 789 hold buffers against 2,500, and its tree
+stage moves 46 flip-flops to another threshold against 1,425. Its setup
+rose from +28.2 to +31.7 ps: the tree builder's copy of the scan clock
+multiplexer, made since release 1.2, split the lanes' clock so that the
+common path credit on the worst paths fell to about 6 ps, and release 1.6
+builds the tree without it (run r63, section 2). Hold inside the block at
+FF is now +5.2 to +7.0 ps in the functional mode of the four revisions
+(+5.2 to +7.4 ps in scan shift), against about +10 ps with the padding (integration notes, section 16).
+Two targets of the recovery are missed and left open: the wide
+derivative's global route ends with 3 gcell edges over their adjusted
+capacity against 1, and the square's leakage is 0.029 uW above release
+1.5's (run r63, section 6).
+
+Against release 1.5 the duplicate finder listed no repeated code that the
+recovery added.
