@@ -807,7 +807,7 @@ Figure, release 1.5 / 1.6              Final                          Fast grade
 =====================================  =============================  ===============================  ===============================  =============================
 Placed cells (hold buffers)            38,249 (2,500) / 36,537 (789)  39,259 (2,428) / 38,073 (1,232)  38,293 (2,415) / 37,171 (1,293)  37,637 (1,973) / 36,499 (834)
 Setup in the block, SS                 +28.2 / +31.7                  +29.8 / +35.6                    +37.3 / +37.7                    +33.4 / +38.4
-Hold in the block, FF, func and shift  +9.8 / +5.4, +7.4              +10.0 / +5.2, +5.2               +9.8 / +5.3, +6.6                +10.0 / +7.0, +6.5
+Hold in the block, FF, func and shift  +9.8, +9.8 / +5.4, +7.4        +10.0, +10.0 / +5.2, +5.2        +11.0, +9.8 / +5.3, +6.6         +10.0, +10.0 / +7.0, +6.5
 ``core_clk`` latest, SS                243.4 / 243.4                  245.9 / 248.1                    238.3 / 237.1                    235.8 / 237.9
 ``core_clk`` skew, SS                  26.7 / 27.1                    33.5 / 33.1                      20.9 / 20.7                      23.5 / 24.3
 ``axil_clk`` latest, SS                228.9 / 232.1                  227.9 / 230.2                    237.8 / 237.1                    233.8 / 235.6

@@ -1850,16 +1850,16 @@ the release bars. Against release 1.5 the four recovered revisions read as
 below (run r63, section 5, gives every figure of the recovery's targets and
 the hold buffers by endpoint class).
 
-===============================  =====================  =======================  =======================  ===================
-Figure                           Final 1.5 / 1.6        Fast 1.5 / 1.6           Wide 1.5 / 1.6           Square 1.5 / 1.6
-===============================  =====================  =======================  =======================  ===================
-Setup, SS (ps)                   +28.2 / +31.7          +29.8 / +35.6            +37.3 / +37.7            +33.4 / +38.4
-Hold, FF, func and shift (ps)    +9.8 / +5.4, +7.4      +10.0 / +5.2, +5.2       +9.8 / +5.3, +6.6        +10.0 / +7.0, +6.5
-Hold buffers                     2,500 / 789            2,428 / 1,232            2,415 / 1,293            1,973 / 834
-Placed cells                     38,249 / 36,537        39,259 / 38,073          38,293 / 37,171          37,637 / 36,499
-Leakage, TT (mW)                 1.8637 / 1.8560        1.8815 / 1.8771          1.0840 / 1.0838          1.8565 / 1.8566
-Workload power, TT (mW)          62.129 / 62.109        71.090 / 71.051          60.999 / 60.992          62.091 / 62.083
-===============================  =====================  =======================  =======================  ===================
+=============================  =======================  =========================  ========================  =========================
+Figure                         Final 1.5 / 1.6          Fast 1.5 / 1.6             Wide 1.5 / 1.6            Square 1.5 / 1.6
+=============================  =======================  =========================  ========================  =========================
+Setup, SS (ps)                 +28.2 / +31.7            +29.8 / +35.6              +37.3 / +37.7             +33.4 / +38.4
+Hold, FF, func and shift (ps)  +9.8, +9.8 / +5.4, +7.4  +10.0, +10.0 / +5.2, +5.2  +11.0, +9.8 / +5.3, +6.6  +10.0, +10.0 / +7.0, +6.5
+Hold buffers                   2,500 / 789              2,428 / 1,232              2,415 / 1,293             1,973 / 834
+Placed cells                   38,249 / 36,537          39,259 / 38,073            38,293 / 37,171           37,637 / 36,499
+Leakage, TT (mW)               1.8637 / 1.8560          1.8815 / 1.8771            1.0840 / 1.0838           1.8565 / 1.8566
+Workload power, TT (mW)        62.129 / 62.109          71.090 / 71.051            60.999 / 60.992           62.091 / 62.083
+=============================  =======================  =========================  ========================  =========================
 
 Setup at SS is above release 1.5's in all four and hold at FF at least
 +5 ps in both modes. Placed cells, cell area and workload power fell in

@@ -418,20 +418,20 @@ below (sign-off of runs r56 and r58 to r60 and of runs r65 and r67 to r69;
 hold buffers, flip-flop thresholds and the SLVT share counted from the
 DEFs).
 
-===============================  =====================  =======================  =======================  ===================
-Figure                           Final 1.5 / 1.6        Fast 1.5 / 1.6           Wide 1.5 / 1.6           Square 1.5 / 1.6
-===============================  =====================  =======================  =======================  ===================
-Setup, SS (ps)                   +28.2 / +31.7          +29.8 / +35.6            +37.3 / +37.7            +33.4 / +38.4
-Hold, FF, func and shift (ps)    +9.8 / +5.4, +7.4      +10.0 / +5.2, +5.2       +9.8 / +5.3, +6.6        +10.0 / +7.0, +6.5
-Hold buffers                     2,500 / 789            2,428 / 1,232            2,415 / 1,293            1,973 / 834
-Placed cells                     38,249 / 36,537        39,259 / 38,073          38,293 / 37,171          37,637 / 36,499
-Cell area (um2)                  5,980.3 / 5,872.8      6,124.6 / 6,054.2        6,010.6 / 5,944.9        5,944.6 / 5,878.6
-Leakage, TT (mW)                 1.8637 / 1.8560        1.8815 / 1.8771          1.0840 / 1.0838          1.8565 / 1.8566
-Workload power, TT (mW)          62.129 / 62.109        71.090 / 71.051          60.999 / 60.992          62.091 / 62.083
-LVT, SLVT flip-flops             1,619, 236 / 595, 108  1,687, 222 / 1,778, 170  1,113, 116 / 1,113, 116  430, 175 / 431, 175
-SLVT share of cells              7.9% / 7.5%            13.3% / 12.4%            7.8% / 8.0%              7.7% / 7.9%
-Global route, edges over at end  0 / 0                  0 / 0                    1 / 3                    0 / 0
-===============================  =====================  =======================  =======================  ===================
+===============================  =======================  =========================  ========================  =========================
+Figure                           Final 1.5 / 1.6          Fast 1.5 / 1.6             Wide 1.5 / 1.6            Square 1.5 / 1.6
+===============================  =======================  =========================  ========================  =========================
+Setup, SS (ps)                   +28.2 / +31.7            +29.8 / +35.6              +37.3 / +37.7             +33.4 / +38.4
+Hold, FF, func and shift (ps)    +9.8, +9.8 / +5.4, +7.4  +10.0, +10.0 / +5.2, +5.2  +11.0, +9.8 / +5.3, +6.6  +10.0, +10.0 / +7.0, +6.5
+Hold buffers                     2,500 / 789              2,428 / 1,232              2,415 / 1,293             1,973 / 834
+Placed cells                     38,249 / 36,537          39,259 / 38,073            38,293 / 37,171           37,637 / 36,499
+Cell area (um2)                  5,980.3 / 5,872.8        6,124.6 / 6,054.2          6,010.6 / 5,944.9         5,944.6 / 5,878.6
+Leakage, TT (mW)                 1.8637 / 1.8560          1.8815 / 1.8771            1.0840 / 1.0838           1.8565 / 1.8566
+Workload power, TT (mW)          62.129 / 62.109          71.090 / 71.051            60.999 / 60.992           62.091 / 62.083
+LVT, SLVT flip-flops             1,619, 236 / 595, 108    1,687, 222 / 1,778, 170    1,113, 116 / 1,113, 116   430, 175 / 431, 175
+SLVT share of cells              7.9% / 7.5%              13.3% / 12.4%              7.8% / 8.0%               7.7% / 7.9%
+Global route, edges over at end  0 / 0                    0 / 0                      1 / 3                     0 / 0
+===============================  =======================  =========================  ========================  =========================
 
 The final revision keeps 789 hold buffers against 2,500, and its tree
 stage moves 46 flip-flops to another threshold against 1,425. Its setup

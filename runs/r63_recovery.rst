@@ -198,11 +198,13 @@ have theirs from global placement).
 
 The release build (runs r64 to r69; runs/release.rst, Release 1.6
 sign-off) gave the figures below for the four revisions. Release 1.5's
-sign-off figures beside them are those of its release build (runs r56 and
-r58 to r60). Its layouts were rebuilt from its release commit
-(``534ac27``) at 8 threads in a run folder outside the repository, for the
-release comparison and the counts from the DEFs, and gave the placed cells
-and hold buffers of that build again. Hold buffers, flip-flop thresholds
+layouts were rebuilt from its release commit (``534ac27``) at 8 threads in
+a run folder outside the repository, for the release comparison and the
+counts from the DEFs, and gave the placed cells and hold buffers of its
+release build (runs r56 and r58 to r60) again. Sign-off's power and slack
+checks (``--only power,slack``, each in a folder of its own) on those four
+layouts gave that build's setup, hold, power and leakage again, and the
+hold of each mode; cell area is that build's. Hold buffers, flip-flop thresholds
 and the SLVT share are counted from each routed DEF (a hold buffer is a
 cell named ``hold`` and a number, as the router names them), and the rest
 is sign-off's but the overflow. The overflow is read from the global route
@@ -211,22 +213,24 @@ capacity when it stops, after the incremental route of the stage's
 repairs; where it stops clean it reports none and writes no congestion
 report. The counts of the router's last extra iteration that earlier
 records give (base 15, final 2, fast 7 tracks in release 1.5) come before
-one more iteration that clears them.
+one more iteration, after which the router reports no edge over. In the
+final revision of release 1.6 the first route stopped with one edge over
+by one track, which the incremental route after the repairs cleared.
 
-===============================  =================  =====================  =======================  =======================  ===================
-Figure                           Target             Final 1.5 / 1.6        Fast 1.5 / 1.6           Wide 1.5 / 1.6           Square 1.5 / 1.6
-===============================  =================  =====================  =======================  =======================  ===================
-Setup, SS (ps)                   no worse than 1.5  +28.2 / +31.7          +29.8 / +35.6            +37.3 / +37.7            +33.4 / +38.4
-Hold, FF, func and shift (ps)    +5 at least        +9.8 / +5.4, +7.4      +10.0 / +5.2, +5.2       +9.8 / +5.3, +6.6        +10.0 / +7.0, +6.5
-Hold buffers                     final about 1,000  2,500 / 789            2,428 / 1,232            2,415 / 1,293            1,973 / 834
-Placed cells                     below 1.5          38,249 / 36,537        39,259 / 38,073          38,293 / 37,171          37,637 / 36,499
-Cell area (um2)                  below 1.5          5,980.3 / 5,872.8      6,124.6 / 6,054.2        6,010.6 / 5,944.9        5,944.6 / 5,878.6
-Leakage, TT (mW)                 below 1.5          1.8637 / 1.8560        1.8815 / 1.8771          1.0840 / 1.0838          1.8565 / 1.8566
-Workload power, TT (mW)          below 1.5          62.129 / 62.109        71.090 / 71.051          60.999 / 60.992          62.091 / 62.083
-LVT, SLVT flip-flops             given              1,619, 236 / 595, 108  1,687, 222 / 1,778, 170  1,113, 116 / 1,113, 116  430, 175 / 431, 175
-SLVT share of cells              35% at most        7.9% / 7.5%            13.3% / 12.4%            7.8% / 8.0%              7.7% / 7.9%
-Global route, edges over at end  no more than 1.5   0 / 0                  0 / 0                    1 / 3                    0 / 0
-===============================  =================  =====================  =======================  =======================  ===================
+===============================  =================  =======================  =========================  ========================  =========================
+Figure                           Target             Final 1.5 / 1.6          Fast 1.5 / 1.6             Wide 1.5 / 1.6            Square 1.5 / 1.6
+===============================  =================  =======================  =========================  ========================  =========================
+Setup, SS (ps)                   no worse than 1.5  +28.2 / +31.7            +29.8 / +35.6              +37.3 / +37.7             +33.4 / +38.4
+Hold, FF, func and shift (ps)    +5 at least        +9.8, +9.8 / +5.4, +7.4  +10.0, +10.0 / +5.2, +5.2  +11.0, +9.8 / +5.3, +6.6  +10.0, +10.0 / +7.0, +6.5
+Hold buffers                     final about 1,000  2,500 / 789              2,428 / 1,232              2,415 / 1,293             1,973 / 834
+Placed cells                     below 1.5          38,249 / 36,537          39,259 / 38,073            38,293 / 37,171           37,637 / 36,499
+Cell area (um2)                  below 1.5          5,980.3 / 5,872.8        6,124.6 / 6,054.2          6,010.6 / 5,944.9         5,944.6 / 5,878.6
+Leakage, TT (mW)                 below 1.5          1.8637 / 1.8560          1.8815 / 1.8771            1.0840 / 1.0838           1.8565 / 1.8566
+Workload power, TT (mW)          below 1.5          62.129 / 62.109          71.090 / 71.051            60.999 / 60.992           62.091 / 62.083
+LVT, SLVT flip-flops             given              1,619, 236 / 595, 108    1,687, 222 / 1,778, 170    1,113, 116 / 1,113, 116   430, 175 / 431, 175
+SLVT share of cells              35% at most        7.9% / 7.5%              13.3% / 12.4%              7.8% / 8.0%               7.7% / 7.9%
+Global route, edges over at end  no more than 1.5   0 / 0                    0 / 0                      1 / 3                     0 / 0
+===============================  =================  =======================  =========================  ========================  =========================
 
 Sign-off passed with the release bars on all six configurations. Setup at
 SS is above release 1.5's in each of the four, and hold at FF at least
@@ -364,5 +368,5 @@ was not traced endpoint by endpoint.
 - Cell density in the lane rows was not compared between release 1.1's
   and release 1.5's placements; the comparison of section 2 went by path
   and clock, and found the same logic and wire on the worst paths.
-- Release 1.5's rebuild (section 5) ran its layouts and views only, not
-  its sign-off; its sign-off figures are those of its release build.
+- Release 1.5's rebuild (section 5) ran its layouts, views and sign-off's
+  power and slack checks only, not a whole sign-off.

@@ -75,9 +75,11 @@ four recovered revisions logged each mode's slacks and repairs:
 
 Release 1.5's layouts and views were rebuilt from its release commit
 (``534ac27``) at 8 threads in a run folder outside the repository, with
-its own layout targets and the views of its hand-off target; its sign-off
-was not run again, so the hand-off stopped at the copy of sign-off's
-extraction, after the views. ``make release-compare
+its own layout targets and the views of its hand-off target. Its whole
+sign-off was not run again, so the hand-off stopped at the copy of
+sign-off's extraction, after the views; sign-off's power and slack checks
+alone ran on its final, fast, wide and square layouts and gave its release
+build's figures (run r63, section 5). ``make release-compare
 RELEASE_BUILD=<release 1.5's rebuild>`` in the clone compared each of the
 six revisions with release 1.5's and found each IDENTICAL: the base, final
 revision, fix 1 and fast grade in die, core of 1,387 rows, 860 pins, 14

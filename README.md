@@ -84,7 +84,7 @@ The block is at release 1.6, commit `0000000`, which took back hold padding and 
 make test
 ```
 
-`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the failing inputs of every own check and the document check (design specification, section 10.2). It passed in a clean clone of `1181093` with an empty home folder in 8.1 minutes (37 checks).
+`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the failing inputs of every own check and the document check (design specification, section 10.2). It passed in a clean clone of `b9b4018` with an empty home folder in 7.2 minutes (37 checks).
 
 ## Sign-off, hand-off and tools
 
