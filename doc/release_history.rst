@@ -27,7 +27,7 @@ Release  Commit       Clean build  Runs        Revisions added or changed
 1.3      ``9a099c2``  ``5f02905``  r30 to r37  fast grade
 1.4      ``bba78b7``  ``010f20a``  r38 to r49  wide-memory derivative
 1.5      ``534ac27``  ``eb05300``  r50 to r60  square-outline derivative
-1.6      ``0000000``  ``08e97bb``  r61 to r69  final, fast, wide and square: hold padding
+1.6      ``36d65b4``  ``08e97bb``  r61 to r69  final, fast, wide and square: hold padding
                                                and flip-flop thresholds recovered
 =======  ===========  ===========  ==========  ===========================================
 
@@ -409,7 +409,7 @@ byte-identical to release 1.5's, with every sign-off under the release bars
 after 156.2 minutes. ``make release-compare`` found all six revisions
 identical to release 1.5's in die, pins, macros, grid, abstract and view
 interfaces (release build records, Release 1.6 sign-off, section 3).
-Release 1.6 is rebuilt by ``git worktree add ../mdet-1.6 0000000`` and
+Release 1.6 is rebuilt by ``git worktree add ../mdet-1.6 36d65b4`` and
 ``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in
 that worktree.
 

@@ -40,7 +40,7 @@ The square's rows are 8,964.4 um2 by the floorplan check on its routed DEF. Of t
 
 ## Status
 
-The block is at release 1.6, commit `0000000`, which took back hold padding and low-threshold flip-flops in the final, fast, wide and square revisions (design specification, section 16). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `08e97bb` beside the locked limits, with an empty build folder (runs r64 to r69). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 156.2 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. The revisions are listed below.
+The block is at release 1.6, commit `36d65b4`, which took back hold padding and low-threshold flip-flops in the final, fast, wide and square revisions (design specification, section 16). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `08e97bb` beside the locked limits, with an empty build folder (runs r64 to r69). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 156.2 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. The revisions are listed below.
 
 | Revision | What it is | Sign-off configuration | Layout target | Build folder | Sign-off (run) | Added |
 |---|---|---|---|---|---|---|
