@@ -33,11 +33,13 @@ Release  Commit       Clean build  Runs        Revisions added or changed
 
 The runs of each release build are recorded in the release build records
 (runs/release.rst), one part per release, and every run in the run table
-(runs/runs.csv). From release 1.3 on, each release build has rebuilt the
-layouts of the release before it byte for byte. From release 1.2 on,
-``make release-compare`` has found the base and final revisions identical
-to the earlier release's in die, core, pins, macros, keep-outs, supply
-shapes, abstract, timing view interfaces and GDS outline.
+(runs/runs.csv). From release 1.3 to 1.5, each release build rebuilt the
+layouts of the release before it byte for byte; release 1.6 rebuilt the
+base's and metal fix 1's so and laid the other four out again by design.
+From release 1.2 on, ``make release-compare`` has found the base and final
+revisions (from release 1.6, all six) identical to the earlier release's in
+die, core, pins, macros, keep-outs, supply shapes, abstract, timing view
+interfaces and GDS outline.
 
 A release is rebuilt in a worktree of its own with its own build folder,
 beside the locked limits of the project:
