@@ -6,8 +6,8 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# A 10 ns shift period suits a 100 MHz tester channel. At about 430 flops a
-# chain a load takes 4.3 us, and with every flop toggling at a tenth of the
+# A 10 ns shift period suits a 100 MHz tester channel. At about 500 flops a
+# chain a load takes about 5 us, and with every flop toggling at a tenth of the
 # core rate the shift power stays well under the functional figure.
 set shift_period 10000
 create_clock -name scan_clk -period $shift_period [get_ports scan_clk]

@@ -46,7 +46,8 @@ read_corner_libraries FF fast $sram_fast_libs
 read_db $::env(STAGE_INPUT)
 source $platform_dir/setRC.tcl
 
-# Clock nets are routed on M5 and above, whose resistance is about a third
+# Clock nets are routed on M4 to M7 (set_routing_layers below and in every
+# stage). Their wire estimate takes M5's, whose resistance is about a third
 # of the platform's clock estimate.
 set_wire_rc -clock -layer M5
 

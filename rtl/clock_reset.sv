@@ -45,10 +45,14 @@ module clock_reset (
   // Divider
   // ----------------------------------------------------------------------------
 
-  // Only a joint reset restarts the divider; it then holds the gate open so
-  // that the AXI4-Lite logic is cleared at the core_clk rate
-  logic axil_rst_n_core;
-  logic joint_reset;
+  // Only a joint reset restarts the divider. Three cycles after the joint
+  // reset begins it holds the gate open, so that the AXI4-Lite logic is
+  // cleared at the core_clk rate, until three cycles after the joint reset
+  // ends. By then the logic has entered reset on an edge of the running
+  // divider, and its outputs have been low for a whole axil_clk cycle.
+  logic       axil_rst_n_core;
+  logic       joint_reset;
+  logic [3:0] joint_delay;
 
   sync_2ff u_joint_sync (
     .clock    (core_clock),
@@ -59,7 +63,11 @@ module clock_reset (
   assign joint_reset = core_reset && !axil_rst_n_core;
 
   always_ff @(posedge core_clock) begin
-    axil_phase <= joint_reset || !axil_phase;
+    joint_delay <= {joint_delay[2:0], joint_reset};
+  end
+
+  always_ff @(posedge core_clock) begin
+    axil_phase <= joint_delay[2] || !axil_phase;
   end
 
   clock_gate u_axil_gate (
@@ -81,11 +89,13 @@ module clock_reset (
     .data_out (axil_rst_n_sync)
   );
 
-  // While the gate is held open the AXI4-Lite registers also take the joint
-  // reset, whose path from core_clk registers is timed at the core_clk rate.
-  // The ports are gated by the axil_clk synchronizer alone, which keeps a
+  // The AXI4-Lite registers also take the joint reset from its start until
+  // four cycles after it ends, which covers every edge of the open gate, so
+  // the logic first acts at the second axil_clk edge after the gate closes.
+  // These paths from core_clk registers are timed at the core_clk rate. The
+  // ports are gated by the axil_clk synchronizer alone, which keeps a
   // core_clk path out of their 940 ps output budget.
-  assign axil_reset      = !axil_rst_n_sync || joint_reset;
+  assign axil_reset      = !axil_rst_n_sync || joint_reset || |joint_delay;
   assign axil_port_reset = !axil_rst_n_sync;
 
 endmodule

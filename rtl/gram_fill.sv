@@ -11,8 +11,9 @@ module gram_fill (
   input  logic               s_gram_tvalid,
   output logic               s_gram_tready,
   input  logic               s_gram_tlast,
-  input  logic               admit,
-  input  logic               admit_bank,
+  input  logic               head_valid,
+  input  logic               head_bank,
+  input  logic [7:0]         head_fill,
   output logic               fill_valid,
   output logic               fill_bank,
   output logic               fill_group,
@@ -20,6 +21,8 @@ module gram_fill (
   output logic [191:0]       fill_data,
   output logic [1:0][1:0]    bank_state,
   output logic [1:0][52:0]   available,
+  output logic               head_match,
+  output logic               head_stale,
   output logic               bad_fill
 );
 
@@ -101,26 +104,52 @@ module gram_fill (
   end
 
   // ----------------------------------------------------------------------------
+  // Fill numbers
+  // ----------------------------------------------------------------------------
+
+  // Fills are numbered modulo 256 from 0 after a core reset, in the order of
+  // their last beats, and a readable bank keeps the number of its fill. The
+  // vector at the head of the buffer names the fill that it needs. It runs
+  // on a match; a fill number still to come, or one older than a readable
+  // bank's, releases that bank; a completed fill that its bank no longer
+  // holds makes the vector stale, and it is discarded.
+  logic [7:0]      fill_count;
+  logic [1:0][7:0] number;
+  logic            closing;
+  logic [7:0]      head_age;
+  logic            head_ahead;
+
+  assign closing    = beat_taken && beat_last;
+  assign head_age   = fill_count - 8'd1 - head_fill;
+  assign head_ahead = head_age[7];
+  assign head_match = bank_state[head_bank] == READABLE && number[head_bank] == head_fill;
+  assign head_stale = !head_ahead && !head_match;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fill_count <= '0;
+    end else if (closing) begin
+      fill_count <= fill_count + 8'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Bank states
   // ----------------------------------------------------------------------------
 
-  // A readable bank is released by the first pair of the other bank that
-  // follows a pair of its own, so a bank filled ahead of its vectors waits
-  // for them
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic beat_here;
-    logic release_here;
-    logic used;
+    logic       beat_here;
+    logic       release_here;
+    logic [7:0] lead;
 
     // A discarded beat still counts for the state of its bank
     assign beat_here    = beat_taken && fill_bank == 1'(b);
-    assign release_here = admit && admit_bank != 1'(b) && bank_state[b] == READABLE && used;
+    assign lead         = head_fill - number[b];
+    assign release_here = head_valid && bank_state[b] == READABLE && (head_ahead || lead != 8'd0 && !lead[7]);
 
     always_ff @(posedge clock) begin
-      if (reset || release_here) begin
-        used <= 1'b0;
-      end else if (admit && admit_bank == 1'(b)) begin
-        used <= 1'b1;
+      if (beat_here && beat_last) begin
+        number[b] <= fill_count;
       end
     end
 

@@ -82,6 +82,7 @@ module mdet #(
   logic         head_valid;
   logic [5:0]   head_bundle;
   logic         head_bank;
+  logic [7:0]   head_fill;
   logic         admit;
   logic         discard;
   logic         transfer;
@@ -111,6 +112,7 @@ module mdet #(
     .head_valid        (head_valid),
     .head_bundle       (head_bundle),
     .head_bank         (head_bank),
+    .head_fill         (head_fill),
     .admit             (admit),
     .discard           (discard),
     .transfer          (transfer),
@@ -141,6 +143,8 @@ module mdet #(
   logic [191:0]     fill_data;
   logic [1:0][1:0]  bank_state;
   logic [1:0][52:0] available;
+  logic             head_match;
+  logic             head_stale;
   logic             bad_fill;
   logic             load_valid;
   logic             load_bank;
@@ -158,8 +162,9 @@ module mdet #(
     .s_gram_tvalid (s_gram_tvalid),
     .s_gram_tready (s_gram_tready),
     .s_gram_tlast  (s_gram_tlast),
-    .admit         (admit),
-    .admit_bank    (head_bank),
+    .head_valid    (head_valid),
+    .head_bank     (head_bank),
+    .head_fill     (head_fill),
     .fill_valid    (fill_valid),
     .fill_bank     (fill_bank),
     .fill_group    (fill_group),
@@ -167,6 +172,8 @@ module mdet #(
     .fill_data     (fill_data),
     .bank_state    (bank_state),
     .available     (available),
+    .head_match    (head_match),
+    .head_stale    (head_stale),
     .bad_fill      (bad_fill)
   );
 
@@ -203,7 +210,8 @@ module mdet #(
     .head_valid     (head_valid),
     .head_bundle    (head_bundle),
     .head_bank      (head_bank),
-    .bank_state     (bank_state),
+    .head_match     (head_match),
+    .head_stale     (head_stale),
     .available      (available),
     .result_sent    (result_sent),
     .result_skipped (result_skipped),

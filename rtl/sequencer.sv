@@ -8,7 +8,8 @@ module sequencer (
   input  logic             head_valid,
   input  logic [5:0]       head_bundle,
   input  logic             head_bank,
-  input  logic [1:0][1:0]  bank_state,
+  input  logic             head_match,
+  input  logic             head_stale,
   input  logic [1:0][52:0] available,
   input  logic             result_sent,
   input  logic             result_skipped,
@@ -24,8 +25,6 @@ module sequencer (
   output logic [6:0]       update_step
 );
 
-  localparam logic [1:0] READABLE = 2'd2;
-
   // Offsets from the admission cycle D; the pair starts at s = D + 5
   localparam int LANE_START   = 3;
   localparam int UPDATE_START = 14;
@@ -36,7 +35,6 @@ module sequencer (
   // Admission
   // ----------------------------------------------------------------------------
 
-  logic                    head_readable;
   logic                    head_available;
   logic                    credits_free;
   logic                    array_free;
@@ -45,12 +43,11 @@ module sequencer (
   logic                    lane_active;
   logic [6:0]              lane_step;
 
-  assign head_readable  = bank_state[head_bank] == READABLE;
   assign head_available = available[head_bank][head_bundle];
   assign credits_free   = outstanding <= 3'd2;
   assign array_free     = start[LANE_START-1:0] == '0 && (!lane_active || lane_step >= 7'(NEXT_ADMIT));
-  assign discard        = head_valid && head_readable && !head_available;
-  assign admit          = head_valid && head_readable && head_available && credits_free && array_free;
+  assign discard        = head_valid && (head_stale || head_match && !head_available);
+  assign admit          = head_valid && head_match && head_available && credits_free && array_free;
   assign transfer       = start[UPDATE_START-1];
 
   always_ff @(posedge clock) begin

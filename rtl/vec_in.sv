@@ -13,6 +13,7 @@ module vec_in (
   output logic         head_valid,
   output logic [5:0]   head_bundle,
   output logic         head_bank,
+  output logic [7:0]   head_fill,
   input  logic         admit,
   input  logic         discard,
   input  logic         transfer,
@@ -32,7 +33,7 @@ module vec_in (
   output logic [1:0]   drop_increment
 );
 
-  localparam int ENTRY_WIDTH = 248;
+  localparam int ENTRY_WIDTH = 256;
 
   // ----------------------------------------------------------------------------
   // Arrival
@@ -40,13 +41,15 @@ module vec_in (
 
   logic [5:0]             arrival_bundle;
   logic                   arrival_bank;
+  logic [7:0]             arrival_fill;
   logic                   arrival_valid_bundle;
   logic [ENTRY_WIDTH-1:0] arrival_entry;
 
   assign arrival_bundle       = s_vec_tdata[197:192];
   assign arrival_bank         = s_vec_tdata[198];
+  assign arrival_fill         = s_vec_tdata[206:199];
   assign arrival_valid_bundle = arrival_bundle < 6'd53;
-  assign arrival_entry        = {s_vec_tlast, s_vec_tdata[255:208], s_vec_tdata[198:0]};
+  assign arrival_entry        = {arrival_fill, s_vec_tlast, s_vec_tdata[255:208], s_vec_tdata[198:0]};
   assign vector_accepted      = s_vec_tvalid && s_vec_tready;
   assign bad_vector           = vector_accepted && !arrival_valid_bundle;
 
@@ -60,10 +63,12 @@ module vec_in (
   logic       newest_open;
   logic [5:0] newest_bundle;
   logic       newest_bank;
+  logic [7:0] newest_fill;
   logic       arrival_partner;
 
   assign push            = vector_accepted && arrival_valid_bundle;
-  assign arrival_partner = newest_open && newest_bundle == arrival_bundle && newest_bank == arrival_bank;
+  assign arrival_partner = newest_open && newest_bundle == arrival_bundle && newest_bank == arrival_bank &&
+                           newest_fill == arrival_fill;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -79,6 +84,7 @@ module vec_in (
     if (push) begin
       newest_bundle <= arrival_bundle;
       newest_bank   <= arrival_bank;
+      newest_fill   <= arrival_fill;
     end
   end
 
@@ -160,6 +166,7 @@ module vec_in (
   assign partner_entry = entry[read_pointer+2'd1];
   assign head_bundle   = head_entry[197:192];
   assign head_bank     = head_entry[198];
+  assign head_fill     = head_entry[255:248];
   assign head_pair     = count >= 3'd2 && entry_partner[read_pointer+2'd1];
   assign head_closed   = count >= 3'd2 || count == 3'd1 && !newest_open;
   assign head_valid    = head_closed && !head_taken;
