@@ -125,7 +125,9 @@ Bits                 Field           Meaning
 [24k+23:24k]         y[k]            matched-filter output of user k, I/Q slot
 [197:192]            bundle          bundle index, 0 to 52 valid
 [198]                bank            Gram bank (slot bank) that holds the bundle
-[207:199]            reserved        ignored
+[206:199]            fill            number of the Gram fill that holds the bundle
+                                     (section 5.1)
+[207]                reserved        ignored
 [208+2k+1:208+2k]    modulation[k]   user k's modulation, 0 to 3
 [224+4k+3:224+4k]    snr[k]          user k's SNR bin, 0 to 15
 ===================  ==============  ==============================================
@@ -199,10 +201,10 @@ macro l mod 2 at address {m[1:0], s[3:0], l[2:1]}.
 ---------
 
 Vectors are taken in the order in which they arrive and form pairs. A pair
-is two consecutive vectors A and B of the same bundle and bank. Vector A
-stands alone, and its pair runs with the B slot idle, in either of two
-cases: A has TLAST high, or the next vector differs from A in bundle or
-bank. A vector without TLAST whose successor has not yet arrived waits for
+is two consecutive vectors A and B of the same bundle, bank and fill.
+Vector A stands alone, and its pair runs with the B slot idle, in either of
+two cases: A has TLAST high, or the next vector differs from A in bundle,
+bank or fill. A vector without TLAST whose successor has not yet arrived waits for
 it. In the base revision it waits without limit, so a source must end each
 burst with TLAST there; in metal fix 1 and the final revision it waits at
 most 128 counted cycles (section 4.5). The vector after a complete pair
@@ -212,7 +214,8 @@ starts a new pair, whatever its TLAST.
 -------------
 
 Each vector runs six layers of the projected-gradient update of section 6,
-starting from x = 0, with the Gram matrix of its bundle and bank and the
+starting from x = 0, with the Gram matrix of its bundle in the fill that it
+names and the
 weight words chosen by each user's modulation and SNR bin. A pair takes 96
 cycles of the array, whether or not its B slot is used, and a new pair can
 start every 96 cycles. Back-to-back pairs therefore give one vector per 48
@@ -229,7 +232,8 @@ the others.
 -------------
 
 A pair is admitted to the array when both its vectors (or its lone vector)
-are buffered, its bundle is available in a readable bank (section 5.1), and
+are buffered, its bundle is available in the fill that it names, which its
+bank holds readable (section 5.1), and
 two entries of the four-entry result buffer are free. Once admitted, a pair
 runs to its result without a stall. Back-pressure on ``m_det`` therefore
 stops admission, not a running pair.
@@ -251,7 +255,7 @@ pair that the source formed.
 The limit. If no vector is accepted up to and including the edge that ends
 the 128th counted cycle, A closes at that edge as a lone vector. A vector
 accepted at that same edge is still A's successor: it pairs with A when it
-matches A's bundle and bank, exactly as before the limit. A vector accepted
+matches A's bundle, bank and fill, exactly as before the limit. A vector accepted
 at any later edge is no successor of A and starts a new pair. In short, a
 successor accepted at the end of the n-th counted cycle pairs with A for n
 from 1 to 128 and not for n of 129 or more.
@@ -285,44 +289,65 @@ loses no throughput by it.
 --------------
 
 Each of the two Gram banks holds the matrices of up to 53 bundles, and is in
-one of three states: fillable, filling or readable. The transitions are
-listed below.
+one of three states: fillable, filling or readable. Fills are numbered
+modulo 256 in the order of their last beats: after a core reset the fill
+whose beat with ``s_gram_tlast`` high is accepted first is fill 0, the next
+fill 1, and so on. A readable bank keeps the number of the fill that it
+holds. Every vector names the fill that holds its matrices (section 3.2).
 
-============  =====================================================  ==========
-From          Event                                                  To
-============  =====================================================  ==========
-fillable      a fill beat for the bank is accepted                   filling
-filling       the beat with ``s_gram_tlast`` high is accepted        readable
-readable      a pair of the other bank is admitted right after a     fillable
-              pair of this bank (the vector stream changes bank)
-============  =====================================================  ==========
+The closed vector at the head of the vector buffer (section 4.1) decides
+the banks. With N fills completed since the core reset, its fill f is
+completed when (N - 1 - f) mod 256 is below 128, and still to come
+otherwise. The transitions are listed below.
+
+============  ==========================================================  ==========
+From          Event                                                       To
+============  ==========================================================  ==========
+fillable      a fill beat for the bank is accepted                        filling
+filling       the beat with ``s_gram_tlast`` high is accepted; the bank   readable
+              takes that fill's number
+readable      the head vector's fill is still to come, or is completed    fillable
+              and later than the bank's ((f - number) mod 256 from 1
+              to 127)
+============  ==========================================================  ==========
 
 Both banks are fillable after a core reset, and a bank that becomes fillable
-forgets which bundles it held. The outcome wherever the two streams meet on
-a bank is listed below.
+forgets which bundles it held. A bank is readable from the ``core_clk``
+edge after the one that accepts its last beat, and is released
+at the edge that ends the first cycle in which a head vector releases it.
+The outcome for the vector at the head is listed below, and a fill beat is
+accepted and written while its bank is fillable or filling, and held with
+``s_gram_tready`` low while it is readable.
 
 ================================================  ==========================================
-Case                                              Outcome
+Head vector                                       Outcome
 ================================================  ==========================================
-fill beat for a fillable or filling bank          accepted and written
-fill beat for a readable bank                     held with ``s_gram_tready`` low until the
-                                                  bank becomes fillable
-vector for a readable bank, bundle available      admitted as in section 4.4
-vector for a fillable or filling bank             waits in the vector buffer until the bank
-                                                  becomes readable
-vector for a readable bank, bundle not available  discarded and counted (section 5.3)
+its bank holds its fill readable, bundle          admitted as in section 4.4
+available
+its bank holds its fill readable, bundle not      discarded and counted (section 5.3) at the
+available                                         edge that ends the first cycle in which it
+                                                  is the head vector
+its fill is still to come                         waits in the vector buffer until its fill
+                                                  is completed, while every readable bank is
+                                                  released
+its fill is completed, but its bank does not      discarded and counted (section 5.3) at the
+hold it (a later fill of the bank replaced it,    edge that ends the first cycle in which it
+or the fill went to the other bank)               is the head vector
 ================================================  ==========================================
 
-A bank that becomes readable while the vector stream is still on the other
-bank stays readable until the stream has changed to it and away again. A fill
-beat with an invalid bundle (section 5.3) is handled like any other fill beat
-of its bank, held while the bank is readable and ending the fill with its
-TLAST, except that nothing is written. A fill write and a Gram load therefore
-never meet in one bank. The estimator
-fills the banks alternately and sends the vectors of one bank before those of
-the other, which a typical slot sequence does. A pair of bank b
-is admitted only after every earlier pair has started its Gram load, so
-bank 1 - b is never refilled under a pending load.
+A source therefore numbers its fills as the block does, from 0 after each
+core reset, names in each vector the fill that holds its matrices, and sends
+the vectors in the order of their fills, each at most 127 fills ahead of the
+next fill to complete. A fill may come before or after its vectors, a fill
+with no vector (a slot without users, or one whose vectors are all
+discarded) is released by the first vector of a later fill, and every
+vector runs with the matrices of its own fill or is discarded with
+``STATUS.missing_gram``. A fill beat with an invalid bundle (section 5.3) is
+handled like any other fill beat of its bank, held while the bank is
+readable and ending the fill with its TLAST, except that nothing is written.
+A bank is released only while a closed vector that has not been admitted
+stands at the head, and an admitted pair leaves the head only after its Gram
+load, so a fill write and a Gram load never meet in one bank.
 
 5.2 Weight store
 ----------------
@@ -348,13 +373,16 @@ Input                                                  Outcome
 =====================================================  ===============================
 vector with bundle 53 to 63, in any bank state         discarded, ``DROPPED`` + 1,
                                                        ``STATUS.bad_vector`` set
-vector for a readable bank whose bundle is not filled  discarded, ``DROPPED`` + 1,
+vector whose fill its bank holds, bundle not filled    discarded, ``DROPPED`` + 1,
+                                                       ``STATUS.missing_gram`` set
+vector whose completed fill its bank does not hold     discarded, ``DROPPED`` + 1,
                                                        ``STATUS.missing_gram`` set
 fill beat with bundle 53 to 63                         discarded, ``STATUS.bad_fill`` set
 =====================================================  ===============================
 
-A discarded vector does not count as a change of bank for the bank states
-of section 5.1. A vector that follows it pairs with the
+A vector discarded at the head of the buffer releases banks as any head
+vector does (section 5.1); one discarded on arrival has no effect on the
+banks. A vector that follows a discarded one pairs with the
 vector before it only if they are consecutive in the stream, so a discarded
 vector between two vectors of one bundle makes both of them lone vectors.
 
@@ -512,7 +540,8 @@ Bits    Field              Meaning
 [1:0]   bank0_state        state of Gram bank 0
 [3:2]   bank1_state        state of Gram bank 1
 [8]     bad_vector         sticky: a vector with an invalid bundle was discarded
-[9]     missing_gram       sticky: a vector for an unfilled bundle was discarded
+[9]     missing_gram       sticky: a vector was discarded because its fill lacks
+                           its bundle or its bank no longer holds its fill
 [10]    bad_fill           sticky: a fill beat with an invalid bundle was discarded
 ======  =================  ==================================================
 
@@ -554,7 +583,8 @@ is taken by the running logic, and then lost with everything else in flight.
 On release the registers still see the reset on the second edge, and READY
 outputs are registered, so a transfer offered during the reset or in the
 first cycle after it is accepted on the fourth edge of the domain's clock
-after the pin rises.
+after the pin rises. A joint reset (both pins low) holds the AXI4-Lite logic
+longer, as the table states.
 
 The effect of each reset is listed below.
 
@@ -571,12 +601,25 @@ Reset                         Effect
                               and the staging register. A weight write whose response has
                               not been sent may or may not be committed. The core keeps
                               running, and ``axil_clk`` and ``axil_phase`` keep their phase.
-both together                 Both of the above. While both pins are low, ``axil_clk``
-                              runs at the ``core_clk`` rate and ``axil_phase`` is high, so
-                              that the AXI4-Lite logic is cleared. From the edge at which
-                              the joint reset ends, ``axil_phase`` is high for one more
-                              cycle and then alternates, so the phase after a joint reset
-                              is always the same.
+both together                 Both of the above. The joint reset begins two ``core_clk``
+                              edges after the later pin falls and ends two edges after the
+                              first pin rises. The divider runs on for four edges after it
+                              begins, so the AXI4-Lite logic enters reset on an
+                              ``axil_clk`` edge and its outputs are low for a whole
+                              ``axil_clk`` cycle. From the fifth edge, ``axil_clk`` runs at
+                              the ``core_clk`` rate with ``axil_phase`` high, until the
+                              fourth edge after the joint reset ends; ``axil_phase`` is
+                              then low for one cycle and alternates, so the phase after a
+                              joint reset is always the same. The AXI4-Lite logic stays in
+                              reset through every edge at the ``core_clk`` rate and first
+                              acts at the sixth edge after the joint reset ends, if
+                              ``axil_rst_n`` is high by then. A transfer offered during the
+                              reset or just after it gets READY there and is accepted at
+                              the next ``axil_clk`` edge, the tenth ``core_clk`` edge after
+                              both pins rise together. Every ``axil_clk`` edge at which the
+                              logic acts, or at which a master samples an output that the
+                              logic changed, is a whole ``axil_clk`` period after the one
+                              before.
 ============================  ==========================================================
 
 A reset pin must be held low for at least 8 cycles of ``core_clk``, which
