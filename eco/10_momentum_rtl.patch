@@ -17,7 +17,7 @@ diff -ruN a/rtl/axil_regs.sv b/rtl/axil_regs.sv
 diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
 --- a/rtl/mdet.sv
 +++ b/rtl/mdet.sv
-@@ -85,6 +85,7 @@
+@@ -86,6 +86,7 @@
    logic         admit;
    logic         discard;
    logic         transfer;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    logic [191:0] pair_y_a;
    logic [191:0] pair_y_b;
    logic [15:0]  pair_modulation_a;
-@@ -114,6 +115,7 @@
+@@ -116,6 +117,7 @@
      .admit             (admit),
      .discard           (discard),
      .transfer          (transfer),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .pair_y_a          (pair_y_a),
      .pair_y_b          (pair_y_b),
      .pair_modulation_a (pair_modulation_a),
-@@ -194,6 +196,8 @@
+@@ -201,6 +203,8 @@
    logic       result_sent;
    logic       result_skipped;
    logic [2:0] lane_column;
@@ -42,7 +42,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    logic       update_active;
    logic [6:0] update_step;
  
-@@ -210,11 +214,14 @@
+@@ -218,11 +222,14 @@
      .admit          (admit),
      .discard        (discard),
      .transfer       (transfer),
@@ -57,7 +57,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .update_active  (update_active),
      .update_step    (update_step)
    );
-@@ -261,6 +268,9 @@
+@@ -269,6 +276,9 @@
    ) u_update_unit (
      .clock              (core_clock),
      .reset              (core_reset),
@@ -70,7 +70,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
 diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -15,11 +15,14 @@
+@@ -16,11 +16,14 @@
    output logic             admit,
    output logic             discard,
    output logic             transfer,
@@ -85,15 +85,15 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
    output logic             update_active,
    output logic [6:0]       update_step
  );
-@@ -52,6 +55,7 @@
-   assign discard        = head_valid && head_readable && !head_available;
-   assign admit          = head_valid && head_readable && head_available && credits_free && array_free;
+@@ -49,6 +52,7 @@
+   assign discard        = head_valid && (head_stale || head_match && !head_available);
+   assign admit          = head_valid && head_match && head_available && credits_free && array_free;
    assign transfer       = start[UPDATE_START-1];
 +  assign tag_transfer   = start[UPDATE_START-2];
  
    always_ff @(posedge clock) begin
      if (reset) begin
-@@ -126,6 +130,29 @@
+@@ -123,6 +127,29 @@
    assign lane_column = lane_active ? lane_step[2:0] : 3'd0;
  
    // ----------------------------------------------------------------------------
@@ -123,7 +123,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
    // Update step
    // ----------------------------------------------------------------------------
  
-@@ -133,19 +160,13 @@
+@@ -130,19 +157,13 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        update_active <= 1'b0;
@@ -386,7 +386,7 @@ diff -ruN a/rtl/update_unit.sv b/rtl/update_unit.sv
 diff -ruN a/rtl/vec_in.sv b/rtl/vec_in.sv
 --- a/rtl/vec_in.sv
 +++ b/rtl/vec_in.sv
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
    input  logic         admit,
    input  logic         discard,
    input  logic         transfer,
@@ -394,7 +394,7 @@ diff -ruN a/rtl/vec_in.sv b/rtl/vec_in.sv
    output logic [191:0] pair_y_a,
    output logic [191:0] pair_y_b,
    output logic [15:0]  pair_modulation_a,
-@@ -191,17 +192,32 @@
+@@ -198,17 +199,32 @@
    );
  
    always_ff @(posedge pair_clock) begin

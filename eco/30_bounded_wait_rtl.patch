@@ -1,6 +1,6 @@
 --- a/rtl/vec_in.sv
 +++ b/rtl/vec_in.sv
-@@ -55,7 +55,8 @@
+@@ -58,7 +58,8 @@
    // ----------------------------------------------------------------------------
  
    // The newest stored vector stays open for a partner until it has TLAST or
@@ -10,9 +10,9 @@
    logic       push;
    logic       newest_open;
    logic [5:0] newest_bundle;
-@@ -65,6 +66,27 @@
-   assign push            = vector_accepted && arrival_valid_bundle;
-   assign arrival_partner = newest_open && newest_bundle == arrival_bundle && newest_bank == arrival_bank;
+@@ -70,6 +71,27 @@
+   assign arrival_partner = newest_open && newest_bundle == arrival_bundle && newest_bank == arrival_bank &&
+                            newest_fill == arrival_fill;
  
 +  // Bounded wait (interface specification, section 4.5): a cycle counts
 +  // while the newest vector is open and TREADY is high, from the cycle
@@ -38,7 +38,7 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        newest_open <= 1'b0;
-@@ -72,6 +94,8 @@
+@@ -77,6 +99,8 @@
        newest_open <= !arrival_partner && !s_vec_tlast;
      end else if (vector_accepted) begin
        newest_open <= 1'b0;
