@@ -25,13 +25,17 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
 # On the square outline M6 is the only horizontal layer over the macros,
 # and the Gram address and control buses run on it along the die edges to
 # the far ends of the channels. It carries no cell pins, so less of it is
-# held back (design specification, square-outline section). The router
+# held back (design specification, square-outline section). The AXI4-Lite
+# pins on the north edge reach their logic over bank 1's macros on M5, and
+# their wires turn down into the rows at the macros' south edge, so M5 is
+# held back as in the wide-memory derivative. The router
 # writes its congestion report only while an edge is over capacity; each
 # round's report is kept for the congestion map.
 set square [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "square"}]
 set report_rounds {}
 if {$square} {
     set_global_routing_layer_adjustment M6 0.15
+    set_global_routing_layer_adjustment M5 0.20
     file delete {*}[glob -nocomplain $flow_dir/7_congestion*.rpt]
     set report_rounds {-congestion_report_iter_step 1}
 }
