@@ -192,7 +192,77 @@ def find_term(fix, fix_sim, cells, register, old, matches_base):
                         best = (cost, [one, two], operator)
     if best is None:
         return None
-    return form, best[1], best[2]
+    # A single literal needs no operator
+    return form, best[1], best[2] if len(best) > 2 else "&"
+
+
+# Depth of a register's D logic searched for an input to rewire
+REWIRE_DEPTH = 3
+# An input to rewire arrives at most this long after the clock's arrival (ps)
+REWIRE_EARLY = 450.0
+
+
+def find_rewire(base, base_sim, cells, register, new, literals, fix_sim, arrivals, clock):
+    """An early input n of the register's base D logic, within a few gates
+    of D, and one literal L of the term, such that the base logic with n
+    replaced by n & L or n | L gives the new next state. The patch then
+    drives that one input, and its late inputs keep their base paths."""
+    base_d = base.instances[register].pins["D"]
+    cone = set()
+    pins = []
+    frontier = [(base_d, 0)]
+    while frontier:
+        net, depth = frontier.pop()
+        source = base_sim.driver.get(net)
+        if net in cone or source is None or source[0] != "cell":
+            continue
+        cone.add(net)
+        instance = base.instances[source[1]]
+        for pin in cells[instance.master].inputs:
+            other = instance.pins.get(pin)
+            if not other or other in netlist_sim.CONSTANTS:
+                continue
+            pins.append((instance.name, pin, other))
+            if depth + 1 < REWIRE_DEPTH:
+                frontier.append((other, depth + 1))
+    ones = np.full(base_sim.words, np.uint64(2**64 - 1))
+    zeros = np.zeros(base_sim.words, dtype=np.uint64)
+
+    def value_with(net, name, pin, value, memo):
+        if net in memo:
+            return memo[net]
+        source = base_sim.driver.get(net)
+        if net not in cone:
+            return base_sim.values.get(net, zeros)
+        instance = base.instances[source[1]]
+        arguments = []
+        for other_pin in cells[instance.master].inputs:
+            if instance.name == name and other_pin == pin:
+                arguments.append(value)
+            else:
+                arguments.append(value_with(instance.pins.get(other_pin), name, pin, value, memo))
+        memo[net] = base_sim.functions[instance.master + "/" + source[2]](ones, zeros, *arguments)
+        return memo[net]
+
+    best = None
+    for name, pin, net in pins:
+        arrival = arrivals.get(net)
+        if arrival is None or arrival - clock > REWIRE_EARLY or net not in base_sim.values:
+            continue
+        for invert, literal in literals:
+            for flip in (False, True):
+                values = fix_sim.values[literal]
+                if invert != flip:
+                    values = ~values
+                for form, replaced in (("and", base_sim.values[net] & values), ("or", base_sim.values[net] | values)):
+                    if np.array_equal(value_with(base_d, name, pin, replaced, {}), new):
+                        cost = (arrival, name, pin, literal, form, invert != flip)
+                        if best is None or cost < best:
+                            best = cost
+    if best is None:
+        return None
+    arrival, name, pin, literal, form, invert = best
+    return name, pin, base.instances[name].pins[pin], (invert, literal), form
 
 
 def sanitized(name):
@@ -226,14 +296,27 @@ def find_patch(args):
     places, ports = read_def_places(args.base_def)
     register_times, arrivals, slacks = read_arrivals(args.arrivals)
 
-    # Changed and new registers
+    # Changed and new registers. Random states hold one of the two domains
+    # in reset in all but 1 in 32 patterns (two synchronizers and the joint
+    # reset's delay line), which hides a change behind the AXI4-Lite reset,
+    # so the states are compared again with every synchronizer and delay
+    # stage out of reset.
+    running = dict(held)
+    for name in base_sim.registers:
+        if name.startswith("u_clock_reset.") and name.endswith("_sync.u_second_stage"):
+            running[name] = 0
+        elif name.startswith("u_clock_reset.joint_delay["):
+            running[name] = 0
+    base_running = netlist_sim.Simulation(base, cells, WORDS, SEED, running)
+    fix_running = netlist_sim.Simulation(fix, cells, WORDS, SEED, running)
     targets = []
     for name in sorted(fix_sim.registers):
-        fix_next = fix_sim.next_state(name)
         if name not in base_sim.registers:
             targets.append((name, True))
-        elif not np.array_equal(fix_next, base_sim.next_state(name)):
+        elif not np.array_equal(fix_sim.next_state(name), base_sim.next_state(name)) \
+                or not np.array_equal(fix_running.next_state(name), base_running.next_state(name)):
             targets.append((name, False))
+    del base_running, fix_running
     dropped = sorted(set(base_sim.registers) - set(fix_sim.registers))
     dropped = [name for name in dropped if not SPARE_NAME.match(name)]
     if dropped:
@@ -308,11 +391,15 @@ def find_patch(args):
         values = fix_sim.values[net]
         return digest(values) in signatures or digest(~values) in signatures
 
+    core_latency = sorted(latency for clock, latency, _ in register_times.values() if clock == "core_clk")
+    core_latency = core_latency[len(core_latency) // 2]
+
     # A changed register whose new next state is its old one gated by a
     # term (new = old & t, or new = old | t) keeps the old logic, and only
     # the term is built. The old D net, or its complement, then enters the
     # patch at the last gate, which keeps late inputs off the patch's depth.
     decomposed = {}
+    rewired = {}
     for index, (name, new) in enumerate(targets):
         if new:
             continue
@@ -320,6 +407,19 @@ def find_patch(args):
         if term is None:
             continue
         form, literals, operator = term
+        rewire = find_rewire(base, base_sim, cells, name, fix_sim.next_state(name), literals, fix_sim,
+                             arrivals, core_latency)
+        if rewire is not None:
+            instance, pin, net, literal, gate_form = rewire
+            key = "old_d_%d" % index
+            inputs[key] = {"kind": "base", "net": net, "invert": False}
+            reached[key] = {index}
+            decomposed[index] = (gate_form, [literal], key, "&")
+            rewired[index] = {"instance": instance, "pin": pin}
+            print("fix1 patch: %s keeps its D logic; input %s of %s takes %s %s %s%s"
+                  % (name, pin, instance, net, "&" if gate_form == "and" else "|",
+                     "~" if literal[0] else "", literal[1]))
+            continue
         base_d = base.instances[name].pins["D"]
         values = base_sim.values[base_d]
         complement = signatures.get(digest(~values), [])
@@ -498,6 +598,10 @@ def find_patch(args):
             term = (" %s " % operator).join(
                 "%s%s" % ("~" if invert else "", sanitized(literal)) for invert, literal in literals)
             body.append("  assign %s = %s %s (%s);" % (port, sanitized(key), "&" if form == "and" else "|", term))
+            if index in rewired:
+                patch_outputs.append({"port": port, "register": name, "new": new, "fix_net": net,
+                                      "base_d": base.instances[name].pins.get("D"), "rewire": rewired[index]})
+                continue
         elif index in latest:
             source, direct, inverse = latest[index]
             high, low = sanitized(net) + "__%s_1" % direct, sanitized(net) + "__%s_0" % direct
@@ -802,6 +906,18 @@ def assign_spares(args):
         gate.spare = min(reachable, key=lambda spare: (distance(spare[1:], centre), spare[0]))
         used.append(gate.spare[0])
 
+    # A tap for a far cluster: the free buffer that adds the least wire on
+    # the way from the driver to the cluster, the nearer the driver the better
+    def place_between(gate, driver, cluster):
+        free = [spare for spare in spares.get(gate.kind, []) if spare[0] not in used
+                and distance(spare[1:], driver) <= args.reach]
+        if not free:
+            place(gate, driver)
+            return
+        gate.spare = min(free, key=lambda spare: (distance(driver, spare[1:]) + distance(spare[1:], cluster),
+                                                  distance(driver, spare[1:]), spare[0]))
+        used.append(gate.spare[0])
+
     # New registers first, each as near as it can be to the late base nets
     # of its next-state logic, which decide its setup
     pending = set(gates)
@@ -841,12 +957,34 @@ def assign_spares(args):
             where = fixed_points(gate.pins["Y"])[0][:2]
         place(gate, where)
         pending.discard(name)
+
+    # A changed register's D gate, and the gates that feed it, go beside the
+    # register as well, so that the wire to them is driven by the old D and
+    # the taps, not by weak spares
+    def output_of(gate):
+        net = gate.pins.get("Y")
+        return aliases.get(net, net)
+
+    for port, entry in sorted(outputs.items()):
+        if entry["new"] or entry.get("final") or entry["register"] not in places:
+            continue
+        where = places[entry["rewire"]["instance"] if entry.get("rewire") else entry["register"]][1:]
+        last = [name for name in sorted(pending) if output_of(gates[name]) == target_net[port]]
+        feeding = [name for name in sorted(pending) for gate in last
+                   if output_of(gates[name]) in [aliases.get(net, net) for pin, net in gates[gate].pins.items() if pin != "Y"]]
+        for name in last + feeding:
+            if name in pending:
+                place(gates[name], where)
+                pending.discard(name)
+                print("fix1 assign: %s, in the D logic of %s, on %s" % (name, entry["register"], gates[name].spare[0]))
+
+    # Taps, one for each cluster of placed readers (the readers still to be
+    # placed share the first); the first tap of every net is laid before
+    # the others, so that each net has a tap beside its driver
+    later = []
     for name in sorted(gates):
         gate = gates[name]
-        if name.startswith("tap_") and gate.kind == "buf":
-            place(gate, fixed_points(gate.pins["A"])[0][:2])
-            pending.discard(name)
-        if not name.startswith("tap_") or gate.kind != "inv":
+        if not name.startswith("tap_"):
             continue
         groups = {}
         for reader, pin in readers_of(gate.pins["Y"]):
@@ -857,13 +995,17 @@ def assign_spares(args):
         for number, (cluster, members_of_group) in enumerate(sorted(groups.items())):
             if number == 0:
                 tap = gate
+                place(tap, driver)
             else:
-                tap = Gate("%s_%d" % (name, number), "inv", {"A": gate.pins["A"], "Y": "%s_%d" % (gate.pins["Y"], number)})
+                tap = Gate("%s_%d" % (name, number), gate.kind,
+                           {"A": gate.pins["A"], "Y": "%s_%d" % (gate.pins["Y"], number)})
                 gates[tap.name] = tap
                 for reader, pin in members_of_group:
                     reader.pins[pin] = tap.pins["Y"]
-            place(tap, driver)
+                later.append((tap, driver, centre_of([reader.spare[1:] + (1.0,) for reader, _ in members_of_group])))
         pending.discard(name)
+    for tap, driver, cluster in later:
+        place_between(tap, driver, cluster)
 
     # Then each gate at the weighted centroid of its placed connections
     while pending:
@@ -944,7 +1086,10 @@ def assign_spares(args):
         target = net_names.get(net)
         if entry["new"]:
             continue
-        edits.append(("connect", entry["register"], "D", target))
+        if entry.get("rewire"):
+            edits.append(("connect", entry["rewire"]["instance"], entry["rewire"]["pin"], target))
+        else:
+            edits.append(("connect", entry["register"], "D", target))
     for edit in edits:
         if edit[0] == "connect":
             touched.add(edit[3])
@@ -1020,8 +1165,13 @@ def write_record(args):
         "Patch targets (registers whose next state differs, or that are new):",
     ]
     for target in patch["targets"]:
-        lines.append("  %-48s %s" % (target["register"], "new, on %s" % assign["spares"][target["register"]]
-                                     if target["new"] else "changed"))
+        if target["new"]:
+            how = "new, on %s" % assign["spares"][target["register"]]
+        elif target.get("rewire"):
+            how = "changed, by input %s of %s" % (target["rewire"]["pin"], target["rewire"]["instance"])
+        else:
+            how = "changed"
+        lines.append("  %-48s %s" % (target["register"], how))
     lines += ["", "Spares used by kind:"]
     for kind, count in sorted(kinds.items()):
         lines.append("  %-6s %3d" % (kind, count))

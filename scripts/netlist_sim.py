@@ -216,7 +216,8 @@ def pattern(key, words, seed):
 class Simulation:
     """Every net of a netlist over words x 64 random patterns. Inputs, register
     states and black-box outputs are keyed by name, so that two netlists that
-    share those names see the same patterns."""
+    share those names see the same patterns. An input or register named in
+    held keeps the value given there."""
 
     def __init__(self, netlist, cells, words, seed, held):
         self.netlist = netlist
@@ -247,7 +248,10 @@ class Simulation:
                     and any(f in ("IQN", "IQ") for f in cell.outputs.values())
                 if is_register:
                     self.registers[instance.name] = instance
-                    state = pattern("state " + instance.name, words, seed)
+                    if instance.name in held:
+                        state = ones if held[instance.name] else zeros
+                    else:
+                        state = pattern("state " + instance.name, words, seed)
                 for pin, net in instance.pins.items():
                     output = cell.outputs.get(pin, "") if cell is not None else None
                     if cell is not None and pin in cell.inputs:
