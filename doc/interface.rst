@@ -248,9 +248,9 @@ Counted cycles. A vector A without TLAST is open for a partner from the
 rising edge of ``core_clk`` that accepts it (edge 0). Each later cycle of
 ``core_clk`` in which ``s_vec_tready`` is high while A is still open is a
 counted cycle; the first cycle that can count is the one that ends at edge 1.
-Cycles with ``s_vec_tready`` low do not count: a full vector buffer, held by
-back-pressure on ``m_det`` or by a busy array, and a core reset never split a
-pair that the source formed.
+Cycles with ``s_vec_tready`` low do not count, so a full vector buffer, held by
+back-pressure on ``m_det`` or by a busy array, never splits a pair that the
+source formed.
 
 The limit. If no vector is accepted up to and including the edge that ends
 the 128th counted cycle, A closes at that edge as a lone vector. A vector
@@ -312,10 +312,10 @@ readable      the head vector's fill is still to come, or is completed    fillab
 ============  ==========================================================  ==========
 
 Both banks are fillable after a core reset, and a bank that becomes fillable
-forgets which bundles it held. A bank is readable from the ``core_clk``
-edge after the one that accepts its last beat, and is released
-at the edge that ends the first cycle in which a head vector releases it.
-The outcome for the vector at the head is listed below, and a fill beat is
+forgets which bundles it held. A fill is completed, and its bank readable,
+from the ``core_clk`` edge after the one that accepts its last beat. A bank
+is released at the edge that ends the first cycle in which a head vector
+releases it. The outcome for the vector at the head is listed below, and a fill beat is
 accepted and written while its bank is fillable or filling, and held with
 ``s_gram_tready`` low while it is readable.
 
@@ -326,13 +326,15 @@ its bank holds its fill readable, bundle          admitted as in section 4.4
 available
 its bank holds its fill readable, bundle not      discarded and counted (section 5.3) at the
 available                                         edge that ends the first cycle in which it
-                                                  is the head vector
+                                                  is the head vector and its fill is
+                                                  completed
 its fill is still to come                         waits in the vector buffer until its fill
                                                   is completed, while every readable bank is
                                                   released
 its fill is completed, but its bank does not      discarded and counted (section 5.3) at the
 hold it (a later fill of the bank replaced it,    edge that ends the first cycle in which it
-or the fill went to the other bank)               is the head vector
+or the fill went to the other bank)               is the head vector and its fill is
+                                                  completed
 ================================================  ==========================================
 
 A source therefore numbers its fills as the block does, from 0 after each
@@ -356,11 +358,16 @@ The update unit reads one weight word for every row of every layer. A write
 from AXI4-Lite (section 7.3) is committed in a cycle in which its macro is
 not read. Each macro is read in at most 16 consecutive cycles, so a commit
 takes place within 17 cycles of ``core_clk`` after the write of
-``WEIGHT_HI`` is accepted. The write response is sent after the commit. A
+``WEIGHT_HI`` is accepted. The write response is sent after the commit, and
+``s_axil_bvalid`` rises at most 18 cycles of ``core_clk`` after the edge of
+the write's handshake. A
 pair admitted after the write response uses the new word. A pair admitted
 before the write response may use the old or the new word in each row that
 reads the word, so the order is free for it. A read-back through
-``WEIGHT_LO`` takes a free cycle of its macro in the same way.
+``WEIGHT_LO`` takes a free cycle of its macro in the same way, and
+``s_axil_rvalid`` rises at most 20 cycles of ``core_clk`` after the edge of
+the read's handshake. A core reset that falls in that time adds its length,
+rounded up to an even number of cycles.
 
 5.3 Discarded input
 -------------------
@@ -391,8 +398,11 @@ vector between two vectors of one bundle makes both of them lone vectors.
 
 The result buffer holds four results. ``m_det_tvalid`` stays high with a
 stable beat until ``m_det_tready`` is high. With ``m_det_tready`` held low,
-at most two pairs are admitted before admission stops, and ``s_vec_tready``
-falls once the vector buffer of four entries is full.
+admission stops once fewer than two of the four entries are free. A lone
+vector's result holds one entry, because the entry of its idle B slot is
+freed when that slot would have been written, so up to three lone vectors
+are admitted. ``s_vec_tready`` falls once the vector buffer of four entries
+is full.
 
 6 Arithmetic
 ============
@@ -426,7 +436,7 @@ previous layer, so the order of the rows does not change the result.
 6.2 Projector
 -------------
 
-P is odd-symmetric and applied to I and Q separately. With u the magnitude of z, taken as
+P is applied to I and Q separately. With u the magnitude of z, taken as
 an unsigned integer of W + 7 bits, the value f is chosen by the first
 condition that holds, as listed below.
 
@@ -439,7 +449,9 @@ otherwise       b2 + ((s2 (u - t2)) >> 3)
 ==============  ===============================================
 
 f is then limited to 2^(W-1) - 1, and P(z) = -f for z < 0, else f. The
-most negative code of a W-bit estimate is therefore never produced.
+most negative code of a W-bit estimate is therefore never produced. P(-z) =
+-P(z) for every z other than 0, and P(0) = f(0), which is b1 when t1 = 0,
+or b2 when t2 = 0 as well.
 
 6.3 Momentum (final revision)
 -----------------------------
@@ -482,8 +494,9 @@ the layer, and a committed word applies as section 5.2 states.
 The slave serves one transaction at a time. A write is taken when AWVALID
 and WVALID are both high, and AWREADY and WREADY rise together for one
 cycle. When a write and a read are both pending on the same ``axil_clk``
-edge, the write is served first. READY outputs are registered, so a handshake
-takes at least one ``axil_clk`` cycle after VALID rises. Byte strobes apply
+edge, the write is served first. An access that a core reset holds
+(section 7.2) does not delay one that can be served. READY outputs are
+registered, so a handshake takes at least one ``axil_clk`` cycle after VALID rises. Byte strobes apply
 to every writable field. Addresses are byte addresses, and bits [1:0] are
 ignored. An unmapped address, a write to a read-only register and a read of
 a write-only register answer SLVERR (2'b10) with read data 0. A write that
@@ -498,7 +511,11 @@ for an access to a core-side address until the reset ends, and answers
 accesses to AXI4-Lite side addresses as usual. An access whose READY rose
 before the core entered reset completes: a read returns the register as it
 stands, and a weight commit takes place after the reset ends.
-``WEIGHT_LO`` and ``WEIGHT_HI`` count as core-side for reads and writes.
+``WEIGHT_LO`` and ``WEIGHT_HI`` count as core-side for reads and writes, and
+unmapped addresses as AXI4-Lite side. An access that a core reset holds gets
+its READY at the first ``axil_clk`` edge after the ``core_clk`` edge at which
+the core logic leaves reset, and not before the AXI4-Lite logic's own reset
+allows (section 8.2).
 
 =======  ================  ======  =====  ===========================================
 Offset   Name              Access  Side   Contents
@@ -524,9 +541,11 @@ Offset   Name              Access  Side   Contents
                                           read: bits [63:32] of the last read-back
 =======  ================  ======  =====  ===========================================
 
-All registers reset to 0 except ``ID`` and ``VERSION``. The counters and
-STATUS are cleared by a core reset, the others by an AXI4-Lite reset. The
-staging register is cleared by an AXI4-Lite reset.
+Bits outside the listed fields read 0 and ignore writes. All registers reset
+to 0 except ``ID`` and ``VERSION``. The counters and STATUS are cleared by a
+core reset, the others by an AXI4-Lite reset. The staging register is
+cleared by an AXI4-Lite reset. A counter or sticky bit takes an event on the
+``core_clk`` edge after the one at which the event happens.
 
 7.3 STATUS fields
 -----------------
@@ -555,7 +574,10 @@ the commit (section 5.2). A write of ``WEIGHT_HI`` while ``WEIGHT_INDEX``
 selects layer 6 or 7 answers SLVERR and commits nothing, and so does a read
 of ``WEIGHT_LO``. A read of
 ``WEIGHT_LO`` reads the selected word from its macro, returns bits [31:0]
-and keeps bits [63:32] for the next read of ``WEIGHT_HI``. The weight store
+and keeps bits [63:32] for the next read of ``WEIGHT_HI``. A refused read of
+``WEIGHT_LO`` leaves the value that ``WEIGHT_HI`` reads unchanged. A write of
+``WEIGHT_HI`` commits whatever its byte strobes are, so a write with no
+strobe set commits the staging register as it stands. The weight store
 keeps its contents through every reset.
 
 8 Clocks and resets
@@ -599,8 +621,10 @@ Reset                         Effect
                               core-side address until the reset ends, and serves the rest.
 ``axil_rst_n`` alone          Clears the AXI4-Lite slave, ``SCRATCH``, ``WEIGHT_INDEX``
                               and the staging register. A weight write whose response has
-                              not been sent may or may not be committed. The core keeps
-                              running, and ``axil_clk`` and ``axil_phase`` keep their phase.
+                              not been sent may or may not be committed. A ``STATUS_CLEAR``
+                              write whose response has not been sent has taken effect.
+                              The core keeps running, and ``axil_clk`` and ``axil_phase``
+                              keep their phase.
 both together                 Both of the above. The joint reset begins two ``core_clk``
                               edges after the later pin falls and ends two edges after the
                               first pin rises. The divider runs on for four edges after it
