@@ -9,9 +9,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# A 10 ns shift period suits a 100 MHz tester channel. At about 500 flops a
-# chain a load takes about 5 us, and with every flop toggling at a tenth of the
-# core rate the shift power stays well under the functional figure.
+# A 10 ns shift period suits a 100 MHz tester channel. With 466 to 506
+# flops a chain (base to wide-memory derivative) a load takes about 5 us,
+# and with every flop toggling at a tenth of the core rate the shift power
+# stays well under the functional figure.
 set shift_period 10000
 create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk scan_clk}]

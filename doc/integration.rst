@@ -123,7 +123,12 @@ for that reason.
 Both reset pins are asynchronous and synchronized inside the block, in
 assertion and release. Each pin must be held low for at least 8 cycles of
 ``core_clk``, and both together at power-up. A reset of one domain alone
-leaves the other running (interface specification, section 8.2).
+leaves the other running (interface specification, section 8.2). After a
+joint reset the AXI4-Lite slave first acts at the sixth ``core_clk`` edge
+after the joint reset ends, so the boot access that loads the weights gets
+its READY at the eighth and its handshake at the tenth ``core_clk`` edge
+after both pins rise together. ``axil_phase`` stays high up to the sixth
+of those edges, is low for one cycle and then alternates.
 
 The vector buffer and the result buffer hold data without reset. In a
 four-state simulation of the chip, ``m_det_tdata``, ``m_det_tuser`` and

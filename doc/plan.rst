@@ -45,7 +45,7 @@ wrappers.
 Unit              Function
 ================  ===============================================================
 ``vec_in``        256-bit input, skid buffer, four-entry vector buffer, pairs
-``gram_fill``     192-bit Gram fill, one column per beat, bank states
+``gram_fill``     192-bit Gram fill, one column per beat, fill numbers, bank states
 ``gram_store``    12 SRAM wrappers in two banks, column load bus
 ``mac_lane``      Gram row register, complex multiply-accumulate, estimate chain
 ``mac_array``     eight lanes and the accumulator select
@@ -185,9 +185,19 @@ fill             one column per beat
 load             eight columns, groups alternate
 ===============  ===============================================
 
-Each group is read every other cycle during a load. The bank states of the
-interface specification keep a fill out of a bank that can be loaded, so a
-fill write and a load read never meet on one macro.
+Each group is read every other cycle during a load. A fill is written only
+into a fillable or filling bank, and a readable bank is released only while
+a closed vector that has not been admitted stands at the head of the vector
+buffer. The pair before it left the head at its transfer, 14 cycles after its
+admission and after its load, so a fill write and a load read never meet on
+one macro.
+
+``gram_fill`` counts completed fills modulo 256 and keeps the number of each
+readable bank's fill. The vector buffer stores each vector's fill field with
+it, and the head vector's field is compared with both banks and with the
+count in the cycle in which the sequencer decides admission, so the decision
+takes no extra cycle. The 8-bit count, two 8-bit bank numbers, the buffer's
+four 8-bit fields and the newest vector's copy for pairing add 64 flip-flops.
 
 4.3 Weight store
 ----------------
@@ -231,10 +241,16 @@ since no ASAP7 scan flip-flop has an asynchronous reset. Synchronizing the
 assertion keeps the port handshakes free of mid-cycle changes: every READY
 and VALID output is forced low by a register on the same edge at which its
 domain enters reset. The divider has its own synchronizer of the joint
-reset (both pins low), and while that joint reset is in force the clock gate
-is held open, so ``axil_clk`` runs at the ``core_clk`` rate and clears the
-AXI4-Lite registers. A reset of either domain alone leaves the divider
-running with its phase. The behaviour at the ports is specified in the
+reset (both pins low) and a four-stage delay line of it. The third stage
+holds the clock gate open, so ``axil_clk`` runs at the ``core_clk`` rate and
+clears the AXI4-Lite registers, and the joint reset with all four stages
+holds those registers in reset. The gate therefore opens only after the
+registers have entered reset on an edge of the running divider and their
+outputs have been low for a whole ``axil_clk`` cycle, and the registers
+leave reset only after the last edge at the ``core_clk`` rate, so every edge
+at which they act, or at which a master samples an output that they
+changed, is a whole ``axil_clk`` period after the one before. A reset of
+either domain alone leaves the divider running with its phase. The behaviour at the ports is specified in the
 interface specification, section 8.
 
 5.3 Scan
@@ -967,8 +983,10 @@ synthesis       the fix sources, with the base revision's script; this
 arrivals        arrival and setup slack of every net of the routed base
 find            random simulation of the fix netlist and the routed base
                 netlist (65,536 patterns, scan enable low, register
-                outputs, SRAM outputs and inputs shared by name); registers
-                whose next state differs, and new registers, are the
+                outputs, SRAM outputs and inputs shared by name), and a
+                second one with the reset synchronizers and the joint
+                reset's delay line out of reset; registers whose next
+                state differs in either, and new registers, are the
                 targets, and each target's cone is cut at the nearest
                 nets whose values equal a base net's or its complement's
 map             the cone mapped onto the spare kinds only, with the base
@@ -985,11 +1003,22 @@ The reach of 60 um follows from the seven new flip-flops, which need four
 clusters at two flip-flops each; the fourth cluster nearest the logic is
 51.5 um away. A change that needs a kind or a number of spares that is not
 free within reach stops the assign stage with a message naming the kind.
-A changed register keeps its old D logic and is gated by a small term, so
-the patch is short. The signals from the ``s_vec`` ports arrive about
-690 ps after the clock, so every late net enters the patch at its last
-gate, that gate is laid beside its register, and base nets with little
-slack are tapped through a spare buffer beside their driver.
+A changed register keeps its old D logic. Where one early input of that
+logic, within three gates of D and at most 450 ps after the clock, gives
+the new next state once it is ANDed or ORed with one literal of the fix,
+the patch drives that input and the late inputs keep their base paths
+(``newest_open``: input A3 of its OA33, which carries the register's own
+output). Otherwise the old D is gated by a small term at a last gate
+beside the register. Both simulations must agree with the substitution or
+the term, and a register whose change shows on fewer than 32 patterns has
+its own cone patched instead (``VERSION`` bit 12, whose change needs a
+read of that address). A patch net matches a base net only where their
+values agree in both simulations. The signals from the ``s_vec`` ports arrive about 650 to 690 ps
+after the clock, so every late net enters the patch at its last gate, that
+gate is laid beside its register, and a late net reaches each cluster of
+its readers through a tap of its own (an inverter, or a spare buffer for a
+net with little slack), the first beside the driver and the others where
+they add the least wire on the way.
 
 No cell is added, removed, moved or resized. Logic whose only load was a
 changed D pin stays in place without load. The spare flip-flops keep SI,
@@ -1015,8 +1044,8 @@ the base views.
 ----------------
 
 - Method. The differing logic is found by random simulation (65,536
-  patterns) and proved only by sign-off's equivalence check of the fixed
-  layout. The patch's timing scales the routed base's times by 6, a ratio
+  patterns in each of the two simulations) and proved only by sign-off's
+  equivalence check of the fixed layout. The patch's timing scales the routed base's times by 6, a ratio
   read off the first routed trials of this layout. Hold mending by spare
   buffers ran only outside the committed flow (five buffers with the floor
   at 12 ps, runs/fix1_eco.rst), and the message for "no free buffer for

@@ -196,6 +196,42 @@ def find_term(fix, fix_sim, cells, register, old, matches_base):
     return form, best[1], best[2] if len(best) > 2 else "&"
 
 
+class JoinedValues:
+    """Values of two simulations of one netlist, one after the other"""
+
+    def __init__(self, first, second):
+        self.first = first
+        self.second = second
+        self.joined = {}
+
+    def __contains__(self, net):
+        return net in self.first and net in self.second
+
+    def __getitem__(self, net):
+        if net not in self.joined:
+            self.joined[net] = np.concatenate((self.first[net], self.second[net]))
+        return self.joined[net]
+
+    def get(self, net, default=None):
+        return self[net] if net in self else default
+
+
+class Joined:
+    """Two simulations of one netlist read as one with twice the patterns,
+    so that a term or a rewired input must hold on both"""
+
+    def __init__(self, first, second):
+        self.netlist = first.netlist
+        self.driver = first.driver
+        self.functions = first.functions
+        self.registers = first.registers
+        self.words = first.words + second.words
+        self.values = JoinedValues(first.values, second.values)
+
+    def next_state(self, register):
+        return self.values.get(self.registers[register].pins.get("D"), None)
+
+
 # Depth of a register's D logic searched for an input to rewire
 REWIRE_DEPTH = 3
 # An input to rewire arrives at most this long after the clock's arrival (ps)
@@ -316,7 +352,8 @@ def find_patch(args):
         elif not np.array_equal(fix_sim.next_state(name), base_sim.next_state(name)) \
                 or not np.array_equal(fix_running.next_state(name), base_running.next_state(name)):
             targets.append((name, False))
-    del base_running, fix_running
+    base_joined = Joined(base_sim, base_running)
+    fix_joined = Joined(fix_sim, fix_running)
     dropped = sorted(set(base_sim.registers) - set(fix_sim.registers))
     dropped = [name for name in dropped if not SPARE_NAME.match(name)]
     if dropped:
@@ -334,13 +371,15 @@ def find_patch(args):
         for pin, net in instance.pins.items():
             loads.setdefault(net, []).append((instance.name, pin))
     clock_nets = {net for net, pins in loads.items() if any(pin in ("CLK", "GCLK", "clk") for _, pin in pins)}
+    # Signatures over both simulations, so that a net equal to a base net
+    # only while the AXI4-Lite logic is held in reset does not match it
     signatures = {}
     for net, values in base_sim.values.items():
         if net in netlist_sim.CONSTANTS or net in clock_nets or net.startswith("spare_"):
             continue
-        if net == "scan_en" or net not in base_sim.driver:
+        if net == "scan_en" or net not in base_sim.driver or net not in base_running.values:
             continue
-        signatures.setdefault(digest(values), []).append(net)
+        signatures.setdefault(digest(np.concatenate((values, base_running.values[net]))), []).append(net)
 
     def position(net):
         points = [ports[net]] if net in ports else []
@@ -388,7 +427,7 @@ def find_patch(args):
         return [instance.pins[pin] for pin in cells[instance.master].inputs if instance.pins.get(pin)]
 
     def matches_base(net):
-        values = fix_sim.values[net]
+        values = fix_joined.values[net]
         return digest(values) in signatures or digest(~values) in signatures
 
     core_latency = sorted(latency for clock, latency, _ in register_times.values() if clock == "core_clk")
@@ -403,11 +442,17 @@ def find_patch(args):
     for index, (name, new) in enumerate(targets):
         if new:
             continue
-        term = find_term(fix, fix_sim, cells, name, base_sim.next_state(name), matches_base)
+        # A change seen on few patterns cannot vouch for a term, so such a
+        # register's own cone is patched
+        changed = fix_joined.next_state(name) ^ base_joined.next_state(name)
+        if int(np.unpackbits(changed.view(np.uint8)).sum()) < RARE:
+            print("fix1 patch: %s changes on fewer than %d patterns, its cone is patched" % (name, RARE))
+            continue
+        term = find_term(fix, fix_joined, cells, name, base_joined.next_state(name), matches_base)
         if term is None:
             continue
         form, literals, operator = term
-        rewire = find_rewire(base, base_sim, cells, name, fix_sim.next_state(name), literals, fix_sim,
+        rewire = find_rewire(base, base_joined, cells, name, fix_joined.next_state(name), literals, fix_joined,
                              arrivals, core_latency)
         if rewire is not None:
             instance, pin, net, literal, gate_form = rewire
@@ -421,7 +466,7 @@ def find_patch(args):
                      "~" if literal[0] else "", literal[1]))
             continue
         base_d = base.instances[name].pins["D"]
-        values = base_sim.values[base_d]
+        values = base_joined.values[base_d]
         complement = signatures.get(digest(~values), [])
         where = reference(name, False)
         if complement:
@@ -455,7 +500,7 @@ def find_patch(args):
                 if item[1] == net:
                     queue += [(n, where, index) for n in item_inputs(item)]
             continue
-        values = fix_sim.values[net]
+        values = fix_joined.values[net]
         if net in register_outputs:
             register, pin = register_outputs[net]
             inputs[net] = {"kind": "register", "register": register, "pin": pin, "invert": False}
@@ -569,11 +614,11 @@ def find_patch(args):
     port_values = {}
     for entry in patch_inputs:
         if entry["kind"] == "register":
-            port_values[entry["port"]] = fix_sim.values[entry["fix_net"]]
+            port_values[entry["port"]] = fix_joined.values[entry["fix_net"]]
         elif entry["kind"] == "complement":
-            port_values[entry["port"]] = ~base_sim.values[entry["net"]]
+            port_values[entry["port"]] = ~base_joined.values[entry["net"]]
         else:
-            port_values[entry["port"]] = base_sim.values[entry["net"]]
+            port_values[entry["port"]] = base_joined.values[entry["net"]]
     evaluated = {}
 
     def evaluate(wire):
@@ -583,10 +628,15 @@ def find_patch(args):
             expression = definitions[wire].replace("1'b0", "ZERO").replace("1'b1", "ONE")
             names = set(re.findall(r"\b(?:n_\w+|in_\d+)\b", expression))
             scope = {name: evaluate(name) for name in names}
-            scope["ZERO"] = np.zeros(WORDS, dtype=np.uint64)
+            scope["ZERO"] = np.zeros(fix_joined.words, dtype=np.uint64)
             scope["ONE"] = ~scope["ZERO"]
             evaluated[wire] = eval(expression, {}, scope)
         return evaluated[wire]
+
+    # An output whose split gives no single last gate keeps its cone whole
+    def split_values(net, late_entry):
+        source, direct, inverse = late_entry
+        return (evaluate(sanitized(net) + "__%s_1" % direct), evaluate(sanitized(net) + "__%s_0" % direct))
 
     patch_outputs = []
     for index, (name, new) in enumerate(targets):
@@ -602,13 +652,10 @@ def find_patch(args):
                 patch_outputs.append({"port": port, "register": name, "new": new, "fix_net": net,
                                       "base_d": base.instances[name].pins.get("D"), "rewire": rewired[index]})
                 continue
-        elif index in latest:
+        elif index in latest and last_gate(*split_values(net, latest[index]), *latest[index][1:], port):
             source, direct, inverse = latest[index]
             high, low = sanitized(net) + "__%s_1" % direct, sanitized(net) + "__%s_0" % direct
-            final = last_gate(evaluate(high), evaluate(low), direct, inverse, port)
-            if final is None:
-                sys.exit("fix1 patch: no single last gate for %s on its late input" % name)
-            kind, pins, inner = final
+            kind, pins, inner = last_gate(evaluate(high), evaluate(low), direct, inverse, port)
             body.append("  assign %s = ~%s;" % (port, high if inner == "high" else low))
             patch_outputs.append({"port": port, "register": name, "new": new, "fix_net": net,
                                   "base_d": None if new else base.instances[name].pins.get("D"),
@@ -804,11 +851,17 @@ def assign_spares(args):
         return [places[name][1:] for name in loads.get(net, []) if name in places]
 
     # Patch gates, the new registers among them
+    # A constant that the mapping ties off is taken from a cluster's tie
+    # cell, as every constant of the patch is
     gates = {}
+    constants = {}
     for instance in mapped.instances.values():
         master = instance.master.split("_ASAP7")[0]
         kind = SPARE_KINDS.get(master)
-        if kind is None or kind in ("dff", "tielo", "tiehi"):
+        if kind in ("tielo", "tiehi"):
+            constants[instance.pins["L" if kind == "tielo" else "H"]] = "1'b0" if kind == "tielo" else "1'b1"
+            continue
+        if kind is None or kind == "dff":
             sys.exit("fix1 assign: mapped cell %s is a %s, which is no spare kind" % (instance.name, instance.master))
         gates[instance.name] = Gate(instance.name, kind, dict(instance.pins))
     inputs = {entry["port"]: entry for entry in patch["inputs"]}
@@ -830,6 +883,7 @@ def assign_spares(args):
         elif entry["kind"] == "complement":
             gates["tap_" + port] = Gate("tap_" + port, "inv", {"A": "base:" + entry["net"], "Y": port})
     aliases = dict(mapped.assigns)
+    aliases.update(constants)
 
     # Lateness of each base input, from the routed base's arrivals
     register_times, arrivals, slacks = read_arrivals(args.arrivals)

@@ -91,7 +91,5 @@ reason = "outside reset pin of the axil_clk domain, taken in by two-stage synchr
 [[allow]]
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
-          "s_vec_tdata[199]", "s_vec_tdata[200]", "s_vec_tdata[201]", "s_vec_tdata[202]",
-          "s_vec_tdata[203]", "s_vec_tdata[204]", "s_vec_tdata[205]", "s_vec_tdata[206]",
           "s_vec_tdata[207]"]
-reason = "the interface specification ignores the byte offset of AXI4-Lite addresses and the reserved bits [207:199] of the vector word"
+reason = "the interface specification ignores the byte offset of AXI4-Lite addresses and the reserved bit 207 of the vector word"
