@@ -167,6 +167,9 @@ def check_packing():
     word = model.pack_vector(y, 52, 1, [0] * 7 + [3], [0] * 7 + [15])
     typed = int("f" + "0" * 7 + "c" + "0" * 5 + "74" + "0" * 42 + "002001", 16)
     check("packing", word == typed, hex(word))
+    word = model.pack_vector(y, 52, 1, [0] * 7 + [3], [0] * 7 + [15], fill=0xA5, reserved=1)
+    check("packing", word == typed | (0x1A5 << 199), hex(word))
+    check("packing", model.unpack_vector(word)["fill"] == 0xA5)
     check("packing", model.result_tuser(word) == 0x78000000600074)
     check("packing", model.pack_gram_tuser(5, 52, 1) == 0x3A5)
 
@@ -190,12 +193,13 @@ def check_round_trip():
         bank = rng.randrange(2)
         modulation = [rng.randrange(4) for _ in range(8)]
         snr = [rng.randrange(16) for _ in range(8)]
-        reserved = rng.randrange(512)
-        word = model.pack_vector(y, bundle, bank, modulation, snr, reserved)
+        fill = rng.randrange(256)
+        reserved = rng.randrange(2)
+        word = model.pack_vector(y, bundle, bank, modulation, snr, fill, reserved)
         fields = model.unpack_vector(word)
-        check("round trip", (fields["y"], fields["bundle"], fields["bank"], fields["modulation"],
-                             fields["snr"], fields["reserved"])
-              == (y, bundle, bank, modulation, snr, reserved))
+        check("round trip", (fields["y"], fields["bundle"], fields["bank"], fields["fill"],
+                             fields["modulation"], fields["snr"], fields["reserved"])
+              == (y, bundle, bank, fill, modulation, snr, reserved))
 
         tuser = model.pack_gram_tuser(rng.randrange(8), bundle, bank)
         fields = model.unpack_gram_tuser(tuser)
@@ -221,52 +225,67 @@ def check_stream():
         return [[(rng.randrange(-1500, 1500), rng.randrange(-1500, 1500)) for _ in range(8)]
                 for _ in range(8)]
 
-    first = {1: matrix(), 2: matrix()}
-    other = {3: matrix()}
-    second = {1: matrix()}
+    # Fills 0 to 5 in the order of their last beats; fill 3 has no vector
+    plan = ((0, {1: matrix(), 2: matrix()}), (1, {3: matrix()}), (0, {1: matrix()}),
+            (1, {3: matrix()}), (1, {4: matrix()}), (0, {1: matrix()}))
     gram = []
-    for bank, fill in ((0, first), (1, other), (0, second)):
+    for number, (bank, fill) in enumerate(plan):
         beats = []
         for bundle, values in fill.items():
             beats.extend(model.gram_beats(values, bundle, bank))
-            if fill is first and bundle == 1:
+            if number == 0 and bundle == 1:
                 beats.append((0, model.pack_gram_tuser(0, 55, 0)))
         gram.extend((tdata, tuser, int(n == len(beats) - 1)) for n, (tdata, tuser) in enumerate(beats))
     fills, bad = model.parse_fills(gram)
-    check("stream", [sorted(f) for f in fills[0]] == [[1, 2], [1]] and bad == [8], bad)
+    check("stream", [(f["bank"], sorted(f["bundles"])) for f in fills]
+          == [(0, [1, 2]), (1, [3]), (0, [1]), (1, [3]), (1, [4]), (0, [1])] and bad == [8], bad)
 
-    plan = [(0, 1, 0), (0, 1, 1), (0, 5, 0), (0, 2, 0), (0, 60, 0), (0, 2, 1),
-            (1, 3, 0), (1, 3, 0), (1, 3, 1), (0, 2, 1), (0, 1, 1)]
+    # bank, fill, bundle, tlast
+    plan = [(0, 0, 1, 0), (0, 0, 1, 1), (0, 0, 5, 0), (0, 0, 2, 0), (0, 0, 60, 0), (0, 0, 2, 1),
+            (1, 1, 3, 0), (1, 1, 3, 0), (1, 1, 3, 1),
+            # fill 0 after a vector of fill 1 released its bank; fill 2 named on the wrong bank
+            (0, 0, 2, 0), (1, 2, 1, 0),
+            # one bundle and bank, two fills
+            (0, 2, 1, 0), (0, 5, 1, 1),
+            # fills 4 and 3 after fill 5 was waited for; a number 61 fills back
+            (1, 4, 4, 1), (1, 3, 3, 1), (0, 200, 1, 1)]
     vectors = []
-    for bank, bundle, tlast in plan:
+    for bank, fill, bundle, tlast in plan:
         y = [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(8)]
-        vectors.append((model.pack_vector(y, bundle, bank, [1] * 8, [2] * 8), tlast))
+        vectors.append((model.pack_vector(y, bundle, bank, [1] * 8, [2] * 8, fill), tlast))
     outcomes = model.run_stream(gram, vectors, weights)
 
     discarded = [o["discarded"] for o in outcomes]
     check("stream", discarded == [None, None, "missing_gram", None, "bad_vector", None,
-                                  None, None, None, "missing_gram", None], discarded)
+                                  None, None, None, "missing_gram", "missing_gram",
+                                  None, None, "missing_gram", "missing_gram", "missing_gram"], discarded)
+    stale = [o["stale"] for o in outcomes]
+    check("stream", stale == [False] * 9 + [True, True, False, False, True, True, True], stale)
     used = [o["fill"] for o in outcomes]
-    check("stream", used == [(0, 0), (0, 0), None, (0, 0), None, (0, 0),
-                             (1, 0), (1, 0), (1, 0), None, (0, 1)], used)
+    check("stream", used == [0, 0, None, 0, None, 0, 1, 1, 1, None, None, 2, 5, None, None, None], used)
     pairs = [o["pair"] for o in outcomes]
-    check("stream", pairs == ["A", "B", None, "lone", None, "lone",
-                              "A", "B", "lone", None, "lone"], pairs)
+    check("stream", pairs == ["A", "B", None, "lone", None, "lone", "A", "B", "lone", None, None,
+                              "lone", "lone", None, None, None], pairs)
 
-    last = model.unpack_vector(vectors[10][0])
     tags = [(1, 2)] * 8
-    check("stream", outcomes[10]["estimate"] == model.detect(last["y"], second[1], weights, tags))
-    check("stream", outcomes[10]["estimate"] != model.detect(last["y"], first[1], weights, tags))
-    check("stream", outcomes[1]["estimate"]
-          == model.detect(model.unpack_vector(vectors[1][0])["y"], first[1], weights, tags))
+
+    def estimate_with(index, fill, bundle):
+        return model.detect(model.unpack_vector(vectors[index][0])["y"], plan_fills[fill][bundle], weights, tags)
+
+    plan_fills = [f["bundles"] for f in fills]
+    check("stream", outcomes[1]["estimate"] == estimate_with(1, 0, 1))
+    check("stream", outcomes[11]["estimate"] == estimate_with(11, 2, 1))
+    check("stream", outcomes[12]["estimate"] == estimate_with(12, 5, 1))
+    check("stream", outcomes[12]["estimate"] != estimate_with(12, 0, 1))
     check("stream", model.expected_line(outcomes[4]) == 1 << 252)
     line = model.expected_line(outcomes[1])
     check("stream", line >> 248 == 1 and (line >> 192) & ((1 << 55) - 1)
           == model.result_tuser(vectors[1][0]))
 
-    # No successor for a vector without TLAST, and a bank with no fill left
-    late = model.pack_vector([(0, 0)] * 8, 3, 1, [1] * 8, [2] * 8)
-    for broken in (vectors[:1], vectors + [(late, 1)]):
+    # No successor for a vector without TLAST, and a fill that never comes
+    late = model.pack_vector([(0, 0)] * 8, 3, 1, [1] * 8, [2] * 8, 6)
+    ahead = model.pack_vector([(0, 0)] * 8, 1, 0, [1] * 8, [2] * 8, 100)
+    for broken in (vectors[:1], vectors + [(late, 1)], vectors + [(ahead, 1)]):
         try:
             model.run_stream(gram, broken, weights)
             check("stream", False, "no StreamError")
@@ -325,9 +344,13 @@ def check_sanity():
 #   momentum change as x_prev - x               update, momentum limits
 #   I and Q swapped in pack_slot                packing, round trip, stream
 #   bank bit at 199 in pack_vector              packing, round trip, stream
+#   fill field at bit 200 in pack_vector        packing, round trip, stream
 #   beta read unsigned                          packing, round trip
 #   discarded vector keeps the pending A        stream
-#   bank advanced on every admitted vector      stream
+#   pair key without the fill                   stream
+#   earlier fill's bank kept by a later fill    stream
+#   fill still to come releases no bank         stream
+#   fill window of 256 instead of 128           stream
 #   missing bundle not discarded                stream
 
 def main():

@@ -189,6 +189,7 @@ class Run:
         self.vector_stream = []
         self.intent = []
         self.fill_count = [0, 0]
+        self.fills = []
         self.notes = {}
         self.commit_words = []
         self.held_first = None
@@ -223,11 +224,17 @@ class Run:
                     tdata = model.pack_gram_column(junk, column)
                     self.gram_stream.append((tdata, model.pack_gram_tuser(column, bad_index, bank), 0))
         self.fill_count[bank] += 1
-        return {"bank": bank, "ordinal": self.fill_count[bank] - 1, "bundles": bundles}
+        # Fills are numbered in the order of their last beats from the core
+        # reset at the start of the run (interface specification, section 5.1)
+        fill = {"bank": bank, "number": len(self.fills), "bundles": bundles}
+        self.fills.append(fill)
+        return fill
 
     def vector(self, fill, index, tlast, bank=None, bundle=None, expect=None, y=None):
-        """Append one vector of bundle index for fill. A bundle that the fill
-        lacks gets data from bundle, or stress data."""
+        """Append one vector of bundle index that names fill. A bundle that
+        the fill lacks gets data from bundle, or stress data. With bank set
+        to another bank than the fill's, or a fill whose bank was released,
+        expect must say how the vector ends."""
         bank = fill["bank"] if bank is None else bank
         source = fill["bundles"].get(index) if index < model.BUNDLES else None
         if source is None:
@@ -238,13 +245,14 @@ class Run:
             y = vector_values(self.rng, source)
         modulations = [tag[0] for tag in source.tags]
         snrs = [tag[1] for tag in source.tags]
-        tdata = model.pack_vector(y, index, bank, modulations, snrs, self.rng.randrange(512))
+        # bit 207 is reserved and ignored, so it stays random
+        tdata = model.pack_vector(y, index, bank, modulations, snrs, fill["number"], self.rng.randrange(2))
         self.vector_stream.append((tdata, int(tlast)))
         if expect is None:
             expect = None if index in fill["bundles"] else "missing_gram"
             if index >= model.BUNDLES:
                 expect = "bad_vector"
-        fill_key = None if expect else (fill["bank"], fill["ordinal"])
+        fill_key = None if expect else fill["number"]
         self.intent.append((expect, fill_key))
 
     def random_tags(self):
@@ -359,6 +367,7 @@ def write_run(run):
         ("discarded", discarded),
         ("bad_vector", sum(1 for o in outcomes if o["discarded"] == "bad_vector")),
         ("missing_gram", sum(1 for o in outcomes if o["discarded"] == "missing_gram")),
+        ("stale", sum(1 for o in outcomes if o["stale"])),
         ("pairs", pair_count),
         ("lone", sum(1 for outcome in outcomes if outcome["pair"] == "lone")),
         ("fills", "%d+%d" % tuple(run.fill_count)),
@@ -582,8 +591,12 @@ def build_invalid():
     run.vector(fill1, 21, 1)
     run.random_traffic(fill1, 10)
 
-    # Third run, bank 0 with bundle 21 forgotten
+    # Third run, bank 0 with bundle 21 forgotten. A vector that names the
+    # first fill, which bank 0 no longer holds, and one that names the
+    # second fill on bank 0, where it never was, are stale.
     run.vector(fill2, 21, 0)
+    run.vector(fill0, 21, 0, expect="missing_gram")
+    run.vector(fill1, 1, 1, bank=0, expect="missing_gram")
     run.vector(fill2, 12, 0)
     run.vector(fill2, 12, 1)
     run.vector(fill2, 61, 1, bank=1)
@@ -591,6 +604,86 @@ def build_invalid():
     run.pairs(fill2, 6)
     run.random_traffic(fill2, 8)
     run.close()
+    return run
+
+
+# ==============================================================================
+# Gram slot runs
+# ==============================================================================
+
+# A slot is one fill of one bank and the vectors that name it, in the order
+# of an estimator's slot sequence. The bench offers the fills in order and
+# sends each slot's vectors once its fill is taken, or once the fill stream
+# is held (section 5.1).
+
+def own_fill_check(run):
+    """Every result must differ from the one with the same bundle of any
+    other fill, so that a vector run on another slot's matrices shows. This
+    was seen to fail with every fill of a slot run given the same matrices."""
+    fills, _ = model.parse_fills(run.gram_stream)
+    outcomes = model.run_stream(run.gram_stream, run.vector_stream, run.weights, WIDTH)
+    differ = 0
+    total = 0
+    for outcome, (tdata, _) in zip(outcomes, run.vector_stream):
+        if outcome["discarded"]:
+            continue
+        vector = model.unpack_vector(tdata)
+        tags = list(zip(vector["modulation"], vector["snr"]))
+        for number, fill in enumerate(fills):
+            if number == outcome["fill"] or vector["bundle"] not in fill["bundles"]:
+                continue
+            other = model.detect(vector["y"], fill["bundles"][vector["bundle"]], run.weights, tags, WIDTH)
+            total += 1
+            differ += other != outcome["estimate"]
+    if differ != total or total == 0:
+        raise SystemExit("%s: %d of %d results equal those of another fill" % (run.name, total - differ, total))
+    run.notes["other_fill_differs"] = "%d/%d" % (differ, total)
+
+
+def slot_fills(run, banks, bundles=(1, 2, 3)):
+    return [run.fill(bank, channel_fill_bundles(run, bundles)) for bank in banks]
+
+
+def build_gram_a():
+    # Slots 0 to 3 on banks 0, 1, 0, 1; the vectors of slots 1 to 3 follow
+    # the fills, so the third fill waits until slot 1's vector releases
+    # bank 0, and the fourth until slot 2's releases bank 1.
+    run = Run("gram_a", 1201)
+    slots = slot_fills(run, (0, 1, 0, 1), bundles=(1, 2))
+    run.vector(slots[1], 1, 0)
+    run.vector(slots[1], 1, 1)
+    run.vector(slots[2], 2, 0)
+    run.vector(slots[2], 2, 1)
+    run.vector(slots[3], 2, 1)
+    own_fill_check(run)
+    return run
+
+
+def build_gram_b(name, slot1_vectors):
+    # Six slots on banks 0, 1, 0, 1, 0, 1, each but slot 1 with a pair of
+    # bundle 2; slot 1 has none, or two of bundles its fill lacks.
+    run = Run(name, 1202)
+    slots = slot_fills(run, (0, 1, 0, 1, 0, 1))
+    for number, slot in enumerate(slots):
+        if number == 1:
+            for index in slot1_vectors:
+                run.vector(slot, index, 1)
+            continue
+        run.vector(slot, 2, 0)
+        run.vector(slot, 2, 1)
+    own_fill_check(run)
+    return run
+
+
+def build_gram_variant():
+    # Slots 0, 2 and 3 on banks 0, 0 and 1, slot 1 with neither fill nor
+    # vectors: slot 2's fill waits for bank 0, and slot 3's behind it.
+    run = Run("gram_variant", 1203)
+    slots = slot_fills(run, (0, 0, 1), bundles=(1, 2))
+    for slot in slots:
+        run.vector(slot, 2, 0)
+        run.vector(slot, 2, 1)
+    own_fill_check(run)
     return run
 
 
@@ -797,12 +890,12 @@ def momentum_faults(run):
                 weights = run.weights
             elif fault == "new_word_early":
                 weights = committed
-            bank, ordinal = final[group[0]]["fill"]
+            number = final[group[0]]["fill"]
             ys = []
             words = []
             for index in group:
                 vector = model.unpack_vector(run.vector_stream[index][0])
-                gram = fills[bank][ordinal][vector["bundle"]]
+                gram = fills[number]["bundles"][vector["bundle"]]
                 tags = list(zip(vector["modulation"], vector["snr"]))
                 ys.append(vector["y"])
                 words.append([[weights[(layer,) + tag] for tag in tags] for layer in range(model.LAYERS)])
@@ -871,10 +964,11 @@ def build_momentum():
     labels = sorted(main) + sorted(other)
     indices = dict(zip(labels, run.rng.sample(range(model.BUNDLES), len(labels))))
 
-    # Bank 1 is filled first and bank 0 twice in a row, so the second fill
-    # of bank 0 waits behind the readable bank until the bank 1 pairs run
+    # Bank 0, bank 1, then bank 0 again, in the order of the vectors. The
+    # second fill of bank 0 waits behind the readable bank until the first
+    # vector of bank 1's fill, which names a later fill, releases it.
     fills = {}
-    for name, bank, bundles in (("other", 1, other), ("main", 0, main), ("refill", 0, refill)):
+    for name, bank, bundles in (("main", 0, main), ("other", 1, other), ("refill", 0, refill)):
         fills[name] = run.fill(bank, {indices[label]: bundles[label] for label in sorted(bundles)})
 
     def add(fill_name, label, kind):
@@ -943,6 +1037,10 @@ def build_all():
         build_reset("reset_sweep", 811, 16),
         build_invalid(),
         build_momentum(),
+        build_gram_a(),
+        build_gram_b("gram_b1", ()),
+        build_gram_b("gram_b2", (7, 8)),
+        build_gram_variant(),
     ]
 
 

@@ -67,13 +67,14 @@ def unpack_slot(slot, bits=SAMPLE_BITS):
     return (to_signed(slot, bits), to_signed(slot >> bits, bits))
 
 
-def pack_vector(y, bundle, bank, modulation, snr, reserved=0, tlast=0):
+def pack_vector(y, bundle, bank, modulation, snr, fill=0, reserved=0):
     word = 0
     for k in range(USERS):
         word |= pack_slot(y[k]) << (SLOT_BITS * k)
     word |= (bundle & 0x3F) << 192
     word |= (bank & 1) << 198
-    word |= (reserved & 0x1FF) << 199
+    word |= (fill & 0xFF) << 199
+    word |= (reserved & 1) << 207
     for k in range(USERS):
         word |= (modulation[k] & 3) << (208 + 2 * k)
         word |= (snr[k] & 15) << (224 + 4 * k)
@@ -85,7 +86,8 @@ def unpack_vector(word):
         "y":          [unpack_slot(field(word, SLOT_BITS * k, SLOT_BITS)) for k in range(USERS)],
         "bundle":     field(word, 192, 6),
         "bank":       field(word, 198, 1),
-        "reserved":   field(word, 199, 9),
+        "fill":       field(word, 199, 8),
+        "reserved":   field(word, 207, 1),
         "modulation": [field(word, 208 + 2 * k, 2) for k in range(USERS)],
         "snr":        [field(word, 224 + 4 * k, 4) for k in range(USERS)],
     }
@@ -241,13 +243,19 @@ class StreamError(Exception):
     pass
 
 
-def parse_fills(beats):
-    """Split gram beats (tdata, tuser, tlast) into fills per bank.
+FILL_NUMBERS = 256
+FILL_WINDOW  = 128
 
-    Returns fills[bank] as a list of dicts bundle -> gram, in stream order,
-    and the indices of beats discarded for an invalid bundle.
+
+def parse_fills(beats):
+    """Split gram beats (tdata, tuser, tlast) into fills.
+
+    Returns the fills in the order of their last beats, which is the order
+    in which the block numbers them from 0 (interface specification, section
+    5.1), each a dict with 'bank' and 'bundles' (bundle -> gram), and the
+    indices of beats discarded for an invalid bundle.
     """
-    fills = ([], [])
+    fills = []
     discarded = []
     current = None
     current_bank = None
@@ -286,7 +294,7 @@ def parse_fills(beats):
         if tlast:
             if partial is not None:
                 raise StreamError("beat %d: fill ends inside a bundle" % index)
-            fills[current_bank].append(current)
+            fills.append({"bank": current_bank, "bundles": current})
             current = None
     if current is not None or partial is not None:
         raise StreamError("gram stream ends inside a fill")
@@ -300,43 +308,99 @@ def _next_column(gram):
     return USERS
 
 
+class GramBanks:
+    """Bank states of section 5.1, driven by the head vectors in stream order.
+
+    Fills are indexed from 0 in the order of their last beats; the block
+    numbers fill i as i mod 256. held[b] is the fill that bank b holds
+    readable, or None. Between head vectors every fill whose bank is not
+    readable completes, which is as far as the fill stream can get; the
+    outcome of a source that keeps to section 5.1 does not depend on how far
+    the fill stream is when a vector reaches the head.
+    """
+
+    def __init__(self, fills):
+        self.fills = fills
+        self.completed = 0
+        self.held = [None, None]
+
+    def advance(self):
+        while self.completed < len(self.fills):
+            bank = self.fills[self.completed]["bank"]
+            if self.held[bank] is not None:
+                return
+            self.held[bank] = self.completed
+            self.completed += 1
+
+    def resolve(self, number):
+        """Fill index that the number names, and whether it is completed:
+        completed when (N - 1 - f) mod 256 is below 128."""
+        age = (self.completed - 1 - number) % FILL_NUMBERS
+        if age < FILL_WINDOW:
+            return self.completed - 1 - age, True
+        return self.completed + (number - self.completed) % FILL_NUMBERS, False
+
+    def release_earlier(self, number):
+        # a readable bank whose number is 1 to 127 behind the head's
+        for bank in range(2):
+            held = self.held[bank]
+            if held is not None and 1 <= (number - held) % FILL_NUMBERS < FILL_WINDOW:
+                self.held[bank] = None
+
+    def head(self, index, number, bank):
+        """Fill index that a head vector of the bank runs with, or None
+        when it is discarded as stale; raises StreamError when it would
+        wait for ever."""
+        self.advance()
+        wanted, completed = self.resolve(number)
+        while not completed:
+            # still to come: every readable bank is released
+            before = self.completed
+            self.held = [None, None]
+            self.advance()
+            if self.completed > wanted:
+                completed = True
+            elif self.completed == before:
+                raise StreamError("vector %d waits for fill %d, which never comes" % (index, wanted))
+        self.release_earlier(number)
+        if self.held[bank] == wanted:
+            return wanted
+        return None
+
+
 def run_stream(gram_stream, vector_stream, weights, width=8, momentum=False):
-    """Expected outcome of every vector of one run.
+    """Expected outcome of every vector of one run from a core reset.
 
     gram_stream holds (tdata, tuser, tlast) beats and vector_stream
     (tdata, tlast) beats. Returns one dict per vector with 'discarded'
-    (None, 'bad_vector' or 'missing_gram'), 'fill' (bank, index),
-    'estimate', 'tdata', 'tuser', 'tlast' and 'pair' ('A', 'B' or 'lone').
+    (None, 'bad_vector' or 'missing_gram'), 'stale' (discarded because its
+    bank does not hold its completed fill), 'fill' (index of the fill that
+    it runs with), 'estimate', 'tdata', 'tuser', 'tlast' and 'pair' ('A',
+    'B' or 'lone').
     """
     fills, _ = parse_fills(gram_stream)
+    banks = GramBanks(fills)
 
-    # A bank moves to its next fill when a pair of the other bank is
-    # admitted after pairs of this bank. Discarded vectors are never
-    # admitted, so they do not end a run.
-    current = [0, 0]
-    last_bank = None
+    # Vectors reach the head in stream order; one discarded on arrival
+    # never does.
     outcomes = []
     for index, (tdata, tlast) in enumerate(vector_stream):
         vector = unpack_vector(tdata)
-        outcome = {"discarded": None, "fill": None, "estimate": None,
+        outcome = {"discarded": None, "stale": False, "fill": None, "estimate": None,
                    "tdata": 0, "tuser": 0, "tlast": tlast, "pair": None}
-        bank = vector["bank"]
         if vector["bundle"] >= BUNDLES:
             outcome["discarded"] = "bad_vector"
         else:
-            if current[bank] >= len(fills[bank]):
-                raise StreamError("vector %d waits for a fill of bank %d that never comes"
-                                  % (index, bank))
-            fill = fills[bank][current[bank]]
-            if vector["bundle"] not in fill:
+            used = banks.head(index, vector["fill"], vector["bank"])
+            if used is None:
+                outcome["discarded"] = "missing_gram"
+                outcome["stale"] = True
+            elif vector["bundle"] not in fills[used]["bundles"]:
                 outcome["discarded"] = "missing_gram"
             else:
-                if last_bank is not None and last_bank != bank:
-                    current[last_bank] += 1
-                last_bank = bank
-                outcome["fill"] = (bank, current[bank])
+                outcome["fill"] = used
                 tags = list(zip(vector["modulation"], vector["snr"]))
-                estimate = detect(vector["y"], fill[vector["bundle"]], weights, tags,
+                estimate = detect(vector["y"], fills[used]["bundles"][vector["bundle"]], weights, tags,
                                   width, momentum)
                 outcome["estimate"] = estimate
                 outcome["tdata"] = pack_result(estimate, width)
@@ -347,6 +411,12 @@ def run_stream(gram_stream, vector_stream, weights, width=8, momentum=False):
     return outcomes
 
 
+def pair_key(tdata):
+    """Bundle, bank and fill: a pair is two consecutive vectors that agree
+    in all three (section 4.1)."""
+    return field(tdata, 192, 15)
+
+
 def _mark_pairs(vector_stream, outcomes):
     pending = None
     for index, (tdata, tlast) in enumerate(vector_stream):
@@ -355,9 +425,9 @@ def _mark_pairs(vector_stream, outcomes):
                 outcomes[pending]["pair"] = "lone"
                 pending = None
             continue
-        key = field(tdata, 192, 7)
+        key = pair_key(tdata)
         if pending is not None:
-            if field(vector_stream[pending][0], 192, 7) == key:
+            if pair_key(vector_stream[pending][0]) == key:
                 outcomes[pending]["pair"] = "A"
                 outcomes[index]["pair"] = "B"
                 pending = None
