@@ -119,11 +119,16 @@ Findings R1 to R10 are from the first review and S1 to S4 from the second.
        is admitted with the previous slot's matrix, or a refill overwrites
        the matrix of vectors still waiting in the vector buffer.
      - high
-     - Each bank has a state (fillable, filling, readable). A fill makes it
-       readable at TLAST; a pair of the other bank makes it fillable.
-       Vectors wait for a readable bank and fills for a fillable one.
+     - Each bank has a state (fillable, filling, readable). Fills are
+       numbered in the order of their last beats, a readable bank keeps its
+       fill's number, and every vector names the fill that holds its
+       matrices. A head vector whose fill is still to come releases the
+       readable banks and waits; one whose fill is completed runs if its
+       bank holds it and is discarded with ``missing_gram`` if not. Fills
+       wait for a fillable bank (interface specification, section 5.1).
      - Bench run ``banks`` (third run of bank 0 uses its second fill with
-       different matrices); bench run ``invalid`` (missing bundle).
+       different matrices); bench run ``invalid`` (missing bundle, stale
+       vectors); the slot cases of section 8 (findings L1 and L2).
    * - S2
      - An asynchronously asserted reset forces READY and VALID low in
        mid-cycle, which neighbours that are still running sample as they
@@ -139,15 +144,21 @@ Findings R1 to R10 are from the first review and S1 to S4 from the second.
        at the core rate against its constraint when held open), so no reset
        length clears the AXI4-Lite registers, and stale requests survive.
      - high
-     - While the joint reset is in force the clock gate is held open, so
-       ``axil_clk`` runs at the core rate. The AXI4-Lite registers then take
-       the joint reset from a ``core_clk`` register, a path timed at one
-       ``core_clk`` period, and hold their reset values, so no longer path
-       is exercised at that rate. The divider then restarts with a fixed
-       phase. A one-cycle reset pulse of
-       the divider was not taken, because from an unknown start state a
-       pulse cannot be formed in synchronous logic.
-     - Bench run ``joint_reset``; the four-state simulation after reset.
+     - The divider runs on for four edges after the joint reset begins, so
+       the AXI4-Lite registers enter reset on an ``axil_clk`` edge and their
+       outputs are low for a whole ``axil_clk`` cycle. The clock gate is
+       then held open, so ``axil_clk`` runs at the core rate and clears
+       them, until four edges after the joint reset ends. The registers
+       take the joint reset and its four-stage delay line, paths timed at
+       one ``core_clk`` period, so they stay in reset through every edge at
+       the core rate, and every edge at which they act or at which a master
+       samples an output that they changed is a whole ``axil_clk`` period
+       after the one before. The divider then restarts with a fixed phase.
+       A one-cycle reset pulse of the divider was not taken, because from
+       an unknown start state a pulse cannot be formed in synchronous
+       logic.
+     - Bench runs ``joint_reset``, ``axil_exit`` and ``axil_entry``
+       (findings L3 and L4); the four-state simulation after reset.
    * - S4
      - The scan clock multiplexer gives a rising edge when ``scan_en`` rises
        while ``scan_clk`` is high, so some flip-flops capture again while
@@ -672,3 +683,67 @@ each fix was built.
 Checked without a fault: the abstract stays identical (written with
 occupied layers bloated, not from the cells); the SLVT share; the spare
 share; hold does not depend on the fast grade's period.
+
+8 Gram fill numbers and the joint reset
+=======================================
+
+Two faults of the RTL that every revision shared were found after release
+1.6 and repaired in release 1.7 (run r70). They are listed below with the
+repair and its cover. Each test failed on the RTL before the repair and
+passes after it.
+
+.. list-table:: Release 1.7 findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A bank was released only by a pair of the other bank admitted
+       after a pair of its own. A vector stream that starts on the bank
+       filled second (a first slot without users) ran the next bank 0
+       pair with slot 0's matrices, and the last vector then waited for
+       good: ``s_gram_tready`` stayed low and no sticky bit was set.
+     - high
+     - Fill numbers (interface specification, section 5.1; design
+       specification, section 4.2): the vector names its fill, and a head
+       vector whose fill is still to come releases every readable bank.
+     - Bench run ``gram_a``: four fills, bank 1 pair first, every vector
+       answered with its own slot's matrices.
+   * - L2
+     - A slot with no vectors, or only discarded ones, between two others
+       left its bank readable, so every later slot ran with its bank's
+       previous fill and nothing reported it.
+     - high
+     - As L1; a vector whose completed fill its bank no longer holds is
+       discarded with ``missing_gram`` rather than run on another slot's
+       matrices.
+     - Bench runs ``gram_b`` (six slots, slot 1 with no vector and with two
+       discarded ones) and ``gram_variant`` (two fills of bank 0 in a row);
+       bench run ``invalid`` (stale vectors).
+   * - L3
+     - After a joint reset the AXI4-Lite registers left reset while the
+       gate still gave ``axil_clk`` edges one ``core_clk`` period apart,
+       so a write offered in the first cycle after the reset was taken
+       with 941 ps for a path timed at 1882 ps.
+     - high
+     - The registers take the joint reset and a four-stage delay line of
+       it, and stay in reset through the last edge at the core rate
+       (design specification, section 5.2; interface specification,
+       section 8.2).
+     - Bench run ``axil_exit``: pins together and ``axil_rst_n`` first, a
+       write offered in the first cycle after the reset and during it,
+       with a monitor of every ``axil_clk`` edge at which the slave acts.
+   * - L4
+     - On entry into a joint reset the registers dropped RVALID, READY and
+       BVALID on an edge that the open gate followed one ``core_clk``
+       period later, where a master samples them.
+     - high
+     - The gate opens only from the fifth edge after the joint reset
+       begins, after the registers have entered reset on an edge of the
+       running divider.
+     - Bench run ``axil_entry``: a read answered and held, then both pins
+       together and ``core_rst_n`` first.

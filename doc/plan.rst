@@ -614,13 +614,22 @@ README's open items.
   square, 631 of 23,437 in metal fix 1 and 658 of 25,249 in the
   wide-memory derivative (release 1.6 build). The proof that CI runs
   on the placed netlist treats unknown values as don't-care.
-- Mutants. Three control mutants survive in each revision, all in the
-  sequencer's load control (92, 96 and 109 of the base draw, 110 in fix 1
-  and the final revision, 92, 97 and 111 of the wide-memory derivative's
-  draw, 92, 96 and 110 of the square's), within the bars, and none is
-  proved equivalent (runs/bench_mutants.rst). In the final revision a
+- Mutants. In the release 1.7 draws one or two control mutants survive in
+  each revision, in the sequencer's load control (96 and 111 of the base
+  draw, 96 in the final revision, metal fix 1 and the fast grade, 97 in the
+  wide-memory derivative), within the bars, and none is proved equivalent
+  (runs/bench_mutants.rst). Mutant 15 of the base and metal fix 1 (the
+  read-back clock gate's scan enable inverted) survives too; the
+  equivalence checker found a difference at ``s_axil_rdata[1]`` after a
+  joint reset that no bench test yet reproduces (run r70, section 3). In the final revision a
   change of the momentum layer condition from layer 2 to layer 1 would also
   survive, since layer 0 writes zeros (design review, finding F9).
+- Fill numbers. No bench case wraps the fill number past 255 or reaches
+  the 128-fill window, which the reference model's self-check covers; no
+  case has a core reset while a vector waits for a fill still to come; the
+  renumbering after a core reset is exercised with single-fill cases only;
+  and the AXI4-Lite monitor sees the ports, not the registers'
+  own edges (runs/fill_number_bench.rst).
 - Bounded wait. A discard during a wait, a core reset during a wait and
   bank 1 are not in the bench's cases. Four hand-made changes of the wait
   logic pass the bench and are taken as unable to change an output by
@@ -1907,3 +1916,26 @@ with its make variables; ``make signoff`` rebuilds all six. Their ECO
 stage writes ``10_eco_func`` (functional session), ``10_eco`` (shift
 session, the database of the hand-off) and ``10_eco_func_hold.txt`` (the
 functional slacks at the end, which the make target prints).
+
+17 Gram fill numbers and the joint reset
+========================================
+
+Release 1.7 repairs two faults of the RTL that every revision shared and
+lays all six revisions out again (design review, section 8; run r70).
+
+17.1 Change
+-----------
+
+Each vector names the Gram fill that holds its matrices, and the bank
+states follow the fill numbers (interface specification, section 5.1;
+section 4.2 above). The AXI4-Lite registers stay in reset through every
+``axil_clk`` edge at the ``core_clk`` rate around a joint reset, and the
+gate opens only after they have entered reset on an edge of the running
+divider (interface specification, section 8.2; section 5.2 above). The
+ports, the floorplans, the constraints and the flow of every revision are
+release 1.6's, but for the square's M5 adjustment in global routing
+(section 15.6 and run r70, section 4) and the metal fix 1 patch method
+(section 12.2).
+
+17.2 Results
+------------

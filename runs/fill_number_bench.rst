@@ -213,12 +213,19 @@ wide           14/14   16/16  100/100   30 of 30        19 of 20              97
 Coverage is lines and branches in percent. Survivor 96 is ``admit`` stuck
 at 1 as the enable of ``load_bundle``, and survivor 111 the core reset
 stuck inactive for ``load_valid``: both are the survivors 96 and 109 of
-"Bench: first mutant and coverage run", section 5, under new numbers, which the target
-``mutant-proofs`` proved equivalent on the RTL before this change; it was
-not run again on this RTL. Survivor 15 inverts the scan enable of
+"Bench: first mutant and coverage run", section 5, under new numbers. The
+target ``mutant-proofs`` did not prove them equivalent there, and on this
+RTL its proofs at all macro pins found the same differences at the Gram
+macro pins (92 and 96 at frames 24 and 28, as before); they stay listed as
+survivors. Survivor 15 inverts the scan enable of
 the weight store's read-back clock gate, so the read-back register takes
 the macro's output in every cycle. The register interface takes it at the
 next ``axil_clk`` edge after the read-back, and the update unit reads one
 macro in 16 consecutive cycles and then leaves it for 16, so the value
 taken does not change. A burst of 144 read-backs during back-to-back
-pairs did not catch it and was not kept; it stands as a survivor.
+pairs did not catch it and was not kept. The equivalence checker, run on a
+copy of the RTL with that change and every macro pin compared, found a
+difference at ``s_axil_rdata[1]`` 52 cycles after a joint reset with no
+read-back pending, so the reasoning above does not cover every order of
+accesses; the trace was not made into a bench test, and the mutant stands
+as a survivor.

@@ -69,3 +69,4 @@ r66_clean_fix1,signoff,24.2,0.0,10.0,not taken,0,5629.9,35967,8.3,same make sign
 r67_clean_fast,signoff,35.6,0.0,5.2,0,0,6054.2,38073,12.4,same make signoff; recovered fast grade: 1232 hold buffers (release 1.5: 2428); SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base
 r68_clean_wide,signoff,37.7,0.0,5.3,3 gcell edges over adjusted capacity by 1 track each (release 1.5: 1),0,5944.9,37171,8.0,same make signoff; recovered wide-memory derivative: 1293 hold buffers (release 1.5: 2415); hold FF shift +6.6; SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base but for rows macros keep-outs grid
 r69_clean_square,signoff,38.4,0.0,6.5,0,0,5878.6,36499,7.9,same make signoff; recovered square: 834 hold buffers (release 1.5: 1973); leakage 0.029 uW above release 1.5; SIGNOFF PASS with release bars (30 checks); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 156.2 minutes
+r70_fill_numbers,eco,30.9,0.0,8.2,1 gcell edge over adjusted capacity by 1 track (final; fast and wide alike; base and square none),0,not taken,not taken,not taken,Gram fill numbers and the joint reset repaired in every revision; all six laid out again (figures of the final revision at the ECO stage); metal fix 1 patch on the new base: trials F1 to F8 from -115.3 to +9.8 ps stage setup (rewired early input of the changed D logic; per-cluster taps; changes judged on two simulations); square M5 held back 20% (global route now without overflow)
