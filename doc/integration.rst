@@ -830,3 +830,31 @@ input ports, where sign-off's extraction gives the port buffers a lighter
 load (run r63, section 4). A flat chip analysis, which may read a few ps
 less than the block alone (section 7.5), should be run on these views
 before the chip takes one of the four revisions.
+
+17 Release 1.7
+==============
+
+Release 1.7 repairs the Gram bank release and the AXI4-Lite logic around a
+joint reset in every revision and lays all six out again (design
+specification, section 17; run r70). For the chip:
+
+- The vector word changes. Bits [206:199] carry the number of the Gram
+  fill that holds the vector's matrices, and the estimator numbers its
+  fills modulo 256 in the order of their last beats, from 0 after each core
+  reset (interface specification, sections 3.2 and 5.1). A source that
+  leaves these bits at 0 has every vector run with the first fill's
+  matrices or discarded with ``missing_gram``, and the first fill's bank is
+  never released. Bit 207 stays reserved.
+- The first AXI4-Lite access after a joint reset is accepted at the tenth
+  ``core_clk`` edge after both pins rise, four cycles later than in
+  release 1.6, and ``axil_phase`` stays high for four more cycles
+  (section 4; interface specification, section 8.2). A boot sequence that
+  waits for READY needs no change; one that counts cycles does.
+- Unchanged: the ports, the die, the pins with their layers and order, the
+  macros and keep-outs and the supply pins of every revision
+  (release build records, Release 1.7 sign-off, section 3).
+- Changed in all six: the GDS, the netlist, the SPEF, the Liberty views'
+  timing values and the hand-off SDC's port delays. The chip must be timed
+  again with release 1.7's views of the revision it takes. Hold inside the
+  wide derivative at FF is +4.4 ps, below the block margin of +5 ps, on a
+  Gram macro's write data pin (design specification, section 17.2).

@@ -559,7 +559,7 @@ every configuration to the release bars in the same pass.
 
 The layout pictures are drawn from a routed DEF by ``make layout-picture``
 and the unit pictures by ``make unit-picture``. The README's picture is the
-final revision of the release 1.6 build (run r65), drawn with
+final revision of the release 1.7 build (run r72), drawn with
 ``FLOW=build/final/flow LAYOUT_PNG=doc/layout_final.png PICTURE_WIDTH=600``.
 
 10.2 Test command
@@ -609,10 +609,10 @@ The checks leave the points below open. Each is also listed in the
 README's open items.
 
 - Equivalence. Sign-off's RTL check settles some compare points by random
-  simulation only: 632 of 23,419 in the base revision, 656 of 24,750 in the
-  final revision, 656 of 24,747 in the fast grade, 655 of 24,747 in the
-  square, 631 of 23,437 in metal fix 1 and 658 of 25,249 in the
-  wide-memory derivative (release 1.6 build). The proof that CI runs
+  simulation only: 633 of 23,619 in the base revision, 657 of 24,941 in the
+  final revision, 654 of 24,943 in the fast grade, 656 of 24,944 in the
+  square, 632 of 23,636 in metal fix 1 and 655 of 25,447 in the
+  wide-memory derivative (release 1.7 build). The proof that CI runs
   on the placed netlist treats unknown values as don't-care.
 - Mutants. In the release 1.7 draws one or two control mutants survive in
   each revision, in the sequencer's load control (96 and 111 of the base
@@ -1939,3 +1939,31 @@ release 1.6's, but for the square's M5 adjustment in global routing
 
 17.2 Results
 ------------
+
+The release 1.7 build (runs r71 to r76) signed the six revisions off with
+the release bars. Their sign-off figures against release 1.6's (runs r64
+to r69) are listed below.
+
+=============================  ===============  ===============  ===============  ===============  ===============  ===============
+Figure, release 1.6 / 1.7      Base             Final            Fix 1            Fast             Wide             Square
+=============================  ===============  ===============  ===============  ===============  ===============  ===============
+Setup, SS (ps)                 +37.3 / +38.2    +31.7 / +35.3    +24.2 / +12.6    +35.6 / +35.3    +37.7 / +38.1    +38.4 / +33.0
+Hold, FF, func (ps)            +10.0 / +7.8     +5.4 / +5.7      +10.0 / +7.5     +5.2 / +5.8      +5.3 / +4.4      +7.0 / +5.2
+Synthesized cells              29,839 / 29,337  31,402 / 31,651  29,407 / 29,266  32,646 / 32,875  31,755 / 32,333  31,402 / 31,651
+Placed cells                   35,967 / 35,040  36,537 / 36,876  35,967 / 35,040  38,073 / 37,967  37,171 / 37,489  36,499 / 37,037
+Cell area (um2)                5,629.9 /        5,872.8 /        5,629.9 /        6,054.2 /        5,944.9 /        5,878.6 /
+                               5,590.5          5,919.0          5,590.5          6,051.5          6,004.2          5,946.1
+Workload power, TT (mW)        61.42 / 61.36    62.11 / 62.32    61.42 / 61.36    71.05 / 71.05    60.99 / 61.10    62.08 / 62.35
+=============================  ===============  ===============  ===============  ===============  ===============  ===============
+
+Two targets of the project are missed. The wide derivative's hold at FF is
++4.4 ps against the block margin of +5 ps (sign-off's bar of 0 passes):
+the worst path runs from ``u_gram_store.even_data[4]`` to a write data
+pin of a Gram macro, whose view asks 50 ps of hold, and the flow, which
+repairs to 8 ps on its own extraction, reads it higher than sign-off does.
+The global routes of the final revision, the fast grade and the wide
+derivative end with one gcell edge one track over its adjusted capacity,
+with free tracks; detailed routing left no violation (run r70, section 4).
+Metal fix 1's setup fell from +24.2 to +12.6 ps: its patch now has 73
+spares on the new base, and the bounded wait's counter reaches clusters up
+to 69 um apart (run r70, section 5).

@@ -9,7 +9,7 @@ Mullion-MDET release history
 1 Releases
 ==========
 
-The block has been released six times. Each release is one commit of this
+The block has been released seven times. Each release is one commit of this
 repository, which records its runs, and each was rebuilt from a clean clone
 of an earlier commit with the same layout inputs by ``make signoff``. The
 commits after the clean build change documents, run records and checks
@@ -29,13 +29,16 @@ Release  Commit       Clean build  Runs        Revisions added or changed
 1.5      ``534ac27``  ``eb05300``  r50 to r60  square-outline derivative
 1.6      ``36d65b4``  ``08e97bb``  r61 to r69  final, fast, wide and square: hold padding
                                                and flip-flop thresholds recovered
+1.7      ``@@REL@@``  ``8bd7eae``  r70 to r76  all six: Gram fill numbers and the
+                                               AXI4-Lite reset repaired, laid out again
 =======  ===========  ===========  ==========  ===========================================
 
 The runs of each release build are recorded in the release build records
 (runs/release.rst), one part per release, and every run in the run table
 (runs/runs.csv). From release 1.3 to 1.5, each release build rebuilt the
 layouts of the release before it byte for byte; release 1.6 rebuilt the
-base's and metal fix 1's so and laid the other four out again by design.
+base's and metal fix 1's so and laid the other four out again by design,
+and release 1.7 laid all six out again after a change of the RTL.
 From release 1.2 on, ``make release-compare`` has found the base and final
 revisions (from release 1.6, all six) identical to the earlier release's in
 die, core, pins, macros, keep-outs, supply shapes, abstract, timing view
@@ -450,3 +453,33 @@ capacity against 1, and the square's leakage is 0.029 uW above release
 
 Against release 1.5 the duplicate finder listed no repeated code that the
 recovery added.
+
+9 Release 1.7
+=============
+
+Release 1.7 repairs two faults of the RTL that all six revisions shared:
+the Gram bank release, which followed the order of admitted pairs and lost
+the slot's matrices or stopped both input streams on legal input, and the
+AXI4-Lite logic, which acted on ``axil_clk`` edges one ``core_clk`` period
+apart around a joint reset (design review, section 8; run r70). Vectors
+now name their Gram fill, and the AXI4-Lite registers stay in reset through
+the divider's fast edges. The testbench, its cases and the reference model
+follow the new specification (runs/fill_number_bench.rst). All six
+revisions were laid out again with release 1.6's flow, but for the
+square's M5 adjustment in global routing and a new metal fix 1 patch
+method on the new base (design specification, sections 12.2 and 17).
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in a
+clean clone of ``8bd7eae`` rebuilt the six revisions (runs r71 to r76)
+with every sign-off under the release bars
+(runs/signoff_excerpt_1_7.txt), and @@BUILD@@. ``make release-compare``
+against release 1.6's layouts rebuilt from ``36d65b4`` @@COMPARE@@
+(release build records, Release 1.7 sign-off, section 3). Release 1.7 is
+rebuilt by ``git worktree add ../mdet-1.7 @@REL@@`` and ``make signoff
+THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in that worktree.
+
+The six revisions are compared with release 1.6 in the design
+specification, section 17.2. Setup rose in four revisions and fell in metal
+fix 1 (+24.2 to +12.6 ps, its patch now 73 spares) and the square (+38.4 to
++33.0 ps); hold at FF is +4.4 to +7.8 ps, the wide derivative's +4.4 ps
+below the block margin of +5 ps.
+

@@ -1,7 +1,84 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
    ==============================================================================
+
+======================
+Release 1.7 sign-off
+======================
+
+1. Record runs
+==============
+
+Release 1.7 changed the RTL of every revision and laid all six out again
+(run r70). The sign-off record (runs/signoff.csv) still held release 1.5's
+figures for four revisions and release 1.6's for the base and fix 1. A
+first release build with ``--record`` was refused by sign-off ("CI and
+releases compare figures with the record; write it in a run of your own"),
+and a second, without it, failed the base's record check (15 of 16
+figures within tolerance; the base's wire length is 2.7% above release
+1.6's). Sign-off cannot record in a release run, so each
+configuration was run on its own with ``--record --only
+bench,size,placement,routing,slack,exceptions,constrained,power`` on the
+layouts of this commit's build, in six clones side by side, and the rows of
+runs/signoff.csv were renewed from them (commit ``4b84977``). The release
+build then laid out the same layouts byte for byte (routed DEFs compared)
+and read the same figures.
+
+2. Clean rebuild with the release bars
+======================================
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` ran in
+a fresh clone of commit ``8bd7eae``, placed beside the locked files, with
+an empty build folder (runs r71 base, r72 final, r73 metal fix 1, r74 fast
+grade, r75 wide-memory derivative, r76 square). It synthesized and laid
+out the base and final revisions, the fast grade and both derivatives to
+GDS, made metal fix 1 on the base's routed database, ran the six sign-off
+configurations with the release bars (record and lock included), every own
+check of each revision, the hand-off of all six, the layout comparisons and
+the layer comparison of fix 1's GDS. The target @@EXIT@@; a CI run of
+``8bd7eae`` shared the machine's other cores for its first 15 minutes.
+
+The results are listed below.
+
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Item                                   Base (r71)   Final (r72)  Fix 1 (r73)  Fast (r74)   Wide (r75)   Square (r76)
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+sign-off with the release bars         PASS, 29     PASS, 30     PASS, 30     PASS, 30     PASS, 30     PASS, 30
+setup SS, hold FF (ps)                 +38.2,       +35.3,       +12.6,       +35.3,       +38.1,       +33.0,
+                                       +7.8         +5.7         +7.5         +5.8         +4.4         +5.2
+clock report SS, TT, FF                pass         pass         pass         pass         pass         pass
+SLVT share                             10.2%        10.1%        10.2%        17.1%        7.1%         8.8%
+scan shift, 16 chains                  pass         pass         pass         pass         pass         pass
+four-state reset check                 pass         pass         pass         pass         pass         pass
+floorplan check                        50.3%        53.8%        50.3%        55.2%        54.1%        54.4%
+spare check and its failing case       pass, fails  pass, fails  not run      pass, fails  pass, fails  pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6       6 of 6       6 of 6       6 of 6       6 of 6       6 of 6
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Fix 1's GDS was the same as the base's below M1. Every check line of the
+six sign-off runs is in runs/signoff_excerpt_1_7.txt.
+
+3. Against release 1.6
+======================
+
+Release 1.6's layouts and views were rebuilt from its release commit
+(``36d65b4``) at 8 threads in a run folder outside the repository, with
+its own layout targets and the views of its hand-off target; its whole
+sign-off was not run again, so each hand-off stopped at the copy of
+sign-off's extraction, after the views. ``make release-compare
+RELEASE_BUILD=`` that folder, run in the release build's clone, compared
+each of the six revisions with release 1.6's:
+
+@@COMPARE@@
+
+4. The release commit
+=====================
+
+Release 1.7 is the commit that records these runs. The clean rebuild ran
+at ``8bd7eae``; later commits change documents, run records, generated
+records of the build and the layout picture, none of which is an input of
+a layout stage.
 
 ======================
 Release 1.6 sign-off

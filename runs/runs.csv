@@ -70,3 +70,9 @@ r67_clean_fast,signoff,35.6,0.0,5.2,0,0,6054.2,38073,12.4,same make signoff; rec
 r68_clean_wide,signoff,37.7,0.0,5.3,3 gcell edges over adjusted capacity by 1 track each (release 1.5: 1),0,5944.9,37171,8.0,same make signoff; recovered wide-memory derivative: 1293 hold buffers (release 1.5: 2415); hold FF shift +6.6; SIGNOFF PASS with release bars (30 checks); own checks pass; identical to the base but for rows macros keep-outs grid
 r69_clean_square,signoff,38.4,0.0,6.5,0,0,5878.6,36499,7.9,same make signoff; recovered square: 834 hold buffers (release 1.5: 1973); leakage 0.029 uW above release 1.5; SIGNOFF PASS with release bars (30 checks); own checks pass; views and six hand-off SDC checks pass; identical to the final revision but for outline pin places rows macros keep-outs grid; target exited 0 after 156.2 minutes
 r70_fill_numbers,eco,30.9,0.0,8.2,1 gcell edge over adjusted capacity by 1 track (final; fast and wide alike; base and square none),0,not taken,not taken,not taken,Gram fill numbers and the joint reset repaired in every revision; all six laid out again (figures of the final revision at the ECO stage); metal fix 1 patch on the new base: trials F1 to F8 from -115.3 to +9.8 ps stage setup (rewired early input of the changed D logic; per-cluster taps; changes judged on two simulations); square M5 held back 20% (global route now without overflow)
+r71_clean_base,signoff,38.2,0.0,7.8,0,0,5590.5,35040,10.2,make signoff --release in a clean clone of 8bd7eae; base laid out again with fill numbers and the joint-reset repair; SIGNOFF PASS with release bars
+r72_clean_final,signoff,35.3,0.0,5.7,1 gcell edge over adjusted capacity by 1 track,0,5919.0,36876,10.1,make signoff --release in a clean clone of 8bd7eae; final revision laid out again with fill numbers and the joint-reset repair; SIGNOFF PASS with release bars
+r73_clean_fix1,signoff,12.6,0.0,7.5,not taken,0,5590.5,35040,10.2,make signoff --release in a clean clone of 8bd7eae; metal fix 1 remade on the new base by the patch of run r70; SIGNOFF PASS with release bars
+r74_clean_fast,signoff,35.3,0.0,5.8,1 gcell edge over adjusted capacity by 1 track,0,6051.5,37967,17.1,make signoff --release in a clean clone of 8bd7eae; fast grade laid out again with fill numbers and the joint-reset repair; SIGNOFF PASS with release bars
+r75_clean_wide,signoff,38.1,0.0,4.4,1 gcell edge over adjusted capacity by 1 track,0,6004.2,37489,7.1,make signoff --release in a clean clone of 8bd7eae; wide-memory derivative laid out again with fill numbers and the joint-reset repair; SIGNOFF PASS with release bars
+r76_clean_square,signoff,33.0,0.0,5.2,0,0,5946.1,37037,8.8,make signoff --release in a clean clone of 8bd7eae; square-outline derivative laid out again with fill numbers and the joint-reset repair; SIGNOFF PASS with release bars
