@@ -55,7 +55,7 @@ beside the locked limits of the project:
 ``make release-compare RELEASE_BUILD=../mdet-1.4/build`` in a checkout of a
 later release then compares each revision that the earlier release has
 with that release's (the base and final revisions alone before
-release 1.6). The release builds of this history took 70 to 151 minutes on 8
+release 1.6). The release builds of this history took 70 to 187 minutes on 8
 pinned threads. Each section below gives its release's own command. Note
 that sign-off's lock check compares a release's copy of the limits with the
 locked limits beside the worktree, and the limits were synced again in
@@ -471,8 +471,10 @@ method on the new base (design specification, sections 12.2 and 17).
 ``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in a
 clean clone of ``8bd7eae`` rebuilt the six revisions (runs r71 to r76)
 with every sign-off under the release bars
-(runs/signoff_excerpt_1_7.txt), and @@BUILD@@. ``make release-compare``
-against release 1.6's layouts rebuilt from ``36d65b4`` @@COMPARE@@
+(runs/signoff_excerpt_1_7.txt), and exited 0 after 187.1 minutes. ``make release-compare``
+against release 1.6's layouts rebuilt from ``36d65b4`` found all six
+revisions identical in die, pins, macros, keep-outs, supply shapes,
+abstract, view interfaces and GDS outline
 (release build records, Release 1.7 sign-off, section 3). Release 1.7 is
 rebuilt by ``git worktree add ../mdet-1.7 @@REL@@`` and ``make signoff
 THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in that worktree.

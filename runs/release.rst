@@ -36,8 +36,10 @@ out the base and final revisions, the fast grade and both derivatives to
 GDS, made metal fix 1 on the base's routed database, ran the six sign-off
 configurations with the release bars (record and lock included), every own
 check of each revision, the hand-off of all six, the layout comparisons and
-the layer comparison of fix 1's GDS. The target @@EXIT@@; a CI run of
-``8bd7eae`` shared the machine's other cores for its first 15 minutes.
+the layer comparison of fix 1's GDS. The target exited 0 ("signoff: six revisions signed off") after 187.1
+minutes; a CI run of ``8bd7eae`` shared the machine's other cores in its
+first 15 minutes, and another CI run and release 1.6's views in its last
+30.
 
 The results are listed below.
 
@@ -70,7 +72,23 @@ sign-off's extraction, after the views. ``make release-compare
 RELEASE_BUILD=`` that folder, run in the release build's clone, compared
 each of the six revisions with release 1.6's:
 
-@@COMPARE@@
+.. code-block:: text
+
+   release-compare: base revision
+   IDENTICAL die, core of 1387 rows, 860 pins, 14 macros, 14 keep-outs,
+     42184 supply shapes, abstract of 860 pins and 15 obstruction layers,
+     3 timing views of 858 pins, GDS outline
+   release-compare: final revision, metal fix 1, fast grade
+   IDENTICAL (each the same items as the base)
+   release-compare: wide-memory derivative
+   IDENTICAL die, core of 1375 rows, 860 pins, 8 macros, 8 keep-outs,
+     42972 supply shapes, abstract, 3 timing views, GDS outline
+   release-compare: square-outline derivative
+   IDENTICAL die, core of 1647 rows, 860 pins, 14 macros, 14 keep-outs,
+     43934 supply shapes, abstract, 3 timing views, GDS outline
+
+The target exited 0. The timing views are compared by cell name and
+interface only, and the GDS by top cell and outline.
 
 4. The release commit
 =====================
