@@ -29,7 +29,7 @@ Release  Commit       Clean build  Runs        Revisions added or changed
 1.5      ``534ac27``  ``eb05300``  r50 to r60  square-outline derivative
 1.6      ``36d65b4``  ``08e97bb``  r61 to r69  final, fast, wide and square: hold padding
                                                and flip-flop thresholds recovered
-1.7      ``@@REL@@``  ``8bd7eae``  r70 to r76  all six: Gram fill numbers and the
+1.7      ``e40a35c``  ``8bd7eae``  r70 to r76  all six: Gram fill numbers and the
                                                AXI4-Lite reset repaired, laid out again
 =======  ===========  ===========  ==========  ===========================================
 
@@ -476,7 +476,7 @@ against release 1.6's layouts rebuilt from ``36d65b4`` found all six
 revisions identical in die, pins, macros, keep-outs, supply shapes,
 abstract, view interfaces and GDS outline
 (release build records, Release 1.7 sign-off, section 3). Release 1.7 is
-rebuilt by ``git worktree add ../mdet-1.7 @@REL@@`` and ``make signoff
+rebuilt by ``git worktree add ../mdet-1.7 e40a35c`` and ``make signoff
 THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in that worktree.
 
 The six revisions are compared with release 1.6 in the design

@@ -40,7 +40,7 @@ The wide derivative's hold of +4.4 ps misses the block margin of +5 ps (sign-off
 
 ## Status
 
-The block is at release 1.7, commit `@@REL@@`, which repairs the Gram bank release and the AXI4-Lite logic around a joint reset in every revision and lays all six out again (design specification, section 17; run r70). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `8bd7eae` beside the locked limits, with an empty build folder (runs r71 to r76). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 187.1 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the new base by its own stages, and the derived revisions' patches in `eco/` apply to the repaired RTL. The revisions are listed below.
+The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank release and the AXI4-Lite logic around a joint reset in every revision and lays all six out again (design specification, section 17; run r70). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `8bd7eae` beside the locked limits, with an empty build folder (runs r71 to r76). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 187.1 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the new base by its own stages, and the derived revisions' patches in `eco/` apply to the repaired RTL. The revisions are listed below.
 
 | Revision | What it is | Sign-off configuration | Layout target | Build folder | Sign-off (run) | Added |
 |---|---|---|---|---|---|---|
