@@ -42,5 +42,8 @@ CLOCK_MUX_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tool
 # BENCH_SIM_RECIPE WORK RTL_DIR BENCH PLUSARGS...
 BENCH_SIM_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/bench_sim.sh
 
+# Weight access response times across a core reset (run r77)
+WEIGHT_RESET_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/weight_reset_sweep.sh
+
 # Lone pairs on unwritten vector buffer entries, four states
 LOOP_X_RECIPE = PLATFORM_DIR=$(PLATFORM_DIR) POPPY=$(POPPY) $(PINNED) sh tools/loop_x_trace.sh

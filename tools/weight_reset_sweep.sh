@@ -1,0 +1,34 @@
+#!/bin/sh
+# ==============================================================================
+# weight_reset_sweep.sh : weight access response times across a core reset,
+# measured in poppy (run r77)
+# ==============================================================================
+
+set -u
+
+work=$1
+shift
+
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+models=$platform/verilog/stdcell
+mkdir -p "$work"
+
+# The clock and reset unit and the clock gates instantiate kit cells
+: > "$work/cells.v"
+for file in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+            asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v; do
+    cat "$models/$file" >> "$work/cells.v" || exit 1
+done
+
+timeout 600 ${POPPY:-poppy} sim -nospecify --top weight_reset_sweep --seed 1 --threads 1 \
+    tests/weight_reset/weight_reset_sweep.sv rtl/clock_reset.sv rtl/axil_regs.sv rtl/weight_store.sv \
+    rtl/sram_256x64.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv models/fakeram_256x64.sv \
+    "$work/cells.v" "$@" > "$work/sim.log" 2>&1
+status=$?
+
+grep -E '^SWEEP SUMMARY' "$work/sim.log"
+if [ $status -ne 0 ] || [ "$(grep -c '^SWEEP SUMMARY' "$work/sim.log")" -ne 2 ]; then
+    echo "weight reset sweep: did not finish (exit $status), see $work/sim.log"
+    exit 1
+fi
+echo "weight reset sweep: finished, trials in $work/sim.log"
