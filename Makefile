@@ -68,7 +68,7 @@ doc-check-fails:
 
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
-.PHONY: ci test synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
+.PHONY: ci test weight-reset-sweep synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
         identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases gds-compare-small \
         fix1-identity-check clock-mux-check clock-mux-check-fails bounded-wait-fails mutant-proofs picture clean \
         doc-check doc-check-fails loop-x-trace
@@ -329,6 +329,13 @@ clock-mux-check:
 # four states, with preloaded controls and spoiled runs (run r61).
 loop-x-trace: final-src
 	$(LOOP_X_RECIPE) $(BUILD)/loop_x $(FINAL_SRC)
+
+# Response times of WEIGHT_HI writes and WEIGHT_LO reads across a core
+# reset pulse of every start and length in the sweep, every phase of the
+# update reads (run r77, interface specification section 5.2). A
+# measurement: it prints the longest times and fails only if it cannot run.
+weight-reset-sweep:
+	$(WEIGHT_RESET_RECIPE) $(BUILD)/weight_reset
 
 clock-mux-check-fails:
 	@mkdir -p $(BUILD)
