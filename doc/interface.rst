@@ -366,8 +366,14 @@ before the write response may use the old or the new word in each row that
 reads the word, so the order is free for it. A read-back through
 ``WEIGHT_LO`` takes a free cycle of its macro in the same way, and
 ``s_axil_rvalid`` rises at most 20 cycles of ``core_clk`` after the edge of
-the read's handshake. A core reset that falls in that time adds its length,
-rounded up to an even number of cycles.
+the read's handshake. A core reset that falls in either time, with
+``core_rst_n`` low for L cycles of ``core_clk``, adds L rounded up to an even
+number of cycles to the write's bound, and L + 1 rounded up to an even
+number of cycles to the read's bound. An access whose completion the
+AXI4-Lite side has not seen when the reset begins takes its macro in the
+first cycle after the reset ends, also if it took the macro before the
+reset; a commit made twice writes the same word. With L = 8 the bounds are
+26 and 30 cycles.
 
 5.3 Discarded input
 -------------------

@@ -630,6 +630,12 @@ README's open items.
   renumbering after a core reset is exercised with single-fill cases only;
   and the AXI4-Lite monitor sees the ports, not the registers'
   own edges (runs/fill_number_bench.rst).
+- Weight access across a core reset. No bench case times a weight write
+  or read response across a core reset. The bounds of the interface
+  specification, section 5.2, rest on a sweep of the RTL's AXI4-Lite
+  slave, clock and reset unit and weight store with one reset per access
+  and pulses up to 13 cycles, and on reasoning for the rest (run r77,
+  ``make weight-reset-sweep``).
 - Bounded wait. A discard during a wait, a core reset during a wait and
   bank 1 are not in the bench's cases. Four hand-made changes of the wait
   logic pass the bench and are taken as unable to change an output by

@@ -485,3 +485,11 @@ fix 1 (+24.2 to +12.6 ps, its patch now 73 spares) and the square (+38.4 to
 +33.0 ps); hold at FF is +4.4 to +7.8 ps, the wide derivative's +4.4 ps
 below the block margin of +5 ps.
 
+After release 1.7, run r77 derived from the RTL the response bounds of a
+weight access across a core reset, which the interface specification,
+section 5.2, had given too short for reads: with ``core_rst_n`` low for L
+cycles a write answers within 18 cycles and L rounded up to an even number,
+and a read within 20 cycles and L + 1 rounded up to an even number. Only
+the documents changed; the RTL, the layouts and the views of release 1.7
+stand, and it was not rebuilt.
+

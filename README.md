@@ -40,7 +40,7 @@ The wide derivative's hold of +4.4 ps misses the block margin of +5 ps (sign-off
 
 ## Status
 
-The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank release and the AXI4-Lite logic around a joint reset in every revision and lays all six out again (design specification, section 17; run r70). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `8bd7eae` beside the locked limits, with an empty build folder (runs r71 to r76). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 187.1 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the new base by its own stages, and the derived revisions' patches in `eco/` apply to the repaired RTL. The revisions are listed below.
+The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank release and the AXI4-Lite logic around a joint reset in every revision and lays all six out again (design specification, section 17; run r70). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `8bd7eae` beside the locked limits, with an empty build folder (runs r71 to r76). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 187.1 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the new base by its own stages, and the derived revisions' patches in `eco/` apply to the repaired RTL. After the release, run r77 derived the response bounds of a weight access across a core reset from the RTL, and the interface specification, section 5.2, now gives them; the RTL and the layouts are those of the release. The revisions are listed below.
 
 | Revision | What it is | Sign-off configuration | Layout target | Build folder | Sign-off (run) | Added |
 |---|---|---|---|---|---|---|
@@ -57,6 +57,7 @@ The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank relea
 - Global route of the final revision, fast grade and wide derivative ends with one gcell edge one track over its adjusted capacity, with free tracks and no violation after detailed routing (run r70, section 4).
 - Metal fix 1's setup fell to +12.6 ps (release 1.6: +24.2 ps); its patch takes 73 spares, and the bounded wait's counter spans clusters up to 69 um apart (run r70, section 5).
 - Mutant 15 of the base and metal fix 1 (read-back clock gate's scan enable inverted) survives; the equivalence checker found a difference at `s_axil_rdata[1]` that no bench test yet reproduces (run r70, section 3).
+- Weight access across a core reset: no bench case times the response; the bounds of the interface specification, section 5.2 (corrected after release 1.7), rest on a sweep of the RTL units and reasoning (run r77).
 - Fill numbers: no bench case wraps the number past 255, reaches the 128-fill window or resets the core while a vector waits for its fill (design specification, section 10.3).
 - Fast grade port structure of review finding G3 not built; `m_det_tready` met by +51.7 ps in the release 1.3 analysis (design specification, section 13.3).
 - Fast grade thresholds chosen by synthesis and repair, no region-wide LVT plan (design specification, section 13.3).
@@ -102,7 +103,7 @@ Synthesis, the router, the simulator and the equivalence checker are named with 
 |---|---|
 | `rtl/`, `models/` | SystemVerilog of the block, one module per file; models of the two SRAM macros |
 | `model/` | bit-accurate reference model, its self-check and the case generator |
-| `tb/`, `tests/` | testbench and its cases; scan, four-state and failing-input cases |
+| `tb/`, `tests/` | testbench and its cases; scan, four-state and failing-input cases; the weight access sweep across a core reset (run r77) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the derived revisions' |
 | `flow/`, `eco/` | layout stages from floorplan to GDS and ECO; patches of the derived revisions |
 | `scripts/`, `tools/` | the project's own checks; all that names the tools |
