@@ -240,6 +240,7 @@ module weight_reset_sweep;
   // for `length` cycles; start < 0 gives no reset
   task automatic trial(input bit write, input int trial_phase, input int start, input real offset,
                        input real length);
+    logic [31:0] low;
     int          offer_edge;
     int          delay;
     int          base;
@@ -268,23 +269,10 @@ module weight_reset_sweep;
       end
       begin
         if (write) begin
-          awaddr = REG_WEIGHT_HI;
-          wdata  = WORD[63:32];
-          awvalid = 1'b1;
-          wvalid  = 1'b1;
-          do axil_edge(); while (!(awready && wready));
-          axil_edge();
-          awvalid = 1'b0;
-          wvalid  = 1'b0;
-          while (!bvalid) axil_edge();
+          write_word(REG_WEIGHT_HI, WORD[63:32]);
         end else begin
-          araddr  = REG_WEIGHT_LO;
-          arvalid = 1'b1;
-          do axil_edge(); while (!arready);
-          axil_edge();
-          arvalid = 1'b0;
-          while (!rvalid) axil_edge();
-          if (rdata !== WORD[31:0]) wrong_words++;
+          read_word(REG_WEIGHT_LO, low);
+          if (low !== WORD[31:0]) wrong_words++;
         end
       end
     join
