@@ -141,3 +141,8 @@ Limits: the sweep measures one reset per access, the update reads of
 back-to-back pairs or none, and pulse lengths up to 13 cycles; longer
 pulses and the update unit's idle time after a reset rest on the argument
 of section 2. The bench does not check a response across a core reset.
+
+The sweep's instance connections follow the block top, its signal
+declarations those of the other benches, and its script's list of kit cell
+models that of the bench run script; the repeated lines were left as they
+are.

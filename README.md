@@ -79,7 +79,7 @@ The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank relea
 - Flat chip timing not run; hold in the block +4.4 to +7.8 ps, the flow's 8 ps margin read lower at sign-off on port-fed registers and SRAM inputs (integration notes, section 16).
 - IR drop static (worst 1.17%), no bump map, SRAM power an estimate (integration notes, section 7.4).
 - SRAM typical timing view only, 10% derate (integration notes, section 7.5).
-- Repeated code left as it is: ten places (release history, sections 6 and 7) and the lone-pair driver's port list (run r61).
+- Repeated code left as it is: ten places (release history, sections 6 and 7), the lone-pair driver's port list (run r61), and the weight access sweep's instance connections, signal declarations and kit cell model list, which follow the block top, the other benches and the bench run script (run r77).
 
 ## Test command
 
