@@ -68,7 +68,7 @@ doc-check-fails:
 
 LAYOUT_COMMON = flow/load.tcl flow/libraries.tcl flow/plan.tcl $(FUNC_SDC)
 
-.PHONY: ci test weight-reset-sweep synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
+.PHONY: ci test weight-reset-sweep weight-reset-sweep-fails synth floorplan global-place place ci-flow equivalence early floorplan-check floorplan-check-fails \
         identity-check identity-check-fails release-compare fix1-gds-compare fix1-gds-compare-fails gds-compare-cases gds-compare-small \
         fix1-identity-check clock-mux-check clock-mux-check-fails bounded-wait-fails mutant-proofs picture clean \
         doc-check doc-check-fails loop-x-trace
@@ -330,12 +330,33 @@ clock-mux-check:
 loop-x-trace: final-src
 	$(LOOP_X_RECIPE) $(BUILD)/loop_x $(FINAL_SRC)
 
-# Response times of WEIGHT_HI writes and WEIGHT_LO reads across a core
-# reset pulse of every start and length in the sweep, every phase of the
-# update reads (run r77, interface specification section 5.2). A
-# measurement: it prints the longest times and fails only if it cannot run.
+# WEIGHT_HI writes and WEIGHT_LO reads beside update reads of every phase,
+# without a reset and across core reset pulses of every start and length in
+# the sweep (run r77). Response times and read words are checked.
 weight-reset-sweep:
-	$(WEIGHT_RESET_RECIPE) $(BUILD)/weight_reset
+	$(WEIGHT_RESET_RECIPE) $(BUILD)/weight_reset rtl
+
+# Mutant 15 takes the read-back word in every cycle, which the locked bench
+# does not catch, so the sweep must fail on the words it returns (run r78).
+# Against release 1.7's read bound it must fail on the read times.
+weight-reset-sweep-fails:
+	@rm -rf $(BUILD)/weight_reset_fails && mkdir -p $(BUILD)/weight_reset_fails
+	@cp -r rtl $(BUILD)/weight_reset_fails/
+	@patch -s -p1 -d $(BUILD)/weight_reset_fails < tests/mutants/15.patch
+	@if $(WEIGHT_RESET_RECIPE) $(BUILD)/weight_reset_fails/run $(BUILD)/weight_reset_fails/rtl \
+	    > $(BUILD)/weight_reset_fails.log 2>&1; then \
+	    echo "weight-reset-sweep-fails: the mutant passed"; exit 1; \
+	fi
+	@grep -q 'WEIGHT SWEEP FAIL: [0-9]* reads returned another word' $(BUILD)/weight_reset_fails/run/sim.log || \
+	    { echo "weight-reset-sweep-fails: failed, but not on the read words"; exit 1; }
+	@if $(WEIGHT_RESET_RECIPE) $(BUILD)/weight_reset_fails/bound rtl +former_read_bound \
+	    > $(BUILD)/weight_reset_fails.log 2>&1; then \
+	    echo "weight-reset-sweep-fails: the former read bound passed"; exit 1; \
+	fi
+	@grep -q 'WEIGHT SWEEP FAIL: a read answered later than 20 cycles plus even(length)$$' \
+	    $(BUILD)/weight_reset_fails/bound/sim.log || \
+	    { echo "weight-reset-sweep-fails: failed, but not on the read bound"; exit 1; }
+	@echo "weight-reset-sweep-fails: failed as expected"
 
 clock-mux-check-fails:
 	@mkdir -p $(BUILD)

@@ -96,6 +96,8 @@ step "floorplan check on a bad floorplan" make floorplan-check-fails
 step "identity check on altered layouts and views" make identity-check-fails
 step "scan clock multiplexer" make clock-mux-check
 step "scan clock multiplexer, clock parked high" make clock-mux-check-fails
+step "weight accesses beside update reads and across core resets" make weight-reset-sweep
+step "weight access sweep on mutant 15 and on the former read bound" make weight-reset-sweep-fails
 step "lone pairs on unwritten vector buffer entries, four states" make loop-x-trace
 
 # The steps below make the metal fix 1 sources again, which its function

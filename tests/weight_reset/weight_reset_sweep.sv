@@ -1,17 +1,9 @@
 // ==============================================================================
-// weight_reset_sweep.sv : response time of a weight access across a core reset
+// weight_reset_sweep.sv : weight access response across a core reset
 // ==============================================================================
-//
-// A measurement, not a pass/fail test: it runs the AXI4-Lite slave, the clock
-// and reset unit and the weight store of the RTL (the same in every revision)
-// and prints, for every trial, the core_clk cycles from the handshake edge of
-// a WEIGHT_HI write or a WEIGHT_LO read to the rising edge of BVALID or
-// RVALID. The update unit's reads of the accessed macro are driven as in
-// back-to-back pairs (16 cycles on, 16 off, every phase) or left idle, and
-// stop at the first edge of a core reset, as the update unit's do. A core
-// reset pin pulse of every length and start in the sweep falls around the
-// access. Run r77 reads the printed maxima (interface specification,
-// section 5.2).
+
+// The update reads stop at the first edge in reset, as the update unit's
+// do, and read a word that differs from the accessed one.
 
 `timescale 1ns / 10ps
 
@@ -53,6 +45,8 @@ module weight_reset_sweep;
   logic [63:0] access_data;
   logic        access_done;
   logic [63:0] access_word;
+  localparam logic [7:0] UPDATE_ADDRESS = 8'd0;
+
   logic        update_read = 1'b0;
   logic        update_macro = 1'b0;
   logic [63:0] update_word;
@@ -118,7 +112,7 @@ module weight_reset_sweep;
     .scan_enable    (1'b0),
     .update_read    (update_read),
     .update_macro   (update_macro),
-    .update_address (8'd0),
+    .update_address (UPDATE_ADDRESS),
     .update_word    (update_word),
     .access_request (access_request),
     .access_write   (access_write),
@@ -223,11 +217,13 @@ module weight_reset_sweep;
   localparam logic [11:0] REG_WEIGHT_HI    = 12'h038;
 
   int   worst_plain [2];
+  int   unanswered = 0;
   int   worst_excess [2];
   int   worst_excess_plus [2];
   int   trials [2];
   int   wrong_words = 0;
-  localparam logic [63:0] WORD = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] WORD        = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] UPDATE_WORD = 64'hF0E1_D2C3_B4A5_9687;
 
   function automatic int even_up(input real cycles);
     int whole;
@@ -279,6 +275,7 @@ module weight_reset_sweep;
     repeat (40) @(posedge core_clk);
     measuring = 1'b0;
 
+    if (handshake_edge < 0 || valid_edge < 0) unanswered++;
     delay       = valid_edge - handshake_edge;
     base        = write ? 18 : 20;
     excess      = delay - base - (reset_edges > 0 ? even_up(length) : 0);
@@ -298,6 +295,7 @@ module weight_reset_sweep;
   real lengths [8] = '{8.0, 8.5, 9.0, 9.5, 10.0, 11.0, 12.0, 13.0};
   real offsets [2] = '{0.1, 0.6};
   int  phases;
+  int  failures;
 
   initial begin
     worst_plain       = '{0, 0};
@@ -311,7 +309,12 @@ module weight_reset_sweep;
     axil_rst_n = 1'b1;
     repeat (16) @(posedge core_clk);
     axil_edge();
-    // WEIGHT_INDEX 0x080: layer 2, a word of macro 0
+    // Index 0x000 is address 0 of macro 0, which the update reads take
+    write_word(REG_WEIGHT_INDEX, 32'h000);
+    write_word(REG_WEIGHT_LO, UPDATE_WORD[31:0]);
+    write_word(REG_WEIGHT_HI, UPDATE_WORD[63:32]);
+
+    // Index 0x080 is address 1 of macro 0
     write_word(REG_WEIGHT_INDEX, 32'h080);
     write_word(REG_WEIGHT_LO, WORD[31:0]);
     write_word(REG_WEIGHT_HI, WORD[63:32]);
@@ -333,6 +336,36 @@ module weight_reset_sweep;
              trials[1], worst_plain[1], worst_excess[1], worst_excess_plus[1]);
     $display("SWEEP SUMMARY read: %0d trials, longest without a reset %0d cycles, largest excess over 20 + even(length) %0d, over 20 + even(length + 1) %0d, wrong words %0d",
              trials[0], worst_plain[0], worst_excess[0], worst_excess_plus[0], wrong_words);
+
+    // Bounds of the interface specification, section 5.2
+    failures = 0;
+    if (worst_plain[1] > 18 || worst_excess[1] > 0) begin
+      $display("WEIGHT SWEEP FAIL: a write answered later than 18 cycles plus even(length)");
+      failures++;
+    end
+    // +former_read_bound checks reads against the release 1.7 figure
+    if ($test$plusargs("former_read_bound")) begin
+      if (worst_plain[0] > 20 || worst_excess[0] > 0) begin
+        $display("WEIGHT SWEEP FAIL: a read answered later than 20 cycles plus even(length)");
+        failures++;
+      end
+    end else if (worst_plain[0] > 20 || worst_excess_plus[0] > 0) begin
+      $display("WEIGHT SWEEP FAIL: a read answered later than 20 cycles plus even(length + 1)");
+      failures++;
+    end
+    if (wrong_words > 0) begin
+      $display("WEIGHT SWEEP FAIL: %0d reads returned another word", wrong_words);
+      failures++;
+    end
+    if (trials[0] != (phases + 1) * (1 + 28 * 16) || trials[1] != trials[0]) begin
+      $display("WEIGHT SWEEP FAIL: %0d and %0d trials ran", trials[1], trials[0]);
+      failures++;
+    end
+    if (unanswered > 0) begin
+      $display("WEIGHT SWEEP FAIL: %0d accesses without a handshake or a response", unanswered);
+      failures++;
+    end
+    if (failures == 0) $display("WEIGHT SWEEP PASS");
     $finish;
   end
 
