@@ -372,7 +372,7 @@ number of cycles to the write's bound, and L + 1 rounded up to an even
 number of cycles to the read's bound. An access whose completion the
 AXI4-Lite side has not seen when the reset begins takes its macro in the
 first cycle after the reset ends, also if it took the macro before the
-reset; a commit made twice writes the same word. With L = 8 the bounds are
+reset. A commit made twice writes the same word. With L = 8 the bounds are
 26 and 30 cycles.
 
 5.3 Discarded input

@@ -598,6 +598,11 @@ minutes and runs the checks listed below, each of which fails the command.
 - The lone-pair trace in four states (run r61): two traces that must show
   the unknown value only where no output reads it, two preloaded controls
   with no assertion failure, and five spoiled runs that must fail.
+- The weight access sweep (runs r77 and r78): WEIGHT_HI writes and
+  WEIGHT_LO reads beside update reads of every phase and across core reset
+  pulses, against the response bounds of the interface specification,
+  section 5.2, and the word written. It must fail on mutant 15 and against
+  release 1.7's read bound.
 - The document check: every document builds without a warning, and every
   section, file and run that the documents and the README cite exists. A
   copy of a document with a broken section reference must fail it.
@@ -619,9 +624,11 @@ README's open items.
   draw, 96 in the final revision, metal fix 1 and the fast grade, 97 in the
   wide-memory derivative), within the bars, and none is proved equivalent
   (runs/bench_mutants.rst). Mutant 15 of the base and metal fix 1 (the
-  read-back clock gate's scan enable inverted) survives too; the
-  equivalence checker found a difference at ``s_axil_rdata[1]`` after a
-  joint reset that no bench test yet reproduces (run r70, section 3). In the final revision a
+  read-back clock gate's scan enable inverted) survives too. It changes a
+  read-back only when an update run of the same macro starts in the cycle
+  after the handshake, which no run of the locked bench lines up. The
+  weight access sweep catches it, and a trial copy of the bench with
+  read-backs during traffic caught it in sign-off (run r78). In the final revision a
   change of the momentum layer condition from layer 2 to layer 1 would also
   survive, since layer 0 writes zeros (design review, finding F9).
 - Fill numbers. No bench case wraps the fill number past 255 or reaches
@@ -632,10 +639,10 @@ README's open items.
   own edges (runs/fill_number_bench.rst).
 - Weight access across a core reset. No bench case times a weight write
   or read response across a core reset. The bounds of the interface
-  specification, section 5.2, rest on a sweep of the RTL's AXI4-Lite
-  slave, clock and reset unit and weight store with one reset per access
-  and pulses up to 13 cycles, and on reasoning for the rest (run r77,
-  ``make weight-reset-sweep``).
+  specification, section 5.2, are checked by the weight access sweep of
+  the RTL's AXI4-Lite slave, clock and reset unit and weight store, with
+  one reset per access, pulses up to 13 cycles and the update reads of
+  back-to-back pairs, and rest on reasoning beyond that (run r77).
 - Bounded wait. A discard during a wait, a core reset during a wait and
   bank 1 are not in the bench's cases. Four hand-made changes of the wait
   logic pass the bench and are taken as unable to change an output by

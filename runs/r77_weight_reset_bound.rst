@@ -137,7 +137,8 @@ cycles to the read's (26 and 30 cycles for L = 8), and that an access whose
 completion the AXI4-Lite side has not seen when the reset begins takes its
 macro again after it.
 
-Limits: the sweep measures one reset per access, the update reads of
+Run r78 made the sweep a check of these bounds and of the read words, which
+CI runs. Limits: the sweep measures one reset per access, the update reads of
 back-to-back pairs or none, and pulse lengths up to 13 cycles; longer
 pulses and the update unit's idle time after a reset rest on the argument
 of section 2. The bench does not check a response across a core reset.

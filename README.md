@@ -56,8 +56,8 @@ The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank relea
 - Wide derivative's hold at FF +4.4 ps against the block margin of +5 ps, on a Gram macro's write data pin (design specification, section 17.2).
 - Global route of the final revision, fast grade and wide derivative ends with one gcell edge one track over its adjusted capacity, with free tracks and no violation after detailed routing (run r70, section 4).
 - Metal fix 1's setup fell to +12.6 ps (release 1.6: +24.2 ps); its patch takes 73 spares, and the bounded wait's counter spans clusters up to 69 um apart (run r70, section 5).
-- Mutant 15 of the base and metal fix 1 (read-back clock gate's scan enable inverted) survives; the equivalence checker found a difference at `s_axil_rdata[1]` that no bench test yet reproduces (run r70, section 3).
-- Weight access across a core reset: no bench case times the response; the bounds of the interface specification, section 5.2 (corrected after release 1.7), rest on a sweep of the RTL units and reasoning (run r77).
+- Mutant 15 of the base and metal fix 1 (read-back clock gate's scan enable inverted) survives sign-off's locked bench; the weight access sweep catches it, and a trial copy of the bench with read-backs during traffic caught it in sign-off but could not be kept (run r78).
+- Weight access across a core reset: no bench case times the response; the bounds of the interface specification, section 5.2 (corrected after release 1.7), are checked by the weight access sweep of the RTL units, with one reset per access, and rest on reasoning beyond it (run r77).
 - Fill numbers: no bench case wraps the number past 255, reaches the 128-fill window or resets the core while a vector waits for its fill (design specification, section 10.3).
 - Fast grade port structure of review finding G3 not built; `m_det_tready` met by +51.7 ps in the release 1.3 analysis (design specification, section 13.3).
 - Fast grade thresholds chosen by synthesis and repair, no region-wide LVT plan (design specification, section 13.3).
@@ -103,7 +103,7 @@ Synthesis, the router, the simulator and the equivalence checker are named with 
 |---|---|
 | `rtl/`, `models/` | SystemVerilog of the block, one module per file; models of the two SRAM macros |
 | `model/` | bit-accurate reference model, its self-check and the case generator |
-| `tb/`, `tests/` | testbench and its cases; scan, four-state and failing-input cases; the weight access sweep across a core reset (run r77) |
+| `tb/`, `tests/` | testbench and its cases; scan, four-state and failing-input cases; the weight access sweep (runs r77 and r78) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the derived revisions' |
 | `flow/`, `eco/` | layout stages from floorplan to GDS and ECO; patches of the derived revisions |
 | `scripts/`, `tools/` | the project's own checks; all that names the tools |
