@@ -28,7 +28,10 @@ cycles after an ``axil_clk`` edge. In back-to-back pairs the runs of one
 macro start 32 cycles apart, so the phase of the admissions against
 ``axil_clk`` decides whether a run can meet a read-back at all. A probe of
 the macro's enables in the simulator found no such cycle in the
-weights_live, registers and backpressure runs of the bench.
+weights_live, registers and backpressure runs of the bench. Writes meet
+the same limit there: the weights_live run reports its timed ``WEIGHT_HI``
+writes answered within 4 cycles (limit 23), so none of them waited more
+than two cycles for its macro.
 
 2. Trials
 =========
