@@ -87,7 +87,7 @@ The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank relea
 make test
 ```
 
-`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the failing inputs of every own check and the document check (design specification, section 10.2). It passed in a clean clone of `02d27a7` with an empty home folder in 8.4 minutes (37 checks); in a clean clone of `9b3218b` it took 18.7 minutes while the release build ran on the other cores.
+`.ci/run` calls it on every landing. It runs the model's self-check, sign-off's function checks of five revisions, the base flow through global placement with its equivalence proof and early sign-off, the weight access sweep, the failing inputs of every own check and the document check (design specification, section 10.2). It passed in a clean clone of `8057a59` with an empty home folder in 8.7 minutes (39 checks); in a clean clone of `9b3218b` it took 18.7 minutes while the release build ran on the other cores.
 
 ## Sign-off, hand-off and tools
 
