@@ -84,6 +84,21 @@ if {[recovery] || $setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses 
     # same path with this stage at +26.3 ps (run r63).
     repair_timing -setup -setup_margin [expr {[recovery] && $eco_mode eq "func" ? 30 : 5}]
     set cells [llength [$block getInsts]]
+    # In the wide-memory derivative sign-off read the hold of the Gram
+    # macros' write inputs 4 ps under this stage (+4.4 against +8.4 ps at
+    # wd_in[4]), from a later capture clock and an earlier input on its own
+    # extraction (run r79). Their clock pins take 4 ps more hold uncertainty
+    # for the repair.
+    if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "wide"} {
+        set gram_clocks {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+                lappend gram_clocks [get_pins [$inst getName]/clk]
+            }
+        }
+        set_clock_uncertainty -hold 12 $gram_clocks
+        puts [format "eco: %d Gram macro clock pins take 12 ps hold uncertainty" [llength $gram_clocks]]
+    }
     repair_timing -hold -hold_margin 8 {*}[layout_options HOLD_OPTIONS]
     puts [format "eco: %s mode, hold repair added %d cells" $eco_mode [expr {[llength [$block getInsts]] - $cells}]]
     set locked {}
