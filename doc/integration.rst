@@ -858,3 +858,26 @@ specification, section 17; run r70). For the chip:
   again with release 1.7's views of the revision it takes. Hold inside the
   wide derivative at FF is +4.4 ps, below the block margin of +5 ps, on a
   Gram macro's write data pin (design specification, section 17.2).
+
+18 Release 1.8
+==============
+
+Release 1.8 corrects the response bounds of a weight access across a core
+reset and lays the wide-memory derivative out again with more hold on its
+Gram macros' write data (design specification, section 18; runs r77 to
+r79). The RTL is release 1.7's. For the chip:
+
+- A core reset during a weight access lengthens the response more than
+  release 1.7's documents said. With ``core_rst_n`` low for L cycles, a
+  ``WEIGHT_HI`` write answers within 18 cycles and L rounded up to an even
+  number, and a ``WEIGHT_LO`` read within 20 cycles and L + 1 rounded up to
+  an even number (interface specification, section 5.2). A master whose
+  time-out covers the older figure should allow 2 cycles more for reads.
+- Changed in the wide-memory derivative only: the GDS, the netlist, the
+  SPEF and the Liberty views' timing values. Its hold inside the block at
+  FF is +5.5 ps (release 1.7: +4.4 ps), on a port-fed register of the
+  vector input. The chip must time that revision again with release 1.8's
+  views.
+- Unchanged in the other five: the netlist, LEF and Liberty views are
+  release 1.7's byte for byte, and the SPEF and GDS differ only in their
+  dates (release build records, Release 1.8 sign-off, section 3).

@@ -1980,3 +1980,55 @@ with free tracks; detailed routing left no violation (run r70, section 4).
 Metal fix 1's setup fell from +24.2 to +12.6 ps: its patch now has 73
 spares on the new base, and the bounded wait's counter reaches clusters up
 to 69 um apart (run r70, section 5).
+
+18 Weight access bounds and the Gram write-data hold
+====================================================
+
+Release 1.8 corrects the response bounds of a weight access across a core
+reset, adds the weight access sweep to the checks and lays the wide-memory
+derivative out again from its ECO stage (runs r77 to r79). The RTL is
+release 1.7's.
+
+18.1 Change
+-----------
+
+The interface specification, section 5.2, gives the bounds that the RTL
+meets. With ``core_rst_n`` low for L cycles in the time of the access, a
+write answers within 18 cycles and L rounded up to an even number, and a
+read within 20 cycles and L + 1 rounded up to an even number, because a
+read whose done flag the reset clears reads its macro again after the reset
+(run r77). The weight access sweep checks these bounds and the read words
+beside update reads of every phase, and it catches mutant 15, which the
+locked bench lets survive (section 10.3; run r78).
+
+In the wide-memory derivative the ECO stage gives the six Gram macros'
+clock pins a hold uncertainty of 12 ps, 4 ps over the clock's, for its
+hold repair, since sign-off read their write-data hold 4 ps under the stage
+(run r79). The other revisions' flow is unchanged, and their layouts are
+release 1.7's byte for byte.
+
+18.2 Results
+------------
+
+The release 1.8 build (runs r80 to r85) signed the six revisions off with
+the release bars. The base, final, metal fix 1, fast and square layouts
+are release 1.7's, and so are their figures. The wide derivative's moved
+as listed below.
+
+=============================  ===============  ===============
+Wide derivative                Release 1.7      Release 1.8
+=============================  ===============  ===============
+ECO hold repair (cells)        50               58
+Placed cells                   37,489           37,497
+Cell area (um2)                6,004.2          6,004.6
+Setup, SS (ps)                 +38.1            +38.1
+Hold, FF, func / shift (ps)    +4.4 / +4.4      +5.5 / +6.9
+Workload power, TT (mW)        61.10            61.10
+=============================  ===============  ===============
+
+Hold at FF now meets the block margin of +5 ps in every revision, from
++5.2 ps (square) to +7.8 ps (base). The wide derivative's worst hold path
+is a port-fed register of the vector input. The global routes of the
+final revision, the fast grade and the wide derivative still end with one
+gcell edge one track over its adjusted capacity, and metal fix 1's setup
+stays at +12.6 ps (section 17.2).

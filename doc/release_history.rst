@@ -9,7 +9,7 @@ Mullion-MDET release history
 1 Releases
 ==========
 
-The block has been released seven times. Each release is one commit of this
+The block has been released eight times. Each release is one commit of this
 repository, which records its runs, and each was rebuilt from a clean clone
 of an earlier commit with the same layout inputs by ``make signoff``. The
 commits after the clean build change documents, run records and checks
@@ -31,6 +31,8 @@ Release  Commit       Clean build  Runs        Revisions added or changed
                                                and flip-flop thresholds recovered
 1.7      ``e40a35c``  ``8bd7eae``  r70 to r76  all six: Gram fill numbers and the
                                                AXI4-Lite reset repaired, laid out again
+1.8      ``XXXXXXX``  ``bb5528e``  r77 to r85  wide: Gram write-data hold; weight access
+                                               bounds corrected and checked
 =======  ===========  ===========  ==========  ===========================================
 
 The runs of each release build are recorded in the release build records
@@ -38,7 +40,9 @@ The runs of each release build are recorded in the release build records
 (runs/runs.csv). From release 1.3 to 1.5, each release build rebuilt the
 layouts of the release before it byte for byte; release 1.6 rebuilt the
 base's and metal fix 1's so and laid the other four out again by design,
-and release 1.7 laid all six out again after a change of the RTL.
+release 1.7 laid all six out again after a change of the RTL, and
+release 1.8 rebuilt five byte for byte and laid the wide derivative out
+again from its ECO stage.
 From release 1.2 on, ``make release-compare`` has found the base and final
 revisions (from release 1.6, all six) identical to the earlier release's in
 die, core, pins, macros, keep-outs, supply shapes, abstract, timing view
@@ -485,11 +489,32 @@ fix 1 (+24.2 to +12.6 ps, its patch now 73 spares) and the square (+38.4 to
 +33.0 ps); hold at FF is +4.4 to +7.8 ps, the wide derivative's +4.4 ps
 below the block margin of +5 ps.
 
-After release 1.7, run r77 derived from the RTL the response bounds of a
-weight access across a core reset, which the interface specification,
-section 5.2, had given too short for reads: with ``core_rst_n`` low for L
-cycles a write answers within 18 cycles and L rounded up to an even number,
-and a read within 20 cycles and L + 1 rounded up to an even number. Only
-the documents changed; the RTL, the layouts and the views of release 1.7
-stand, and it was not rebuilt.
+10 Release 1.8
+==============
 
+Release 1.8 keeps release 1.7's RTL. Run r77 derived from it the response
+bounds of a weight access across a core reset, which the interface
+specification, section 5.2, had given too short for reads. With
+``core_rst_n`` low for L cycles a write answers within 18 cycles and L
+rounded up to an even number, and a read within 20 cycles and L + 1
+rounded up to an even number. The weight access sweep checks these bounds
+and the read words, and catches mutant 15, which the locked bench lets
+survive (run r78). The wide derivative's ECO stage gives the Gram macros'
+clock pins 4 ps more hold uncertainty, which lifts its hold at FF from
++4.4 to +5.5 ps (run r79).
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` in a
+clean clone of ``bb5528e`` rebuilt the six revisions (runs r80 to r85)
+with every sign-off under the release bars (runs/signoff_excerpt_1_8.txt)
+and exited 0 after 153 minutes. Five routed DEFs were release 1.7's byte
+for byte, and ``make release-compare`` against release 1.7's build found
+all six identical in die, pins, macros, keep-outs, supply shapes,
+abstract, view interfaces and GDS outline (release build records,
+Release 1.8 sign-off, section 3). Release 1.8 is rebuilt by ``git worktree
+add ../mdet-1.8 XXXXXXX`` and ``make signoff THREADS=8 CPUS=0-7
+SIGNOFF_FLAGS="--release -j 8"`` in that worktree.
+
+Only the wide derivative's figures moved: 58 hold cells against 50 in its
+ECO stage, 37,497 placed cells against 37,489, 6,004.6 against 6,004.2 um2
+of cell area, and hold at FF +5.5 against +4.4 ps, with setup at +38.1 ps
+and power at 61.10 mW as before.

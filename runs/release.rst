@@ -1,7 +1,71 @@
 ..
    ==============================================================================
-   release.rst : sign-off runs of releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+   release.rst : sign-off runs of releases 1.8 to 1.0
    ==============================================================================
+
+======================
+Release 1.8 sign-off
+======================
+
+1. Record runs
+==============
+
+Release 1.8 keeps release 1.7's RTL and changes the layout of the wide
+derivative alone (run r79). Its whole sign-off in the project's build
+folder passed the record check (16 of 16 figures within tolerance), so
+runs/signoff.csv was not renewed.
+
+2. Clean rebuild with the release bars
+======================================
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"`` ran in
+a fresh clone of commit ``bb5528e``, placed beside the locked files, with
+an empty build folder (runs r80 base, r81 final, r82 metal fix 1, r83 fast
+grade, r84 wide-memory derivative, r85 square). The target exited 0
+("signoff: six revisions signed off") after 153 minutes; a CI run of
+``bb5528e`` shared the machine in its first 10 minutes. The results are
+listed below.
+
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Item                                   Base (r80)   Final (r81)  Fix 1 (r82)  Fast (r83)   Wide (r84)   Square (r85)
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+sign-off with the release bars         PASS, 29     PASS, 30     PASS, 30     PASS, 30     PASS, 30     PASS, 30
+setup SS, hold FF (ps)                 +38.2,       +35.3,       +12.6,       +35.3,       +38.1,       +33.0,
+                                       +7.8         +5.7         +7.5         +5.8         +5.5         +5.2
+routed DEF against release 1.7         same bytes   same bytes   same bytes   same bytes   ECO stage    same bytes
+clock report SS, TT, FF                pass         pass         pass         pass         pass         pass
+SLVT share                             10.2%        10.1%        10.2%        17.1%        7.1%         8.8%
+scan shift, 16 chains                  pass         pass         pass         pass         pass         pass
+four-state reset check                 pass         pass         pass         pass         pass         pass
+floorplan check                        50.3%        53.8%        50.3%        55.2%        54.1%        54.4%
+spare check and its failing case       pass, fails  pass, fails  not run      pass, fails  pass, fails  pass, fails
+hand-off SDC, 2 modes x 3 corners      6 of 6       6 of 6       6 of 6       6 of 6       6 of 6       6 of 6
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The wide derivative's ECO stage added 58 hold cells against release 1.7's
+50, and its spare record (runs/spares_wide.txt) now counts 37,497 cells.
+Every check line of the six sign-off runs is in
+runs/signoff_excerpt_1_8.txt.
+
+3. Against release 1.7
+======================
+
+Release 1.7's build folder was kept from its release build. ``make
+release-compare RELEASE_BUILD=`` that folder, run in the release build's
+clone, found each of the six revisions IDENTICAL to release 1.7's in die,
+core rows, pins, macros, keep-outs, supply shapes, abstract, the interfaces
+of the three timing views and the GDS outline, and exited 0. Byte
+comparisons of the hand-off folders went further: for the five revisions
+other than the wide derivative the netlist, LEF and the three Liberty views
+are the same bytes, and the SPEF and GDS differ only in their dates. The
+wide derivative's netlist, SPEF, Liberty views and GDS changed.
+
+4. The release commit
+=====================
+
+Release 1.8 is the commit that records these runs. The clean rebuild ran
+at ``bb5528e``; later commits change documents, run records and generated
+records of the build, none of which is an input of a layout stage.
 
 ======================
 Release 1.7 sign-off

@@ -79,3 +79,9 @@ r76_clean_square,signoff,33.0,0.0,5.2,0,0,5946.1,37037,8.8,make signoff --releas
 r77_weight_reset_bound,simulation,not taken,not taken,not taken,not taken,not taken,not taken,not taken,not taken,weight access response across a core reset (make weight-reset-sweep; 14817 writes and 14817 reads on the RTL units): write at most 18 + even(L) and read at most 20 + even(L + 1) cycles with core_rst_n low for L cycles; the former even(L) bound missed by 2 cycles on reads; interface specification section 5.2 corrected; no layout
 r78_readback_mutant,simulation,not taken,not taken,not taken,not taken,not taken,not taken,not taken,not taken,mutant 15 (read-back gate open in every cycle) differs only when an update run of the same macro starts in the cycle after the read-back handshake; the weight access sweep (make weight-reset-sweep) now checks read words and the section 5.2 bounds: RTL 0 and mutant 15 369 wrong words of 14817 reads; a trial bench copy with read-backs during traffic caught the mutant in sign-off but the bench is locked and the copy was not kept
 r79_wide_gram_hold,signoff,38.1,0.0,5.5,1 gcell edge over adjusted capacity by 1 track,0,6004.6,37497,7.1,wide derivative laid out again from its ECO stage with 12 ps hold uncertainty on the six Gram macros' clock pins (sign-off read their write-data hold 4 ps under the stage); hold repair 58 cells against 50; whole sign-off PASS 30 in the project's build folder; worst hold now a vector input port path
+r80_clean_base,signoff,38.2,0.0,7.8,0,0,5590.5,35040,10.2,make signoff --release in a clean clone of bb5528e; base revision routed DEF the same as release 1.7's byte for byte; SIGNOFF PASS with release bars
+r81_clean_final,signoff,35.3,0.0,5.7,1 gcell edge over adjusted capacity by 1 track,0,5919.0,36876,10.1,make signoff --release in a clean clone of bb5528e; final revision routed DEF the same as release 1.7's byte for byte; SIGNOFF PASS with release bars
+r82_clean_fix1,signoff,12.6,0.0,7.5,not taken,0,5590.5,35040,10.2,make signoff --release in a clean clone of bb5528e; metal fix 1 routed DEF the same as release 1.7's byte for byte; SIGNOFF PASS with release bars
+r83_clean_fast,signoff,35.3,0.0,5.8,1 gcell edge over adjusted capacity by 1 track,0,6051.5,37967,17.1,make signoff --release in a clean clone of bb5528e; fast grade routed DEF the same as release 1.7's byte for byte; SIGNOFF PASS with release bars
+r84_clean_wide,signoff,38.1,0.0,5.5,1 gcell edge over adjusted capacity by 1 track,0,6004.6,37497,7.1,make signoff --release in a clean clone of bb5528e; wide-memory derivative laid out again from its ECO stage with 12 ps hold uncertainty on the Gram macro clock pins (run r79); SIGNOFF PASS with release bars
+r85_clean_square,signoff,33.0,0.0,5.2,0,0,5946.1,37037,8.8,make signoff --release in a clean clone of bb5528e; square-outline derivative routed DEF the same as release 1.7's byte for byte; SIGNOFF PASS with release bars

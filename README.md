@@ -2,19 +2,19 @@
 
 Mullion-MDET (`mdet`) is an eight-user projected-gradient MIMO uplink detector for one 20 MHz carrier, delivered as one flat hard block in the ASAP7 kit at 1.0625 GHz (941 ps), timed at SS (0.63 V, 100 C). Each matched-filter vector runs six unfolded layers of z = x + mu (y - G x), x' = P(z) on eight complex multiply-accumulate lanes and a serial update unit, with its Gram matrix from twelve 256 x 64 SRAMs and its learned weights from two more, at one vector per 48 cycles (22.1 M vectors/s). The block is 175.1 x 117.5 um (20,568 um2) with 31,651 synthesized cells in the final revision. Six revisions are signed off: the base revision, its metal fix 1, the final revision with a learned momentum term (the one the chip takes), the final revision's 1.2 GHz fast grade, and two derivatives of the final revision, one with a wide-memory Gram store and one in a square outline.
 
-![Routed layout of the final revision, release 1.7 build (run r72)](doc/layout_final.png)
+![Routed layout of the final revision, release 1.7 build (run r72), which release 1.8 rebuilt byte for byte (run r81)](doc/layout_final.png)
 
 ## Targets
 
-Each target of the specification is given below against the six revisions, as measured in the release 1.7 build (runs r71 to r76), in which all six were laid out again after the repair of run r70. Rows marked *own* come from the project's scripts.
+Each target of the specification is given below against the six revisions, as measured in the release 1.8 build (runs r80 to r85), in which five revisions rebuilt release 1.7's layouts byte for byte and the wide derivative was laid out again from its ECO stage (run r79). Rows marked *own* come from the project's scripts.
 
-| Target | Specification | Base r71 | Final r72 | Fix 1 r73 | Fast r74 | Wide r75 | Square r76 | Source |
+| Target | Specification | Base r80 | Final r81 | Fix 1 r82 | Fast r83 | Wide r84 | Square r85 | Source |
 |---|---|---|---|---|---|---|---|---|
 | Function, RTL and netlists | every bench run passes | 11 pass | 12 pass | 12 pass | 12 pass | 12 pass | 12 pass | bench, gatesim |
 | Throughput | 48 cycles a vector at most | 48 | 48 | 48 | 48 | 48 | 48 | bench `workload` |
 | Requirement 2 loop | 8 cycles to the broadcast | holds | holds | holds | holds | holds | holds | RTL assertion |
 | Setup, SS | >= 0 at 941 ps (fast 833 ps) | +38.2 ps | +35.3 ps | +12.6 ps | +35.3 ps | +38.1 ps | +33.0 ps | sign-off |
-| Hold, FF, both modes | >= 0, block margin +5 ps | +7.8 ps | +5.7 ps | +7.5 ps | +5.8 ps | +4.4 ps | +5.2 ps | sign-off |
+| Hold, FF, both modes | >= 0, block margin +5 ps | +7.8 ps | +5.7 ps | +7.5 ps | +5.8 ps | +5.5 ps | +5.2 ps | sign-off |
 | core_clk insertion, SS | 350 ps at most | 247.1 ps | 242.7 ps | 247.4 ps | 252.4 ps | 237.1 ps | 235.8 ps | *own* clock report |
 | axil_clk insertion, SS | 420 ps at most | 235.3 ps | 233.0 ps | 235.5 ps | 241.9 ps | 229.4 ps | 224.9 ps | *own* clock report |
 | Skew core_clk / axil_clk, SS | 80 ps at most | 20.6 / 3.4 | 28.4 / 2.8 | 20.5 / 3.3 | 27.5 / 2.6 | 20.9 / 2.6 | 29.5 / 9.8 | *own* clock report |
@@ -25,7 +25,7 @@ Each target of the specification is given below against the six revisions, as me
 | Rows used (planned) | plan within 1.5 points | 50.3% (51.0) | 53.8% (53.4) | 50.3% (51.0) | 55.2% (55.0) | 54.1% (53.0) | 54.4% (54.0) | *own* floorplan check |
 | Spare cells, farthest cell | about 2% of cell area, 25 um | 2.00%, 19.0 um | 1.89%, 19.0 um | 73 of 1,023 used | 1.84%, 18.8 um | 1.74%, 19.0 um | 2.00%, 19.5 um | *own* spare check |
 | Metal-only change | no cell changed, below M1 identical |  |  | met |  |  |  | frozen, *own* layer comparison |
-| Pins and macros | identical across revisions and releases | = release 1.6 | = base, = 1.6 | = base, = 1.6 | = base, = 1.6 | pins = base, = 1.6 | pin order = final, = 1.6 | *own* layout comparison |
+| Pins and macros | identical across revisions and releases | = release 1.7 | = base, = 1.7 | = base, = 1.7 | = base, = 1.7 | pins = base, = 1.7 | pin order = final, = 1.7 | *own* layout comparison |
 | Signal routing | M1 to M7 | M2-M7 | M2-M7 | M2-M7 | M2-M7 | M2-M7 | M2-M7 | sign-off routing |
 | Static IR drop, worse rail | 2% (derivatives 1.3%) | 1.17% | 1.12% | 1.17% | 1.09% | 1.00% | 1.07% | sign-off ir |
 | DRC, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
@@ -36,28 +36,27 @@ Each target of the specification is given below against the six revisions, as me
 | Synthesized cells | at most 64,050 | 29,337 | 31,651 | 29,266 | 32,875 | 32,333 | 31,651 | sign-off size |
 | Workload power, TT | no target | 61.36 mW | 62.32 mW | 61.36 mW | 71.05 mW | 61.10 mW | 62.35 mW | sign-off power |
 
-The wide derivative's hold of +4.4 ps misses the block margin of +5 ps (sign-off's bar of 0 passes). Of the power, 46.2 to 53.6 mW is the SRAMs', an estimate from their typical views. Cell area, placed cells and each release against the one before are in the design specification, section 17.2, and the release history.
+Hold meets the block margin of +5 ps in every revision. Of the power, 46.2 to 53.6 mW is the SRAMs', an estimate from their typical views. Cell area, placed cells and each release against the one before are in the design specification, sections 17.2 and 18.2, and the release history.
 
 ## Status
 
-The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank release and the AXI4-Lite logic around a joint reset in every revision and lays all six out again (design specification, section 17; run r70). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `8bd7eae` beside the locked limits, with an empty build folder (runs r71 to r76). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 187.1 minutes. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents, run records, pictures and scripts only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the new base by its own stages, and the derived revisions' patches in `eco/` apply to the repaired RTL. After the release, run r77 derived the response bounds of a weight access across a core reset from the RTL, and the interface specification, section 5.2, now gives them; the RTL and the layouts are those of the release. The revisions are listed below.
+The block is at release 1.8, commit `XXXXXXX`. It keeps release 1.7's RTL, gives the response bounds of a weight access across a core reset that the RTL meets (interface specification, section 5.2; run r77), checks them with the weight access sweep, which also catches mutant 15 (run r78), and lifts the wide derivative's hold above the block margin (run r79; design specification, section 18). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `bb5528e` beside the locked limits, with an empty build folder (runs r80 to r85). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 153 minutes; `make release-compare` found all six identical to release 1.7's in die, pins, macros, keep-outs, supply shapes, abstract, view interfaces and GDS outline. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents and run records only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the base by its own stages, and the derived revisions' patches in `eco/` apply to the RTL. The revisions are listed below.
 
 | Revision | What it is | Sign-off configuration | Layout target | Build folder | Sign-off (run) | Added |
 |---|---|---|---|---|---|---|
-| base | the block as first specified | `signoff/mdet.toml` | `make gds` | `build/flow` | PASS, 29 (r71) | 1.0 |
-| final | base with momentum and the bounded wait, on the base floorplan | `signoff/mdet_final.toml` | `make final-layout` | `build/final` | PASS, 30 (r72) | 1.0 |
-| fix1 | bounded wait in metal and vias of the base | `signoff/mdet_fix1.toml` | `make fix1-layout` | `build/fix1` | PASS, 30 (r73) | 1.2 |
-| fast | final at 1.2 GHz (833 ps) | `signoff/mdet_fast.toml` | `make fast-layout` | `build/fast` | PASS, 30 (r74) | 1.3 |
-| wide | final with six 256 x 128 Gram SRAMs | `signoff/mdet_wide.toml` | `make wide-layout` | `build/wide` | PASS, 30 (r75) | 1.4 |
-| square | final in a square outline of the base's area | `signoff/mdet_square.toml` | `make square-layout` | `build/square` | PASS, 30 (r76) | 1.5 |
+| base | the block as first specified | `signoff/mdet.toml` | `make gds` | `build/flow` | PASS, 29 (r80) | 1.0 |
+| final | base with momentum and the bounded wait, on the base floorplan | `signoff/mdet_final.toml` | `make final-layout` | `build/final` | PASS, 30 (r81) | 1.0 |
+| fix1 | bounded wait in metal and vias of the base | `signoff/mdet_fix1.toml` | `make fix1-layout` | `build/fix1` | PASS, 30 (r82) | 1.2 |
+| fast | final at 1.2 GHz (833 ps) | `signoff/mdet_fast.toml` | `make fast-layout` | `build/fast` | PASS, 30 (r83) | 1.3 |
+| wide | final with six 256 x 128 Gram SRAMs | `signoff/mdet_wide.toml` | `make wide-layout` | `build/wide` | PASS, 30 (r84) | 1.4 |
+| square | final in a square outline of the base's area | `signoff/mdet_square.toml` | `make square-layout` | `build/square` | PASS, 30 (r85) | 1.5 |
 
 ## Open items
 
-- Wide derivative's hold at FF +4.4 ps against the block margin of +5 ps, on a Gram macro's write data pin (design specification, section 17.2).
 - Global route of the final revision, fast grade and wide derivative ends with one gcell edge one track over its adjusted capacity, with free tracks and no violation after detailed routing (run r70, section 4).
 - Metal fix 1's setup fell to +12.6 ps (release 1.6: +24.2 ps); its patch takes 73 spares, and the bounded wait's counter spans clusters up to 69 um apart (run r70, section 5).
 - Mutant 15 of the base and metal fix 1 (read-back clock gate's scan enable inverted) survives sign-off's locked bench; the weight access sweep catches it, and a trial copy of the bench with read-backs during traffic caught it in sign-off but could not be kept (run r78).
-- Weight access across a core reset: no bench case times the response; the bounds of the interface specification, section 5.2 (corrected after release 1.7), are checked by the weight access sweep of the RTL units, with one reset per access, and rest on reasoning beyond it (run r77).
+- Weight access across a core reset: no bench case times the response; the bounds of the interface specification, section 5.2 (corrected in release 1.8), are checked by the weight access sweep of the RTL units, with one reset per access, and rest on reasoning beyond it (run r77).
 - Fill numbers: no bench case wraps the number past 255, reaches the 128-fill window or resets the core while a vector waits for its fill (design specification, section 10.3).
 - Fast grade port structure of review finding G3 not built; `m_det_tready` met by +51.7 ps in the release 1.3 analysis (design specification, section 13.3).
 - Fast grade thresholds chosen by synthesis and repair, no region-wide LVT plan (design specification, section 13.3).
@@ -76,7 +75,7 @@ The block is at release 1.7, commit `e40a35c`, which repairs the Gram bank relea
 - Metal fix 1's method: 65,536 random patterns in each of two simulations, a timing ratio of 6, hold mending outside the flow (design specification, section 12.4).
 - Eight spare flip-flops within 25 um of the vector input (design specification, section 12.4).
 - Scan: 1,536 bits shifted through 16 chains; capture and pattern generation not run (integration notes, section 5).
-- Flat chip timing not run; hold in the block +4.4 to +7.8 ps, the flow's 8 ps margin read lower at sign-off on port-fed registers and SRAM inputs (integration notes, section 16).
+- Flat chip timing not run; hold in the block +5.2 to +7.8 ps, the flow's 8 ps margin read lower at sign-off on port-fed registers and SRAM inputs (integration notes, section 16).
 - IR drop static (worst 1.17%), no bump map, SRAM power an estimate (integration notes, section 7.4).
 - SRAM typical timing view only, 10% derate (integration notes, section 7.5).
 - Repeated code left as it is: ten places (release history, sections 6 and 7), the lone-pair driver's port list (run r61), and the weight access sweep's instance connections, signal declarations and kit cell model list, which follow the block top, the other benches and the bench run script (run r77).
