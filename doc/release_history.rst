@@ -31,7 +31,7 @@ Release  Commit       Clean build  Runs        Revisions added or changed
                                                and flip-flop thresholds recovered
 1.7      ``e40a35c``  ``8bd7eae``  r70 to r76  all six: Gram fill numbers and the
                                                AXI4-Lite reset repaired, laid out again
-1.8      ``XXXXXXX``  ``bb5528e``  r77 to r85  wide: Gram write-data hold; weight access
+1.8      ``0bda381``  ``bb5528e``  r77 to r85  wide: Gram write-data hold; weight access
                                                bounds corrected and checked
 =======  ===========  ===========  ==========  ===========================================
 
@@ -511,7 +511,7 @@ for byte, and ``make release-compare`` against release 1.7's build found
 all six identical in die, pins, macros, keep-outs, supply shapes,
 abstract, view interfaces and GDS outline (release build records,
 Release 1.8 sign-off, section 3). Release 1.8 is rebuilt by ``git worktree
-add ../mdet-1.8 XXXXXXX`` and ``make signoff THREADS=8 CPUS=0-7
+add ../mdet-1.8 0bda381`` and ``make signoff THREADS=8 CPUS=0-7
 SIGNOFF_FLAGS="--release -j 8"`` in that worktree.
 
 Only the wide derivative's figures moved: 58 hold cells against 50 in its

@@ -40,7 +40,7 @@ Hold meets the block margin of +5 ps in every revision. Of the power, 46.2 to 53
 
 ## Status
 
-The block is at release 1.8, commit `XXXXXXX`. It keeps release 1.7's RTL, gives the response bounds of a weight access across a core reset that the RTL meets (interface specification, section 5.2; run r77), checks them with the weight access sweep, which also catches mutant 15 (run r78), and lifts the wide derivative's hold above the block margin (run r79; design specification, section 18). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `bb5528e` beside the locked limits, with an empty build folder (runs r80 to r85). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 153 minutes; `make release-compare` found all six identical to release 1.7's in die, pins, macros, keep-outs, supply shapes, abstract, view interfaces and GDS outline. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents and run records only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the base by its own stages, and the derived revisions' patches in `eco/` apply to the RTL. The revisions are listed below.
+The block is at release 1.8, commit `0bda381`. It keeps release 1.7's RTL, gives the response bounds of a weight access across a core reset that the RTL meets (interface specification, section 5.2; run r77), checks them with the weight access sweep, which also catches mutant 15 (run r78), and lifts the wide derivative's hold above the block margin (run r79; design specification, section 18). Its clean build ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="--release -j 8"` in a clean clone of `bb5528e` beside the locked limits, with an empty build folder (runs r80 to r85). It gave SIGNOFF PASS with the release bars on all six configurations (29, 30, 30, 30, 30 and 30 checks), passed every own check, and exited 0 after 153 minutes; `make release-compare` found all six identical to release 1.7's in die, pins, macros, keep-outs, supply shapes, abstract, view interfaces and GDS outline. `signoff/pending` is empty. The figures of this README come from that build, and later commits change documents and run records only, never an input of a layout stage. No ECO script or patch became unneeded: metal fix 1 is made again on the base by its own stages, and the derived revisions' patches in `eco/` apply to the RTL. The revisions are listed below.
 
 | Revision | What it is | Sign-off configuration | Layout target | Build folder | Sign-off (run) | Added |
 |---|---|---|---|---|---|---|
